@@ -1,0 +1,20 @@
+// Two-flop synchronizer for one level signal.
+module sync_2ff (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  // No reset, so that a reset synchronizer can be built from it too. Every
+  // reset of the destination domain lasts longer than the two stages.
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
