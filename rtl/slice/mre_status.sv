@@ -1,0 +1,73 @@
+// Status return to the credit tracker, with its two credits.
+module mre_status (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // LINE EVENTS
+  input  logic         line_start,
+  input  logic         squash,
+  input  logic         abort_line,
+  input  logic         decided,
+  input  logic         retry,
+  input  logic [1:0]   port,
+  input  logic [3:0]   source,
+  input  logic [3:0]   txid,
+  input  logic [2:0]   window,
+  output logic         token_ready,
+
+  // STATUS PORT
+  input  logic         st_credit,
+  output logic         st_valid,
+  output logic [1:0]   st_port,
+  output logic [3:0]   st_source,
+  output logic [3:0]   st_txid,
+  output logic [1:0]   st_status,
+  output logic [2:0]   st_window
+);
+
+  // TOKENS
+  // A line takes a token when it starts, so that its status always finds a
+  // credit. A squashed or aborted line gives its token back.
+  logic [1:0] tokens;
+
+  assign token_ready = tokens != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens <= 2'd2;
+    end else begin
+      tokens <= tokens - {1'b0, line_start} + {1'b0, squash} + {1'b0, abort_line} + {1'b0, st_credit};
+    end
+  end
+
+  // STATUS REGISTERS
+  logic status_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_valid <= 1'b0;
+    end else begin
+      st_valid <= decided;
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (decided),
+    .scan_en   (scan_en),
+    .clk_gated (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    st_port   <= port;
+    st_source <= source;
+    st_txid   <= txid;
+    st_status <= {1'b0, retry};
+    st_window <= window;
+  end
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) tokens <= 2'd2);
+
+endmodule
