@@ -1,0 +1,450 @@
+// Ingress unit of one port, from the port register to the launch onto its broadcast bus.
+module mre_ingress (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             init_done,
+
+  // INGRESS PINS
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [127:0]     in_data,
+  input  logic [57:0]      in_addr,
+  input  logic [1:0]       in_beat,
+  input  logic [3:0]       in_source,
+  input  logic [3:0]       in_txid,
+
+  // WINDOW TABLE
+  input  logic [7:0]       window_enable,
+  input  logic [7:0][57:0] window_base,
+  input  logic [7:0][58:0] window_limit,
+  input  logic [7:0][15:0] window_mask,
+
+  // TRACKER
+  output logic             credit_request,
+  output logic [3:0]       credit_source,
+  output logic [2:0]       credit_window,
+  input  logic             credit_ok,
+  output logic             drop_valid,
+  output logic [1:0]       drop_kind,       // 0 no window, 1 not a member, 2 no credit
+  output logic [3:0]       drop_source,
+  output logic [3:0]       drop_txid,
+  output logic             abort_valid,
+  output logic [3:0]       abort_source,
+  output logic [3:0]       abort_txid,
+  output logic [2:0]       abort_window,
+
+  // ARBITER
+  input  logic [7:0]       slice_available,
+  output logic             launch_request,
+  output logic [2:0]       launch_slice,
+  input  logic             launch_grant,
+
+  // BROADCAST BUS
+  output logic             bus_valid,
+  output logic [127:0]     bus_data,
+  output logic [1:0]       bus_beat,
+  output logic             bus_abort,
+  output logic [3:0]       bus_source,
+  output logic [3:0]       bus_txid,
+  output logic [2:0]       bus_window,
+  output logic [4:0]       bus_set,
+  output logic [25:0]      bus_tag,
+  output logic [15:0]      bus_mask,
+  output logic             bus_last,
+  output logic             bus_last_next    // the last beat of the line goes on the bus next cycle
+);
+
+  // PORT REGISTER
+  logic         ready_q;
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic [57:0]  port_addr;
+  logic [1:0]   port_beat;
+  logic [3:0]   port_source;
+  logic [3:0]   port_txid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= in_valid & ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data   <= in_data;
+    port_addr   <= in_addr;
+    port_beat   <= in_beat;
+    port_source <= in_source;
+    port_txid   <= in_txid;
+  end
+
+  // LINE CHECKS
+  logic        line_open;
+  logic        line_kept;
+  logic        line_slot;
+  logic [1:0]  line_next;
+  logic [57:0] line_addr;
+  logic [3:0]  line_source;
+  logic [3:0]  line_txid;
+  logic [2:0]  line_window;
+  logic [3:0]  gap_count;
+
+  logic first_beat;
+  logic next_beat;
+  logic broken_beat;
+  logic gap_abort;
+  logic line_abort;
+  logic line_end;
+
+  assign first_beat  = port_valid & (port_beat == 2'd0);
+  assign next_beat   = port_valid & line_open & (port_beat == line_next) & (port_addr == line_addr)
+                     & (port_source == line_source) & (port_txid == line_txid);
+  assign broken_beat = port_valid & line_open & !first_beat & !next_beat;
+  assign gap_abort   = line_open & !port_valid & (gap_count == 4'd8);
+  assign line_abort  = line_open & (first_beat | broken_beat | gap_abort);
+  assign line_end    = next_beat & (port_beat == 2'd3);
+
+  // WINDOW MATCH
+  logic [7:0]       window_hit;
+  logic [7:0]       window_first;
+  logic [7:0]       window_member;
+  logic [7:0][58:0] window_offset;  // with the borrow on top
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      window_offset[w] = {1'b0, port_addr} - {1'b0, window_base[w]};
+      window_hit[w]    = window_enable[w] & !window_offset[w][58] & ({1'b0, port_addr} < window_limit[w]);
+      window_member[w] = window_mask[w][port_source];
+    end
+  end
+
+  // lowest window number wins
+  assign window_first = window_hit & (~window_hit + 8'd1);
+
+  logic        match_found;
+  logic        member;
+  logic [2:0]  match_window;
+  logic [33:0] offset;
+
+  always_comb begin
+    member       = 1'b0;
+    match_window = 3'd0;
+    offset       = '0;
+    for (int w = 0; w < 8; w++) begin
+      member       = member | (window_first[w] & window_member[w]);
+      match_window = match_window | ({3{window_first[w]}} & 3'(w));
+      offset       = offset | ({34{window_first[w]}} & window_offset[w][33:0]);
+    end
+  end
+
+  assign match_found = |window_hit;
+
+  // HASH
+  logic [7:0]  hash_index;
+  logic [2:0]  hash_slice;
+  logic [4:0]  hash_set;
+  logic [25:0] hash_tag;
+
+  assign hash_index = offset[7:0] ^ offset[15:8] ^ offset[23:16] ^ offset[31:24] ^ {6'b0, offset[33:32]};
+  assign hash_slice = hash_index[2:0];
+  assign hash_set   = hash_index[7:3];
+  assign hash_tag   = offset[33:8];
+
+  // CREDIT CHECK
+  logic accept;
+
+  assign credit_request = first_beat & match_found & member;
+  assign credit_source  = port_source;
+  assign credit_window  = match_window;
+  assign accept         = credit_request & credit_ok;
+
+  // ERROR STATUSES
+  assign drop_valid  = first_beat & !accept;
+  assign drop_kind   = !match_found ? 2'd0 : (!member ? 2'd1 : 2'd2);
+  assign drop_source = port_source;
+  assign drop_txid   = port_txid;
+
+  // A dropped line already has its status, so only kept lines count as aborted.
+  assign abort_valid  = line_abort & line_kept;
+  assign abort_source = line_source;
+  assign abort_txid   = line_txid;
+  assign abort_window = line_window;
+
+  // LINE STATE
+  logic [1:0] slot_busy;
+  logic       allocate_slot;
+  logic [1:0] allocate;
+
+  // Every open line holds a slot, kept or not, and a beat 0 that breaks the
+  // open line may take that slot over. The ready rule below relies on this.
+  assign allocate_slot = !slot_busy[0] ? 1'b0 : (!slot_busy[1] ? 1'b1 : line_slot);
+  assign allocate[0]   = first_beat & !allocate_slot;
+  assign allocate[1]   = first_beat & allocate_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+      line_kept <= 1'b0;
+      line_slot <= 1'b0;
+      line_next <= 2'd0;
+      gap_count <= 4'd0;
+    end else begin
+      if (first_beat) begin
+        line_open <= 1'b1;
+        line_kept <= accept;
+        line_slot <= allocate_slot;
+        line_next <= 2'd1;
+      end else if (next_beat) begin
+        line_open <= !line_end;
+        line_next <= line_next + 2'd1;
+      end else if (broken_beat | gap_abort) begin
+        line_open <= 1'b0;
+      end
+
+      if (first_beat | next_beat) begin
+        gap_count <= 4'd0;
+      end else if (line_open & !port_valid) begin
+        gap_count <= gap_count + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      line_addr   <= port_addr;
+      line_source <= port_source;
+      line_txid   <= port_txid;
+      line_window <= match_window;
+    end
+  end
+
+  // READY
+  logic pin_open;
+  logic pin_open_next;
+  logic take;
+  logic free_slot;
+
+  assign take          = in_valid & ready_q;
+  assign pin_open_next = (take & (in_beat == 2'd0))
+                       | (pin_open & !(take & (in_beat == 2'd3)) & !(broken_beat | gap_abort));
+  assign free_slot     = (!slot_busy[0] & !allocate[0]) | (!slot_busy[1] & !allocate[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_open <= 1'b0;
+      ready_q  <= 1'b0;
+    end else begin
+      pin_open <= pin_open_next;
+      ready_q  <= init_done & (pin_open_next | free_slot);
+    end
+  end
+
+  assign in_ready = ready_q;
+
+  // SLOT STORAGE
+  logic [1:0][3:0]       slot_write;
+  logic [1:0][3:0]       slot_clock;
+  logic [1:0][3:0][127:0] slot_data;
+  logic [1:0][3:0]       slot_source;
+  logic [1:0][3:0]       slot_txid;
+  logic [1:0][2:0]       slot_window;
+  logic [1:0][2:0]       slot_slice;
+  logic [1:0][4:0]       slot_set;
+  logic [1:0][25:0]      slot_tag;
+  logic [1:0][15:0]      slot_mask;
+
+  // Beats of a dropped line are written too, into the slot it holds, so that
+  // the write enables do not wait for the credit check.
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      slot_write[j][0] = allocate[j];
+      for (int k = 1; k < 4; k++) begin
+        slot_write[j][k] = next_beat & (line_slot == 1'(j)) & (port_beat == 2'(k));
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_slot
+    for (genvar k = 0; k < 4; k++) begin : g_beat
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (slot_write[j][k]),
+        .scan_en   (scan_en),
+        .clk_gated (slot_clock[j][k])
+      );
+
+      logic [127:0] beat_data;
+
+      always_ff @(posedge slot_clock[j][k]) begin
+        beat_data <= port_data;
+      end
+
+      assign slot_data[j][k] = beat_data;
+    end
+
+    logic [3:0]  header_source;
+    logic [3:0]  header_txid;
+    logic [2:0]  header_window;
+    logic [2:0]  header_slice;
+    logic [4:0]  header_set;
+    logic [25:0] header_tag;
+    logic [15:0] header_mask;
+
+    always_ff @(posedge slot_clock[j][0]) begin
+      header_source <= port_source;
+      header_txid   <= port_txid;
+      header_window <= match_window;
+      header_slice  <= hash_slice;
+      header_set    <= hash_set;
+      header_tag    <= hash_tag;
+      header_mask   <= window_mask[match_window];
+    end
+
+    assign slot_source[j] = header_source;
+    assign slot_txid[j]   = header_txid;
+    assign slot_window[j] = header_window;
+    assign slot_slice[j]  = header_slice;
+    assign slot_set[j]    = header_set;
+    assign slot_tag[j]    = header_tag;
+    assign slot_mask[j]   = header_mask;
+  end
+
+  // SLOT STATE
+  logic [1:0]      slot_kept;
+  logic [1:0]      slot_launched;
+  logic [1:0][3:0] slot_present;
+  logic [1:0]      slot_free;
+  logic [1:0]      slot_busy_next;
+  logic            older_slot;
+
+  logic            send_active;
+  logic            send_slot;
+  logic [1:0]      send_beat;
+  logic            send_abort;
+  logic            send_ready;
+  logic            request_slot;
+
+  assign send_ready = slot_present[send_slot][send_beat];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      slot_free[j] = (line_abort & (line_slot == 1'(j)))
+                   | (line_end & !line_kept & (line_slot == 1'(j)))
+                   | (send_active & !send_abort & send_ready & (send_beat == 2'd3) & (send_slot == 1'(j)));
+      slot_busy_next[j] = allocate[j] | (slot_busy[j] & !slot_free[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy     <= '0;
+      slot_kept     <= '0;
+      slot_launched <= '0;
+      slot_present  <= '0;
+      older_slot    <= 1'b0;
+    end else begin
+      slot_busy <= slot_busy_next;
+      for (int j = 0; j < 2; j++) begin
+        if (allocate[j]) begin
+          slot_kept[j]     <= accept;
+          slot_launched[j] <= 1'b0;
+          slot_present[j]  <= {3'b000, accept};
+          older_slot       <= slot_busy_next[1 - j] ? 1'(1 - j) : 1'(j);
+        end else if (slot_free[j]) begin
+          slot_kept[j]     <= 1'b0;
+          slot_launched[j] <= 1'b0;
+          slot_present[j]  <= 4'b0000;
+        end else begin
+          if (launch_grant & (request_slot == 1'(j))) begin
+            slot_launched[j] <= 1'b1;
+          end
+          if (next_beat & line_kept & (line_slot == 1'(j))) begin
+            slot_present[j][port_beat] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // LAUNCH REQUEST
+  logic [1:0] slot_pending;
+  logic       younger_slot;
+  logic       older_candidate;
+  logic       younger_candidate;
+
+  assign slot_pending      = slot_busy & slot_kept & ~slot_launched;
+  assign younger_slot      = !older_slot;
+  assign older_candidate   = slot_pending[older_slot] & slice_available[slot_slice[older_slot]];
+  assign younger_candidate = slot_pending[younger_slot] & slice_available[slot_slice[younger_slot]];
+  assign request_slot      = older_candidate ? older_slot : younger_slot;
+  assign launch_request    = !send_active & (older_candidate | younger_candidate);
+  assign launch_slice      = slot_slice[request_slot];
+
+  // LAUNCH
+  logic abort_sent_line;
+  logic abort_granted_line;
+
+  assign abort_sent_line    = abort_valid & (line_slot == send_slot);
+  assign abort_granted_line = abort_valid & (line_slot == request_slot);
+
+  logic       launch_valid;
+  logic [1:0] launch_beat;
+  logic       launch_abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_active  <= 1'b0;
+      send_slot    <= 1'b0;
+      send_beat    <= 2'd0;
+      send_abort   <= 1'b0;
+      launch_valid <= 1'b0;
+      launch_beat  <= 2'd0;
+      launch_abort <= 1'b0;
+    end else if (launch_grant) begin
+      send_active  <= 1'b1;
+      send_slot    <= request_slot;
+      send_beat    <= 2'd1;
+      send_abort   <= abort_granted_line;
+      launch_valid <= 1'b1;
+      launch_beat  <= 2'd0;
+      launch_abort <= 1'b0;
+    end else if (send_active & (send_abort | send_ready)) begin
+      send_active  <= send_beat != 2'd3;
+      send_beat    <= send_beat + 2'd1;
+      send_abort   <= (send_abort | abort_sent_line) & (send_beat != 2'd3);
+      launch_valid <= 1'b1;
+      launch_beat  <= send_beat;
+      launch_abort <= send_abort;
+    end else begin
+      send_abort   <= send_abort | (send_active & abort_sent_line);
+      launch_valid <= 1'b0;
+    end
+  end
+
+  // launch data and header
+  // An idle port loads the beat 0 of its candidate line whether or not the
+  // grant comes, so the grant only reaches the valid and the launch state.
+  always_ff @(posedge clk) begin
+    if (!send_active) begin
+      bus_data   <= slot_data[request_slot][0];
+      bus_source <= slot_source[request_slot];
+      bus_txid   <= slot_txid[request_slot];
+      bus_window <= slot_window[request_slot];
+      bus_set    <= slot_set[request_slot];
+      bus_tag    <= slot_tag[request_slot];
+      bus_mask   <= slot_mask[request_slot];
+    end else begin
+      bus_data   <= slot_data[send_slot][send_beat];
+    end
+  end
+
+  assign bus_valid = launch_valid;
+  assign bus_beat  = launch_beat;
+  assign bus_abort = launch_abort;
+  assign bus_last  = launch_valid & (launch_beat == 2'd3);
+
+  assign bus_last_next = send_active & (send_beat == 2'd3) & (send_abort | send_ready);
+
+endmodule

@@ -1,0 +1,344 @@
+// Register block in clk_core, with the window sweeps and the register write bus.
+module mre_regs (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // APB HANDSHAKE
+  input  logic            request,
+  input  logic [9:0]      request_addr,   // word address, byte address bits 11:2
+  input  logic            request_write,
+  input  logic [31:0]     request_wdata,
+  output logic            acknowledge,
+  output logic [31:0]     response_data,
+  output logic            response_error,
+  output logic            core_ready,
+
+  // TRACKER
+  input  logic            init_done,
+  output logic            clear_done,
+  input  logic [7:0]      window_idle,
+  input  logic [31:0]     count_window,
+  input  logic [31:0]     count_member,
+  input  logic [31:0]     count_credit,
+  input  logic [31:0]     count_abort,
+  input  logic [31:0]     count_retry,
+
+  // SWEEPS
+  input  logic [7:0]      sweep_done,
+  input  logic [7:0][7:0] sweep_count,
+  output logic            sweep_request,
+  output logic [2:0]      sweep_window,
+  input  logic [7:0]      egress0_busy,
+  input  logic [7:0]      egress1_busy,
+
+  // REGISTER WRITE BUS
+  output logic            write_valid,
+  output logic [2:0]      write_window,
+  output logic [2:0]      write_field,
+  output logic [31:0]     write_data
+);
+
+  localparam logic [2:0]  FieldControl = 3'd5;
+  localparam logic [31:0] Identity     = 32'h4D52_4501;
+
+  // HANDSHAKE
+  logic request_seen;
+  logic armed;
+  logic start;
+
+  sync_2ff u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  // After a core reset a request is served only once it has been seen low,
+  // so that a transfer the APB side has given up is not replayed.
+  assign start = request_seen & !acknowledge & armed & init_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed       <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      armed <= armed | !request_seen;
+      if (start) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // DECODE
+  logic       window_space;
+  logic [2:0] window_index;
+  logic [2:0] register_index;
+  logic       is_config;
+  logic       is_control;
+  logic       is_freed;
+  logic       is_counter;
+  logic       is_identity;
+  logic       listed;
+
+  assign window_space   = request_addr[9:6] == 4'd0;
+  assign window_index   = request_addr[5:3];
+  assign register_index = request_addr[2:0];
+  assign is_config      = window_space & (register_index <= 3'd4);
+  assign is_control     = window_space & (register_index == 3'd5);
+  assign is_freed       = window_space & (register_index == 3'd6);
+  assign is_counter     = (request_addr >= 10'h040) & (request_addr <= 10'h044);
+  assign is_identity    = request_addr == 10'h07F;
+  assign listed         = is_config | is_control | is_freed | is_counter | is_identity;
+
+  // WINDOW REGISTERS
+  logic [7:0][57:0] window_base;
+  logic [7:0][33:0] window_size;
+  logic [7:0][15:0] window_mask;
+  logic [7:0]       window_enable;
+  logic [7:0]       window_busy;
+  logic [7:0][10:0] window_freed;
+
+  logic selected_enable;
+  logic selected_busy;
+  logic config_write;
+  logic enable_on;
+  logic enable_off;
+  logic refused;
+
+  assign selected_enable = window_enable[window_index];
+  assign selected_busy   = window_busy[window_index];
+  assign config_write    = start & request_write & is_config & !selected_enable & !selected_busy;
+  assign enable_on       = start & request_write & is_control & request_wdata[0] & !selected_enable & !selected_busy;
+  assign enable_off      = start & request_write & is_control & !request_wdata[0] & selected_enable;
+
+  assign refused = !listed
+                 | (request_write & (is_freed | is_counter | is_identity))
+                 | (request_write & is_config & (selected_enable | selected_busy))
+                 | (request_write & is_control & request_wdata[0] & !selected_enable & selected_busy);
+
+  // Base, size and mask change only on a register write, so they sit behind
+  // one clock gate. Reset opens the gate.
+  logic register_clock;
+
+  clock_gate u_register_gate (
+    .clk       (clk),
+    .enable    (config_write | !rst_n),
+    .scan_en   (scan_en),
+    .clk_gated (register_clock)
+  );
+
+  always_ff @(posedge register_clock) begin
+    if (!rst_n) begin
+      window_base <= '0;
+      window_size <= '0;
+      window_mask <= '0;
+    end else begin
+      case (register_index)
+        3'd0:    window_base[window_index][31:0]  <= request_wdata;
+        3'd1:    window_base[window_index][57:32] <= request_wdata[25:0];
+        3'd2:    window_size[window_index][31:0]  <= request_wdata;
+        3'd3:    window_size[window_index][33:32] <= request_wdata[1:0];
+        default: window_mask[window_index]        <= request_wdata[15:0];
+      endcase
+    end
+  end
+
+  // READ DATA
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_data = 32'd0;
+    if (window_space) begin
+      case (register_index)
+        3'd0:    read_data = window_base[window_index][31:0];
+        3'd1:    read_data = {6'd0, window_base[window_index][57:32]};
+        3'd2:    read_data = window_size[window_index][31:0];
+        3'd3:    read_data = {30'd0, window_size[window_index][33:32]};
+        3'd4:    read_data = {16'd0, window_mask[window_index]};
+        3'd5:    read_data = {30'd0, selected_busy, selected_enable};
+        3'd6:    read_data = {21'd0, window_freed[window_index]};
+        default: read_data = 32'd0;
+      endcase
+    end else begin
+      case (request_addr)
+        10'h040: read_data = count_window;
+        10'h041: read_data = count_member;
+        10'h042: read_data = count_credit;
+        10'h043: read_data = count_abort;
+        10'h044: read_data = count_retry;
+        10'h07F: read_data = Identity;
+        default: read_data = 32'd0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_data  <= 32'd0;
+      response_error <= 1'b0;
+    end else if (start) begin
+      response_data  <= request_write ? 32'd0 : read_data;
+      response_error <= refused;
+    end
+  end
+
+  // WRITE BUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid  <= 1'b0;
+      write_window <= 3'd0;
+      write_field  <= 3'd0;
+      write_data   <= 32'd0;
+    end else begin
+      write_valid <= config_write | enable_on | enable_off;
+      if (config_write | enable_on | enable_off) begin
+        write_window <= window_index;
+        write_field  <= is_control ? FieldControl : register_index;
+        write_data   <= is_control ? {31'd0, request_wdata[0]} : request_wdata;
+      end
+    end
+  end
+
+  // SWEEP CONTROL
+  localparam logic [2:0] StateClear       = 3'd0;
+  localparam logic [2:0] StateIdle        = 3'd1;
+  localparam logic [2:0] StateSettle      = 3'd2;
+  localparam logic [2:0] StateLines       = 3'd3;
+  localparam logic [2:0] StateDone        = 3'd4;
+  localparam logic [2:0] StateDrainSettle = 3'd5;
+  localparam logic [2:0] StateDrain       = 3'd6;
+
+  logic [7:0]      done_capture;
+  logic [7:0][7:0] count_capture;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_capture <= '0;
+    end else begin
+      done_capture <= sweep_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_capture <= sweep_count;
+  end
+
+  logic [2:0]  state;
+  logic [2:0]  settle;
+  logic [7:0]  done_seen;
+  logic [10:0] freed_sum;
+  logic [10:0] freed_step;
+  logic [2:0]  lowest_busy;
+  logic [7:0]  done_all;
+  logic        drained;
+
+  always_comb begin
+    freed_step = 11'd0;
+    for (int s = 0; s < 8; s++) begin
+      freed_step = freed_step + ({11{done_capture[s]}} & {3'd0, count_capture[s]});
+    end
+    lowest_busy = 3'd0;
+    for (int w = 7; w >= 0; w--) begin
+      if (window_busy[w]) begin
+        lowest_busy = 3'(w);
+      end
+    end
+  end
+
+  assign done_all = done_seen | done_capture;
+  assign drained  = !egress0_busy[sweep_window] & !egress1_busy[sweep_window];
+
+  // The settle waits cover the write bus, the ingress pipeline and the window
+  // counts before the line count is read, and the slice output wires and the
+  // occupancy registers before the egress is read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= StateClear;
+      settle        <= 3'd0;
+      done_seen     <= '0;
+      freed_sum     <= 11'd0;
+      sweep_request <= 1'b0;
+      sweep_window  <= 3'd0;
+      clear_done    <= 1'b0;
+      core_ready    <= 1'b0;
+    end else begin
+      sweep_request <= 1'b0;
+      clear_done    <= 1'b0;
+      case (state)
+        StateClear: begin
+          done_seen <= done_all;
+          if (&done_all) begin
+            done_seen  <= '0;
+            clear_done <= 1'b1;
+            core_ready <= 1'b1;
+            state      <= StateIdle;
+          end
+        end
+        StateIdle: begin
+          if (|window_busy) begin
+            sweep_window <= lowest_busy;
+            settle       <= 3'd0;
+            state        <= StateSettle;
+          end
+        end
+        StateSettle: begin
+          settle <= settle + 3'd1;
+          if (settle == 3'd7) begin
+            state <= StateLines;
+          end
+        end
+        StateLines: begin
+          if (window_idle[sweep_window]) begin
+            sweep_request <= 1'b1;
+            done_seen     <= '0;
+            freed_sum     <= 11'd0;
+            state         <= StateDone;
+          end
+        end
+        StateDone: begin
+          done_seen <= done_all;
+          freed_sum <= freed_sum + freed_step;
+          if (&done_all) begin
+            settle <= 3'd0;
+            state  <= StateDrainSettle;
+          end
+        end
+        StateDrainSettle: begin
+          settle <= settle + 3'd1;
+          if (settle == 3'd7) begin
+            state <= StateDrain;
+          end
+        end
+        default: begin
+          if (drained) begin
+            state <= StateIdle;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ENABLE, BUSY AND FREED
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_enable <= '0;
+      window_busy   <= '0;
+      window_freed  <= '0;
+    end else begin
+      if (enable_on) begin
+        window_enable[window_index] <= 1'b1;
+      end
+      if (enable_off) begin
+        window_enable[window_index] <= 1'b0;
+        window_busy[window_index]   <= 1'b1;
+      end
+      if ((state == StateDrain) & drained) begin
+        window_busy[sweep_window]  <= 1'b0;
+        window_freed[sweep_window] <= freed_sum;
+      end
+    end
+  end
+
+endmodule

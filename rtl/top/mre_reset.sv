@@ -1,0 +1,47 @@
+// Reset synchronizers of both domains and the core reset pipeline to the slices.
+module mre_reset (
+  input  logic clk_core,
+  input  logic clk_apb,
+  input  logic rst_core_n,
+  input  logic rst_apb_n,
+  input  logic test_mode,
+  output logic core_output_enable,  // gates the handshake outputs at the pins
+  output logic core_reset_n,        // synchronous reset of the top's core logic
+  output logic slice_reset_n,       // to every slice's rst_core_n
+  output logic apb_reset_n          // synchronous reset of the APB slave
+);
+
+  // CORE DOMAIN
+  logic core_synced_n;
+  logic core_reset_q;
+  logic slice_reset_q;
+
+  sync_2ff u_core_sync (
+    .clk (clk_core),
+    .d   (rst_core_n),
+    .q   (core_synced_n)
+  );
+
+  assign core_output_enable = test_mode ? rst_core_n : core_synced_n;
+
+  // The pipeline registers carry the reset itself, so they have no reset.
+  always_ff @(posedge clk_core) begin
+    core_reset_q  <= core_output_enable;
+    slice_reset_q <= core_reset_q;
+  end
+
+  assign core_reset_n  = core_reset_q;
+  assign slice_reset_n = slice_reset_q;
+
+  // APB DOMAIN
+  logic apb_synced_n;
+
+  sync_2ff u_apb_sync (
+    .clk (clk_apb),
+    .d   (rst_apb_n),
+    .q   (apb_synced_n)
+  );
+
+  assign apb_reset_n = test_mode ? rst_apb_n : apb_synced_n;
+
+endmodule
