@@ -8,8 +8,8 @@ pins and registers of ``mre_top``. It is the reference for the testbench and
 the reference model.
 
 All ports are synchronous to ``clk_core`` except the APB port, ``rst_apb_n``,
-``scan_in`` and ``scan_out``. Every output is driven from a register, or from
-a register gated by a reset register of its own domain.
+``scan_in`` and ``scan_out``. Every output but ``scan_out`` is driven from a
+register of its own domain.
 
 Ports
 -----
@@ -89,7 +89,10 @@ whole line and answers it with error:
 3. The source has fewer than 8 lines outstanding.
 
 Each failure, and each abort, counts in its own error counter. A dropped line
-is not counted as outstanding.
+is not counted as outstanding. A line dropped at beat 0 gets one error status
+and one count, under the check that dropped it, even if its later beats break
+the line too. Lines of one source whose beats 0 are taken in the same cycle on
+several ports are credit-checked in port order, lowest port first.
 
 The line's offset in its window is ``off = addr - BASE`` (34 bits). The hash
 gives the slice and set of the line:
@@ -276,8 +279,10 @@ Core reset alone:
   its 8 credits again.
 - ``igN_ready`` rises in the cycle after the last init, and at most 80
   clk_core cycles after ``rst_core_n`` rises.
-- An APB access from the time the core reset is seen in clk_apb until the last
-  init ends at once with PSLVERR and has no effect.
+- An APB access from the time the core reset is seen in clk_apb until the
+  init statuses begin ends at once with PSLVERR and has no effect. An access
+  that starts while the init statuses are going out waits until they have
+  ended, and is then served.
 
 APB reset alone:
 

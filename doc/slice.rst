@@ -40,7 +40,7 @@ st_valid         out   1     one status
 st_port          out   2     ingress port of the line
 st_source        out   4     source of the line
 st_txid          out   4     txid of the line
-st_status        out   2     0 absorbed, 1 retry
+st_retry         out   1     1 retry, 0 absorbed
 st_window        out   3     window of the line
 st_credit        in    1     one status slot returned by the credit tracker
 sw_req           in    1     one-cycle request to sweep a window
@@ -59,8 +59,13 @@ Links
 A link carries whole lines: beats 0 to 3 in order, each with the line's full
 header. Cycles with ``valid`` low may stand between the beats of a line, up to
 the ingress unit's gap limit. A line whose ingress unit found it broken
-carries ``abort`` on its remaining beats; such a line changes nothing in the
-slice and gets no status from it.
+carries ``abort`` on its remaining beats, with their own beat numbers. Such a
+line changes nothing in the slice and gets no status from it.
+
+The slice starts a line as soon as beat 0 is in its queue. If a later beat
+has not arrived when the pipeline needs it, the beats already issued are
+dropped, nothing is changed, and the line is issued again once all four beats
+are queued. Only lines with gaps pay for this.
 
 Each link feeds an input queue of two lines. After reset the top holds two
 credits for each link, spends one when it sends beat 0 of a line, and gets it
@@ -78,8 +83,11 @@ Status
 ------
 
 The slice sends one status for each line that it decides, absorbed or retry,
-as a one-cycle ``st_valid`` pulse. It holds two credits after reset and gets
-one back with each ``st_credit`` pulse. The slice takes no new line from its
+as a one-cycle ``st_valid`` pulse. It holds four credits after reset and gets
+one back with each ``st_credit`` pulse. A line takes its credit when it
+enters the pipeline, about five cycles before its status leaves, so four
+credits are needed to keep one line every four cycles over the return path
+through the top. The slice takes no new line from its
 queues while the statuses of the lines already in its pipeline could find no
 room.
 
@@ -90,7 +98,8 @@ After ``rst_core_n`` rises the slice clears the valid bits of its 32 sets and
 then pulses ``sw_done`` once with ``sw_count`` 0.
 
 The top pulses ``sw_req`` only after every line of ``sw_window`` that passed
-the window match has its status. The slice then stops taking lines, lets the
+the window match has its status, and never while an earlier sweep is still
+running. The slice then stops taking lines, lets the
 lines in its pipeline finish, frees every valid entry of that window in its
 32 sets, and waits until its output queue holds no line of the window. It then
 pulses ``sw_done`` with the count of entries it freed. The input queues keep

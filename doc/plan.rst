@@ -1,0 +1,221 @@
+Brunnera-MRE implementation plan
+================================
+
+The multicast reduction engine adds the peers' contributions to a reduce
+window. Every member of a window writes each 64-byte line of the window once
+per round, as four 16-byte beats of eight BF16 elements. The engine keeps an
+FP32 partial sum for every open line and, when the last member's contribution
+arrives, sends the line rounded to BF16 on one egress port, once. The switch
+multicasts it from there. The switch has two engines, one per crossbar half.
+This plan covers one.
+
+The block is ``mre_top`` with eight copies of one hardened slice,
+``mre_slice`` (``u_slice0`` to ``u_slice7``). An address hash picks the slice
+and set of each line, so every contribution to one line meets in one slice.
+The pins, registers and protocols are given in the interface note
+(doc/interface.rst) and the slice ports in doc/slice.rst. The floorplan, power
+grid, clock tree and scan plan are in doc/floorplan.rst.
+
+Units
+-----
+
+Top:
+
+- Ingress units, one per port. Each holds the port register, the beat-order
+  and gap check, the window match, the member check, the hash to slice, set
+  and tag, and a two-line buffer. The buffer holds a line while it waits for a
+  link, and lets the second line go first when the first one's slice is busy.
+- Crossbar. A central arbiter beside the ingress units grants the 16 slice
+  links from the queue credits that each slice returns. Four broadcast buses
+  run along the spine, and under each slice two 4:1 link muxes are driven by
+  registered selects from the arbiter. A port holds its grant for the four
+  beats of a line.
+- Credit and ordering tracker. It counts eight line credits per source,
+  collects the statuses of the slices and the ingress units onto the four
+  credit ports, sends init after a core reset, counts lines in flight per
+  window for the window drain, and holds the error counters.
+- Egress merges. Egress 0 takes slices 0 to 3 and egress 1 takes slices 4 to
+  7, a whole line at a time. Each rebuilds the line address from window, tag,
+  set and slice with its own copy of the window bases.
+- Register block in clk_core, with eight windows and the counters. The APB
+  slave in clk_apb reaches it through a four-phase request and acknowledge
+  handshake. A narrow register write bus loads the copies of the window
+  registers at the ingress units and egress merges.
+- Reset unit, with both reset synchronizers and the register pipeline that
+  carries the core reset to the slices.
+
+Slice:
+
+- Two input queues, one per link, of two lines each.
+- Lookup: four tag SRAMs (one per way), the 4-way compare, allocation, the
+  bitmap update, the decision of each line, its commit, and the clear and
+  window sweeps.
+- Sum store: four sum SRAMs as two banks, with a two-entry write buffer per
+  bank.
+- Hazard unit: the same-sector compare and the operand mux.
+- Eight FP32 adder lanes (BF16 plus FP32, round to nearest even) in three
+  stages.
+- BF16 rounding, a two-line output queue and the status return.
+
+We build eight adder lanes. Four lanes are accepted by the requirements, but
+then a beat takes two cycles, the slices only match the ports, and the
+throughput estimate falls to about 77% of the port rate, far below the
+54 GB/s goal.
+
+Line protocol
+-------------
+
+The decision table, statuses, credits, sender rules and window control are
+specified in doc/interface.rst. The points below are the implementation's.
+
+- The slice looks up a line at beat 0 and commits it when beat 3 passes the
+  decision stage clean. The tag write, the sum writes and the output wait for
+  the commit, so an aborted line changes nothing.
+- Every decision is final within a fixed number of cycles, so no line waits
+  inside the engine for another line to complete, and a full set or a busy
+  egress cannot block the ports. A line that cannot be taken is retried.
+- A line that completes on a miss (a one-member window) takes the -0 operand
+  and writes no tag or sum. The operand mux selects -0 on every miss.
+- Disabling a window stops its match at once. The tracker counts the lines of
+  each window that passed the match and have no status yet. Only at zero are
+  the slices asked to sweep, and BUSY falls only when no output queue, merge
+  buffer or egress register holds a line of the window.
+
+Pipeline
+--------
+
+Without contention, counted from the cycle in which a beat is at the ingress
+pin:
+
+===== =========================================== ============================
+Cycle Stage                                       Place
+===== =========================================== ============================
+0     port register                               top, at the pins
+1     window match, member check, hash, buffer    top, middle
+2     link arbitration, launch register           top, middle
+3     broadcast bus, link register                top, under the slice
+4     input queue (cut-through when empty)        slice, south
+5     tag SRAM read                               slice
+6     tag compare, decision, sum SRAM read        slice
+7     operand mux, operand register               slice, at the sum SRAM pins
+8-10  FP32 add, three stages                      slice
+11    BF16 rounding, output queue                 slice
+12    merge register                              top
+13    egress output register                      top, at the pins
+===== =========================================== ============================
+
+The first beat of a reduced line is on the egress pins 14 cycles after beat 0
+of the last contribution reached the ingress pins, against the limit of 16.
+The two spare cycles can pay for repeater stages on the far broadcast and
+egress buses. A line commits when its beat 3 is decided, in cycle 9, before
+its first sum write and before its first beat enters the output queue, both
+in cycle 11.
+
+Same-sector hazard. A line takes at least four pipeline slots, so beat k of
+the next line reaches the operand mux at least four cycles after beat k of the
+line before it. By then the earlier sum has left the adders but may not yet be
+written. The operand mux picks, in this order: -0 for a miss, the newest
+matching sum in the write stage or the write buffer, or the SRAM data. The
+match is computed from addresses one cycle early, so the cycle from macro read
+data to the operand register holds only the mux. The next line's lookup reads
+the tag SRAM in the cycle in which this line commits, so a one-entry bypass
+gives it the committed entry of the same set.
+
+Banks. Beat bit 0 picks the bank, and the sum SRAM address is {way, set, beat
+bit 1}. A sum is read in cycle 6 and written in cycle 11, an odd distance, so
+a steady stream of lines never reads and writes one bank in the same cycle.
+Gaps break that, so each bank has a two-entry write buffer. Writes yield to
+reads, and the hazard unit searches the buffer. Allocating lines do not read
+and completing lines do not write.
+
+Memories
+--------
+
+============== =============== ========= ==============================================
+Memory         Macro           Per slice Word
+============== =============== ========= ==============================================
+tag way 0 to 3 fakeram_32x46   4         address = set; valid 1, window 3, tag 26,
+                                         bitmap 16
+sum bank b,    fakeram_256x128 4         address = {way, set, beat[1]}; four FP32 lanes
+half h                                   (half 0 lanes 0 to 3, half 1 lanes 4 to 7)
+============== =============== ========= ==============================================
+
+That is 128 lines a slice, 1,024 in the engine, and 64 macros. The tag holds
+the window offset bits above the hash index, so a window of up to 2^34 lines
+can be tracked and the egress can rebuild the address. Each macro sits behind
+a wrapper (``sram_tag``, ``sram_sum``) that enables it only on an access. The
+kit's Liberty for these macros is typical only, so paths through them carry a
+10% derate, and every timing figure that rests on them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+=========== ============ ======================================
+Clock       Period       Reaches
+=========== ============ ======================================
+clk_core    1.176 ns     everything but the APB slave
+clk_apb     10 ns        the APB slave and its handshake side
+=========== ============ ======================================
+
+The clocks are asynchronous. The register handshake and the reset
+synchronizers are the only crossings. Modes are ``func``, and ``shift`` with
+scan_en and test_mode at 1 and both clocks at 10 ns.
+
+Each reset pin is synchronized in its own domain by a ``sync_2ff``, for
+assertion and release alike, and the logic uses the result as a synchronous
+reset, because the kit's scan flops have no reset pin. The handshake outputs
+(ingress ready, credit valid, egress valid) are registers cleared by it, so
+they change only on a clock edge. The core reset reaches the slices through
+a register pipeline. In test_mode the synchronizers are bypassed. The reset
+lengths and what each reset alone does are in doc/interface.rst.
+
+Clock gates (ICGx1, test enable from scan_en) sit behind the ``clock_gate``
+wrapper: adder lanes and operand registers by line valid, queue entries and
+the register block. Gated registers that the synchronous reset clears get the
+reset in their gate enable.
+
+Budgets
+-------
+
+============== ====================================== ====================================
+Budget         Value                                  How it is met
+============== ====================================== ====================================
+logic a stage  about 900 ps at SS: 1,176 ps less 35   pipeline above
+               ps uncertainty, about 30 ps setup,
+               105 to 125 ps clock to output, 5% OCV
+ingress        420 ps outside, about 720 ps inside    pin straight to the port register
+egress, credit 470 ps outside, about 670 ps inside    register straight to the pin
+APB            5 ns of 10 ns
+latency        16 cycles                              14 planned
+insertion      595 ps block, 350 ps in a slice,       230 ps top plus 310 ps slice,
+               with OCV                               nominal
+skew           80 ps in a slice, 100 ps in the        55 ps and 50 ps nominal
+               block, with OCV
+utilization    50% in A0, about 52% in B0             channels at most 12 um
+SLVT           at most 28% of cells                   RVT first, LVT next, SLVT on the
+                                                      worst paths
+IR drop        3% per rail                            2.0% slice, 1.0% top
+layers         slice M1 to M6, top M1 to M7
+throughput     64 B a cycle, 54 GB/s                  eight lanes, two links a slice,
+                                                      two-line ingress buffers
+============== ====================================== ====================================
+
+The port rate is 4 x 16 B x 850 MHz = 54.4 GB/s, so the 54.0 GB/s goal asks
+for 99.3% of it, sustained. The workload behind that figure is 16 members of
+one window over the four ports, four sources a port, each member writing the
+window's lines in one common order from starts a few lines apart.
+
+Under 5% OCV at SS the late clock arrival grows by about 5% of the insertion
+and the arrivals spread by up to 5% of it, so the nominal budgets are 55 ps of
+skew in a slice, 50 ps across the block and 565 ps of insertion.
+
+Revision B0
+-----------
+
+B0 loses 4% of the slice height (7.8 um, rounded to rows) off the north edge
+of the block and of every slice. The RTL, both scan netlists, the south and
+west block pins and every slice pin stay as A0 has them. B0 starts from A0's
+stitched scan netlists at both levels, skips the flop swap and the stitching,
+and keeps scan reordering off. Because A0 keeps its macros, pins and straps
+inside B0's outline, B0 repeats placement onward in the shorter slice and top.
+Its netlists are proved equal to A0's.
