@@ -1,0 +1,118 @@
+# MODE
+# The sign-off run names the mode; a flow step may set sdc_mode instead.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {![info exists sdc_mode]} {
+  set sdc_mode func
+}
+
+# CLOCKS
+if {$sdc_mode eq "shift"} {
+  set core_period 10000.0
+} else {
+  set core_period 1176.0
+}
+set apb_period 10000.0
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_apb -period $apb_period [get_ports clk_apb]
+set_clock_uncertainty -setup 35.0 [get_clocks {clk_core clk_apb}]
+set_clock_uncertainty -hold 8.0 [get_clocks {clk_core clk_apb}]
+
+# MODE PINS
+if {$sdc_mode eq "shift"} {
+  # Shift mode holds the scan enable and the test mode high.
+  set_case_analysis 1 [get_ports scan_en]
+  # Test mode stays high through shift and bypasses both reset synchronizers.
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Functional mode holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_en]
+  # Test mode is low in functional mode, so the synchronizers drive the resets.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOUNDARY
+set_load 5.0 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set apb_edge [at_mean_arrival clk_apb]
+
+# PORT GROUPS
+set ingress_inputs [get_ports {ig?_valid ig?_data[*] ig?_addr[*] ig?_beat[*] ig?_source[*] ig?_txid[*] eg?_ready}]
+set core_outputs [get_ports {ig?_ready cr?_* eg?_valid eg?_data[*] eg?_addr[*] eg?_beat[*] eg?_window[*]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set apb_scan_input [get_ports {scan_in[9]}]
+set apb_scan_output [get_ports {scan_out[9]}]
+
+# PORT BUDGETS
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$core_edge -max 2000.0 [concat $ingress_inputs $core_scan_inputs [get_ports rst_core_n]]
+  set_input_delay {*}$core_edge -min 0.0 [concat $ingress_inputs $core_scan_inputs [get_ports rst_core_n]]
+  set_output_delay {*}$core_edge -max 2000.0 [concat $core_outputs $core_scan_outputs]
+  set_output_delay {*}$core_edge -min 0.0 [concat $core_outputs $core_scan_outputs]
+  set_input_delay {*}$apb_edge -max 2000.0 [concat $apb_inputs $apb_scan_input [get_ports rst_apb_n]]
+  set_input_delay {*}$apb_edge -min 0.0 [concat $apb_inputs $apb_scan_input [get_ports rst_apb_n]]
+  set_output_delay {*}$apb_edge -max 2000.0 [concat $apb_outputs $apb_scan_output]
+  set_output_delay {*}$apb_edge -min 0.0 [concat $apb_outputs $apb_scan_output]
+} else {
+  set_input_delay {*}$core_edge -max 420.0 [concat $ingress_inputs $core_scan_inputs [get_ports rst_core_n]]
+  set_input_delay {*}$core_edge -min 0.0 [concat $ingress_inputs $core_scan_inputs [get_ports rst_core_n]]
+  set_output_delay {*}$core_edge -max 470.0 [concat $core_outputs $core_scan_outputs]
+  set_output_delay {*}$core_edge -min 0.0 [concat $core_outputs $core_scan_outputs]
+  set_input_delay {*}$apb_edge -max 5000.0 [concat $apb_inputs [get_ports rst_apb_n]]
+  set_input_delay {*}$apb_edge -min 0.0 [concat $apb_inputs [get_ports rst_apb_n]]
+  set_input_delay {*}$apb_edge -max 420.0 $apb_scan_input
+  set_input_delay {*}$apb_edge -min 0.0 $apb_scan_input
+  set_output_delay {*}$apb_edge -max 5000.0 $apb_outputs
+  set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
+  set_output_delay {*}$apb_edge -max 470.0 $apb_scan_output
+  set_output_delay {*}$apb_edge -min 0.0 $apb_scan_output
+}
+
+# RESET INPUTS
+if {$sdc_mode eq "func"} {
+  # rst_core_n is asynchronous and reaches only the first stage of its
+  # synchronizer while test_mode is low, so its wire is bounded by one period
+  # rather than timed to clk_core.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+  # No hold check on the asynchronous core reset, for the same reason.
+  set_false_path -hold -from [get_ports rst_core_n]
+  # The arcs from rst_core_n to the gated outputs (ig ready, cr valid, eg
+  # valid) are the test_mode bypass. With test_mode low they carry nothing,
+  # but the bypass mux is merged into the output gates, so case analysis
+  # alone does not break them.
+  set_false_path -from [get_ports rst_core_n] -to $core_outputs
+  # rst_apb_n is asynchronous and reaches only its synchronizer while
+  # test_mode is low; its bound is the 5 ns APB budget plus one clk_apb half
+  # period for the wire.
+  set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_apb_n]
+  # No hold check on the asynchronous APB reset.
+  set_false_path -hold -from [get_ports rst_apb_n]
+}
+
+# CLOCK CROSSINGS
+# The APB request and the core reset copy cross through sync_2ff, and the
+# address and write data are held from before the request rises. The register
+# block reads them only two clk_core edges after the request is seen, so the
+# decode from the held address to the read data register is bounded by 2000
+# ps, inside those two periods.
+set_max_delay 2000.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+# The acknowledge and the core-ready flag cross through sync_2ff, and the read
+# data is held until the acknowledge is seen in clk_apb. One clk_core period
+# bounds these wires, far inside the two clk_apb periods of the synchronizer.
+set_max_delay 1176.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+# No hold check between the asynchronous clocks; the synchronizers take care of it.
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
+# As above, from clk_core to clk_apb.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

@@ -1,0 +1,219 @@
+Floorplan, grid, clock and scan
+===============================
+
+The engine is laid out as one row of eight hardened slices along the north
+edge of ``mre_top`` and a spine of top-level logic under them. Every slice
+pin is on the slice's south edge, facing the spine, so the top routes to the
+slices only from below and crosses them on M7 alone. This note gives the
+sizes we build A0 with, how each was found, and what B0 keeps from A0.
+
+The figures below are from the first synthesis of each level. The floorplan
+stage derives them again from every new netlist, so they follow the RTL.
+
+Slice outline
+-------------
+
+The core is the synthesized area over the planned utilization of 50%,
+counted as cells and macros over the core. Flops that take a scan flop after
+the floorplan are counted at the scan flop's size.
+
+======================================= ===============
+Quantity                                Value
+======================================= ===============
+standard cells after synthesis          3,387 um2
+growth from the scan swap               490 um2
+macros (4 x 1,404.5 + 4 x 68.1 um2)     5,890 um2
+core at 50%                             19,533 um2
+core (733 rows, 1,828 sites)            98.71 x 197.91 um
+die, with a 1.08 um margin all round    100.87 x 200.07 um
+======================================= ===============
+
+The height is the larger of two figures. A 2:1 core of that area is
+197.7 um tall. The macro column must also fit below B0's north edge with its
+halo, so B0's core top, 1.08 um plus the A0 rows less the strip, must be at
+least 186 + 2 um. That gives 722 rows and does not bind here. The width then
+follows from the area. The 1.08 um margin keeps the M5 straps clear of the
+M3 and M5 signal pins on the south edge.
+
+Revision B0 loses 4% of the slice height, 30 rows (8.10 um), off the north
+edge. Its core is 703 rows tall, its top at 190.89 um, above the macro
+ceiling and halo at 188 um. With the same cells B0's utilization rises to
+about 52%.
+
+Slice macros
+------------
+
+The fakeram LEFs put every signal pin on the macro's west edge in R0 (M4),
+with the read data in the lowest 37 um of the 84 um sum macro and the
+address, enables and clock in its top 6 um. Orientation is chosen from that.
+
+================= ========= ======= ============ ==========================
+Macro             Place     Orient  Lower edge   Pins face
+================= ========= ======= ============ ==========================
+sum bank 0 half 0 west      R180    14.04 um     east, read data at the top
+sum bank 1 half 0 west      MY      101.79 um    east, read data at the bottom
+sum bank 0 half 1 east      MX      14.04 um     west, read data at the top
+sum bank 1 half 1 east      R0      101.79 um    west, read data at the bottom
+tag way 0 to 3    south row MY R0   14.04 um     in pairs, across a channel
+================= ========= ======= ============ ==========================
+
+- The two columns are flush with the core edge, so no short rows are left
+  beside them. Their read data pins meet at the middle of each column, around
+  y = 100 um, where the adder lanes of that half are placed.
+- The tag macros stand in two facing pairs about the slice's centre line with
+  an 8 um routing channel between the pins of each pair. The lookup and the
+  input queues sit above and below them.
+- Every macro lies between y = 14 and 186 um. The 14 um band at the south
+  edge holds the input and output queue registers next to the pins.
+- Rows are cut 2 um around every macro, and pieces under 14 um wide are
+  dropped because they could get no tap.
+
+Slice pins
+----------
+
+All 601 signal pins are on the south edge, on M3 and M5, at least two tracks
+apart. Each group faces its partner in the spine.
+
+================================ ====================== ==========================
+Group                            Edge share (west = 0)  Partner at the top
+================================ ====================== ==========================
+lk0_*                            0.03 to 0.33           link register 0 under the slice
+so_*                             0.35 to 0.48           egress merge
+clk_core                         0.50                   clock trunk
+rst_core_n, st_*, sw_*, scan     0.52 to 0.65           tracker, register block, reset pipeline
+lk1_*                            0.67 to 0.97           link register 1 under the slice
+================================ ====================== ==========================
+
+A0 writes the pin places to ``pins.tcl`` and B0 places its pins from that
+file, so both revisions have the same pins.
+
+Top outline
+-----------
+
+========================================== ===============
+Quantity                                   Value
+========================================== ===============
+slice row (8 x 100.87 + 7 x 10 um)         876.98 um
+core width, on the site grid               877.01 um
+spine (163 rows)                           44.01 um
+core height (spine and slice)              244.08 um
+die                                        879.17 x 246.24 um
+outline                                    3.57 : 1
+========================================== ===============
+
+- The channels between slices are 10 um, under the 12 um limit. They get no
+  rows, because a piece that narrow can take no tap.
+- The spine carries about 1,300 horizontal wires at its busiest point. In
+  44 um there are 916 tracks on M4 and 687 on M6. The M6 straps take 2 x
+  0.384 um in every 5.4 um, so about 590 M6 tracks are free, and M4 and M6
+  give 1,506 against the 1,300 wires (86%). M2 adds 1,141 tracks, which the
+  spine's cells share. We start at 44 um and widen toward 50 um if global
+  routing overflows there.
+- B0 takes the same strip off the north edge of the top. The slices keep
+  their south edges, so every south and west pin of the block stays put.
+
+Top pins
+--------
+
+================================ ================================================
+Pins                             Place
+================================ ================================================
+ig0 to ig3 with cr0 to cr3       south edge, middle third, each credit port beside its ingress port
+clk_core, rst_core_n             south edge, at mid-edge
+eg0, eg1                         south edge, under the merges at slice boundaries 1/2 and 5/6
+apb_*                            west edge, 2 to 27 um
+clk_apb, rst_apb_n, scan ports   west edge, 27 to 39 um
+================================ ================================================
+
+No pin is on the north or east edge.
+
+Power grid
+----------
+
+========== ======================================= =========================
+Layer      Slice                                   Top
+========== ======================================= =========================
+M1, M2     rails on the rows                       rails on the spine's rows
+M5         0.12 um straps, 5.4 um pitch            0.12 um straps, 5.4 um pitch, spine only
+M6         0.288 um straps, 5.4 um pitch, pins     0.288 um straps, 5.4 um pitch, spine only
+M7                                                 0.544 um straps, 10.8 um pitch, pins
+========== ======================================= =========================
+
+- The slice's M5 straps cross the macros and drop onto their M4 rails.
+- The slice's M6 straps are its supply pins. Only the 35 pairs below B0's
+  north edge are drawn, so the top joins the same pins in both revisions. The
+  rows above them in A0 are fed by the M5 straps.
+- The top's M7 straps cross every slice and join its M6 pins. Their V6 cuts
+  stand 0.08 um apart, because the kit's tighter default breaks the V6
+  spacing rule.
+- The static drop limit is 2.0% in the slice and 1.0% at the top. The grid
+  is not yet analysed for drop.
+
+Clock
+-----
+
+clk_core enters at the middle of the south edge. The top builds a balanced
+trunk along the spine to every slice's clock pin, and each slice builds its
+own tree from its south-middle pin. The budgets hold under 5% OCV at SS.
+
+================== ========= ========================= =========
+Budget             Limit     With 5% OCV               Nominal
+================== ========= ========================= =========
+block insertion    595 ps    x 1.05                    565 ps (230 top + 310 slice)
+slice insertion    350 ps    x 1.05                    333 ps, planned 310 ps
+slice skew         80 ps     +10% of 250 ps branches   55 ps
+block skew         100 ps    +10% of 500 ps branches   50 ps
+================== ========= ========================= =========
+
+OCV spreads two sinks by 5% late on one branch and 5% early on the other,
+below the last buffer they share. In a slice the branches below the common
+trunk are about 250 ps deep, across the block about 500 ps. The tree is not
+built in this pass, so these are targets only.
+
+Scan
+----
+
+Every flop but the synchronizer stages is swapped for SDFH after the
+floorplan. SDFH has only QN, like the DFFHQN that synthesis maps to, so the
+swap changes no logic, and the chains invert at every flop.
+
+- Slice: 8 chains of 839 or 840 flops (6,716 in all), stitched by location
+  after the first global placement. The flops are cut into eight vertical
+  bands of equal count, and each chain runs up the western half of its band
+  and back down the eastern half, so that it starts and ends at the south
+  edge. The RTL ties scan_out low. The stitch puts an AND with test_mode in
+  front of each scan_out, so the outputs stay low in functional mode.
+- Top: chains 0 to 7 run from the west pins through u_slice0 to u_slice7 in
+  order, as the RTL connects them. Chain 8 holds the top's clk_core flops
+  (about 18,400) and chain 9 its clk_apb flops (80), each a loop out from the west
+  edge along the spine and back.
+- The ten sync_2ff stages are plain flops on no chain, so no chain can end on
+  a synchronizer's first stage.
+
+Port budgets of the slice
+-------------------------
+
+The slice's port delays follow the top's pipeline. The top's link register
+(cycle 3) sits under the slice and launches with the slice's own flops. The
+status, line output and sweep signals run to registers in the middle of the
+spine, up to about 400 um away. At SS a kit flop gives about 100 ps from clock
+to output into a few fF, and 400 um of buffered wire takes about 220 ps.
+
+=========================== ======= ======== ==================================================
+Ports                       Dir     Max      Derivation
+=========================== ======= ======== ==================================================
+lk0_*, lk1_* (not credit)   in      200 ps   100 ps clock to output, up to 50 um of wire and one
+                                             buffer (35 ps), 5% OCV, about 50 ps for placement
+rst_core_n, so_credit,      in      450 ps   100 ps clock to output, 220 ps for 400 um, 5% OCV,
+st_credit, sw_*, scan                        about 100 ps for detours in the spine
+lk*_credit, st_*, sw_done,  out     650 ps   400 um (220 ps), 25 ps setup and OCV at the far
+sw_count, so_*                               register, with twice that kept for the spine; the
+                                             slice keeps 491 ps for 100 ps clock to output and
+                                             its route to the pin
+every port, shift mode      in, out 2,000 ps the top's shift budget
+=========================== ======= ======== ==================================================
+
+Every minimum delay is 0, the worst case for hold at both levels. The
+delays count from the mean clock arrival at the slice's registers, and the
+driver (BUFx4) and load (5 fF) are those of the top's limits. The slice
+keeps 1,176 - 35 - 200 = 941 ps from a link pin to its first register.

@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] settings.tcl]
+open_previous 5_grid
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# TAPS
+# Rows are cut around the macros with a halo, and pieces too short for a
+# tap are dropped.
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level eq "mre_slice"} {
+
+  # SLICE GRID
+  # M6 straps are the block pins. Only those below B0's north edge are drawn,
+  # so that the top joins the same pins in both revisions; the M5 straps feed
+  # the rows above them in A0.
+  set core [$block getCoreArea]
+  set core_y0 [expr {double([$core yMin]) / $dbu}]
+  set core_y1 [expr {double([$core yMax]) / $dbu}]
+  source $build/outline.tcl
+  set b0_top [expr {$rev eq "a0" ? $core_y1 - $strip_rows * $row_height : $core_y1}]
+  set m6_pitch 5.4
+  set m6_offset 0.513
+  set m6_sets [expr {int(floor(($b0_top - $core_y0 - $m6_offset - 0.768) / $m6_pitch)) + 1}]
+
+  define_pdn_grid -name slice -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset \
+    -number_of_straps $m6_sets
+  add_pdn_connect -grid slice -layers {M1 M2}
+  add_pdn_connect -grid slice -layers {M2 M5}
+  add_pdn_connect -grid slice -layers {M5 M6}
+
+  # SRAM GRIDS
+  # The slice's M5 straps cross every macro and drop onto its M4 rails.
+  define_pdn_grid -name sram -macro -cells $sram_masters -halo [list $macro_halo $macro_halo] \
+    -voltage_domains CORE
+  add_pdn_connect -grid sram -layers {M4 M5}
+
+} else {
+
+  # TOP GRID
+  # M7 straps cover the whole block and are its supply pins. M5 and M6 feed
+  # the spine's rows and stop at the slices, whose own M6 pins the M7 straps
+  # cross. V6 cuts are spread to 0.08 um to keep the kit's V6 spacing.
+  define_pdn_grid -name top -voltage_domains CORE -pins M7
+  add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid top -layers {M1 M2}
+  add_pdn_connect -grid top -layers {M2 M5}
+  add_pdn_connect -grid top -layers {M5 M6}
+  add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+  # SLICE GRIDS
+  define_pdn_grid -name slices -macro -cells mre_slice -voltage_domains CORE
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 5_grid

@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] settings.tcl]
+open_previous 4_pins
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  return $names
+}
+
+# A group of ports on one stretch of an edge, given as shares of its length.
+proc pin_group {edge from to patterns} {
+  set length [expr {$edge in {top bottom} ? $::die_width : $::die_height}]
+  set begin [format %.3f [expr {$from * $length}]]
+  set end [format %.3f [expr {$to * $length}]]
+  set names [port_names $patterns]
+  set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
+  set_io_pin_constraint -pin_names $names -group -order
+}
+
+# CLOCK PIN
+# At mid-edge in both revisions; the die keeps its width.
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2.0}] 0] -force_to_die_boundary
+if {$level eq "mre_top"} {
+  place_pin -pin_name rst_core_n -layer M5 -location [list [expr {$die_width / 2.0 + 2.0}] 0] -force_to_die_boundary
+}
+
+if {$rev ne "a0"} {
+
+  # FROZEN PINS
+  # Every south and west pin of B0 stands where A0 put it.
+  source $build/../a0/pins.tcl
+
+} elseif {$level eq "mre_slice"} {
+
+  # SOUTH EDGE
+  # Link 0 faces its link register under the west half of the slice and link 1
+  # the east half. The line output and the control group flank the clock.
+  set link_ports {valid data[*] source[*] beat[*] set[*] tag[*] window[*] mask[*] port[*] txid[*] abort credit}
+  pin_group bottom 0.03 0.33 [lmap name $link_ports {string cat lk0_ $name}]
+  pin_group bottom 0.35 0.48 {so_valid so_data[*] so_beat[*] so_set[*] so_tag[*] so_window[*] so_credit}
+  pin_group bottom 0.52 0.65 {rst_core_n st_* sw_* scan_en test_mode scan_in[*] scan_out[*]}
+  pin_group bottom 0.67 0.97 [lmap name $link_ports {string cat lk1_ $name}]
+  place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
+    -exclude left:* -exclude right:* -exclude top:* -write_pin_placement $build/pins.tcl
+
+} else {
+
+  # SOUTH EDGE
+  # Ingress ports and their credit returns fill the middle third, two each
+  # side of the clock. Each egress port sits under its merge, at the slice
+  # boundary 1/2 or 5/6.
+  set slice_pitch [expr {($die_width - 2 * $core_margin + $slice_channel) / 8.0}]
+  set merge0 [expr {($core_margin + 2 * $slice_pitch - $slice_channel / 2.0) / $die_width}]
+  set merge1 [expr {($core_margin + 6 * $slice_pitch - $slice_channel / 2.0) / $die_width}]
+  set third [expr {1.0 / 3.0}]
+  set port_share [expr {$third / 4.0}]
+  for {set port 0} {$port < 4} {incr port} {
+    set from [expr {$third + $port * $port_share + ($port >= 2 ? 0.004 : 0.0)}]
+    set to [expr {$from + $port_share - 0.004}]
+    set split [expr {$from + 0.86 * ($to - $from)}]
+    pin_group bottom $from $split "ig${port}_*"
+    pin_group bottom $split $to "cr${port}_*"
+  }
+  foreach merge [list $merge0 $merge1] port {0 1} {
+    pin_group bottom [expr {$merge - 0.04}] [expr {$merge + 0.04}] "eg${port}_*"
+  }
+  # WEST EDGE
+  # APB, its clock and reset, and the scan ports stay in the lowest 40 um,
+  # beside the APB slave at the west end of the spine.
+  set west_top [expr {39.0 / $die_height}]
+  pin_group left [expr {2.0 / $die_height}] [expr {0.7 * $west_top}] {apb_*}
+  pin_group left [expr {0.7 * $west_top}] $west_top {clk_apb rst_apb_n scan_en test_mode scan_in[*] scan_out[*]}
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+    -exclude right:* -exclude top:* -exclude left:40-[format %.3f $die_height] \
+    -write_pin_placement $build/pins.tcl
+}
+
+save_stage 4_pins

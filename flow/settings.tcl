@@ -1,0 +1,106 @@
+# SESSION
+set level $::env(FLOW_LEVEL)
+set rev $::env(FLOW_REV)
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_PLATFORM)
+set sdc_file $::env(FLOW_SDC)
+set sdc_mode func
+set_thread_count $::env(FLOW_THREADS)
+set dont_use_cells $::env(FLOW_DONT_USE)
+
+# KIT
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set sram_masters {fakeram_256x128 fakeram_32x46}
+
+# FLOORPLAN
+set core_margin 1.08                  ;# 4 rows, 20 sites
+set macro_halo 2.0
+set row_min_width 14.0                ;# shorter rows beside macros get no tap
+if {$level eq "mre_slice"} {
+  set target_util 0.50
+  set macro_floor 14.0                ;# lowest macro edge, above the south band
+  set macro_ceiling 186.0             ;# highest macro edge, inside B0
+} else {
+  set slice_channel 10.0
+  set spine_rows 163                  ;# 44.0 um
+  set north_margin 1.08
+}
+set strip_share 0.04                  ;# B0 loses this share of the slice height
+
+# ROUTING
+if {$level eq "mre_slice"} {
+  set top_layer M6
+} else {
+  set top_layer M7
+}
+set bottom_layer M2
+
+# SCAN
+set scan_chains_slice 8
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_skip_patterns {*.stage1$* *.stage2$*}   ;# sync_2ff stages stay plain flops
+
+# PLACEMENT
+set place_density 0.62
+
+proc read_views {} {
+  foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+  foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+}
+
+proc read_timing {} {
+  uplevel #0 [list source $::sdc_file]
+  source $::platform/setRC.tcl
+}
+
+proc open_stage {stage} {
+  foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+  read_db $::build/$stage.odb
+  read_timing
+}
+
+# B0 starts from A0's stitched netlist, so it has no swap or stitch.
+if {$rev eq "a0"} {
+  set stages {2_floorplan 3_macros 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_place}
+} else {
+  set stages {2_floorplan 3_macros 4_pins 5_grid 7_global_place 9_place}
+}
+
+proc open_previous {stage} {
+  open_stage [lindex $::stages [expr {[lsearch -exact $::stages $stage] - 1}]]
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+}
+
+proc scan_skipped {name} {
+  foreach pattern $::scan_skip_patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc rows_of {length} {
+  expr {int(ceil($length / $::row_height - 1e-6))}
+}
+
+proc sites_of {length} {
+  expr {int(ceil($length / $::site_width - 1e-6))}
+}
+
+# Half and bank of a sum SRAM from its instance name.
+proc sum_half_bank {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {bank\[?_?(\d)\]?.*half\[?_?(\d)\]?} $name -> bank half]} {
+    return [list $half $bank]
+  }
+  if {[regexp {g_sum\[(\d)\]} $name -> index]} {
+    return [list [expr {$index / 2}] [expr {$index % 2}]]
+  }
+  error "no half and bank in sum SRAM name $name"
+}

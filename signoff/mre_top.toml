@@ -1,0 +1,61 @@
+include = "signoff/mre_top.limits.toml"
+name = "mre_top-$rev"
+design = "designs/mre_top.json"
+
+[vars]
+rev = "a0"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_top.sdc"]
+
+[files]
+synth = "build/mre_top/$rev/synth.v"
+def = "build/mre_top/$rev/final.def"
+gds = "build/mre_top/$rev/final.gds"
+
+[[macro]]
+name = "mre_slice"
+lef = "build/mre_slice/$rev/mre_slice.lef"
+gds = "build/mre_slice/$rev/final.gds"
+lib = { slow = "build/mre_slice/$rev/mre_slice_SS.lib", typical = "build/mre_slice/$rev/mre_slice_TT.lib", fast = "build/mre_slice/$rev/mre_slice_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 8 and 9 after global placement; the RTL ties scan_out[9:8] low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the first stage of its own sync_2ff while test_mode is low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so in shift the pins drive the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "four-phase APB handshake: the request enters clk_core, the acknowledge and the core-ready flag enter clk_apb, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata", "u_regs.response_data", "u_regs.response_error"]
+reason = "held stable from before the request rises until after the acknowledge is seen, so each is sampled only behind a synchronized handshake edge"
