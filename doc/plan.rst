@@ -50,7 +50,7 @@ Slice:
 - Lookup: four tag SRAMs (one per way), the 4-way compare, allocation, the
   bitmap update, the decision of each line, its commit, and the clear and
   window sweeps.
-- Sum store: four sum SRAMs as two banks, with a two-entry write buffer per
+- Sum store: four sum SRAMs as two banks, with a one-entry write buffer per
   bank.
 - Hazard unit: the same-sector compare and the operand mux.
 - Eight FP32 adder lanes (BF16 plus FP32, round to nearest even) in three
@@ -124,9 +124,17 @@ gives it the committed entry of the same set.
 Banks. Beat bit 0 picks the bank, and the sum SRAM address is {way, set, beat
 bit 1}. A sum is read in cycle 6 and written in cycle 11, an odd distance, so
 a steady stream of lines never reads and writes one bank in the same cycle.
-Gaps break that, so each bank has a two-entry write buffer. Writes yield to
-reads, and the hazard unit searches the buffer. Allocating lines do not read
-and completing lines do not write.
+Gaps break that, so each bank has a write buffer. Writes yield to reads, and
+the hazard unit searches the buffer. Allocating lines do not read and
+completing lines do not write.
+
+The architecture asked for two buffer entries a bank. One is enough, and we
+build one: the slice issues a line's beats on consecutive cycles (a line with
+gaps is replayed whole), beat bit 0 alternates across lines too, and only
+committed lines write, so reads of one bank and writes of one bank each come at
+least two cycles apart. A parked write therefore always drains in the next
+cycle. Assertions in the sum store check that a parked write never meets
+another write or a read of its bank.
 
 Memories
 --------

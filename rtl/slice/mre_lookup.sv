@@ -20,6 +20,7 @@ module mre_lookup
   input  logic [15:0]  s6_mask,
   output logic         line_hit,
   output logic [1:0]   line_way,
+  output logic [3:0]   line_ways,      // one-hot way of a hit
   output logic         commit,
   output logic         commit_write,
   output logic         commit_out,
@@ -128,7 +129,8 @@ module mre_lookup
   end
 
   assign line_hit = first ? hit : state_hit;
-  assign line_way = first ? (hit ? hit_index : free_index) : state_way;
+  assign line_way  = first ? (hit ? hit_index : free_index) : state_way;
+  assign line_ways = first ? hit_way : 4'b1 << state_way;
 
   // DECISION AT BEAT 3
   logic last;

@@ -47,7 +47,7 @@ module mre_slice
   output logic [1:0]   st_port,
   output logic [3:0]   st_source,
   output logic [3:0]   st_txid,
-  output logic [1:0]   st_status,
+  output logic         st_retry,
   output logic [2:0]   st_window,
   input  logic         st_credit,
 
@@ -177,6 +177,7 @@ module mre_slice
   // LOOKUP
   logic       line_hit;
   logic [1:0] line_way;
+  logic [3:0] line_ways;
   logic       commit;
   logic       commit_write;
   logic       commit_out;
@@ -202,6 +203,7 @@ module mre_slice
     .s6_mask         (s6_header.mask),
     .line_hit        (line_hit),
     .line_way        (line_way),
+    .line_ways       (line_ways),
     .commit          (commit),
     .commit_write    (commit_write),
     .commit_out      (commit_out),
@@ -239,7 +241,7 @@ module mre_slice
     .st_port     (st_port),
     .st_source   (st_source),
     .st_txid     (st_txid),
-    .st_status   (st_status),
+    .st_retry    (st_retry),
     .st_window   (st_window)
   );
 
@@ -271,11 +273,8 @@ module mre_slice
   );
 
   // SUM STORE
-  logic [255:0] read_data      [2];
-  logic [1:0]   buffer_valid   [2];
-  logic         buffer_older   [2];
-  logic [7:0]   buffer_address [2][2];
-  logic [255:0] buffer_data    [2][2];
+  logic [255:0] read_data   [2];
+  logic [255:0] buffer_data [2];
   logic [255:0] sum;
 
   mre_sum_store u_sum_store (
@@ -290,9 +289,6 @@ module mre_slice
     .write_address  ({sector11.way, sector11.set, sector11.beat[1]}),
     .write_data     (sum),
     .read_data      (read_data),
-    .buffer_valid   (buffer_valid),
-    .buffer_older   (buffer_older),
-    .buffer_address (buffer_address),
     .buffer_data    (buffer_data)
   );
 
@@ -300,20 +296,19 @@ module mre_slice
   logic [255:0] operand;
 
   mre_hazard u_hazard (
-    .clk            (clk_core),
-    .line_hit       (line_hit),
-    .sector         (s6_sector),
-    .write10        (write10),
-    .sector10       (sector10),
-    .write11        (write11),
-    .sector11       (sector11),
-    .buffer_valid   (buffer_valid),
-    .buffer_older   (buffer_older),
-    .buffer_address (buffer_address),
-    .read_data      (read_data),
-    .stage_data     (sum),
-    .buffer_data    (buffer_data),
-    .operand        (operand)
+    .clk         (clk_core),
+    .line_hit    (line_hit),
+    .line_ways   (line_ways),
+    .set         (s6_header.set),
+    .beat        (s6_beat),
+    .write10     (write10),
+    .sector10    (sector10),
+    .write11     (write11),
+    .sector11    (sector11),
+    .read_data   (read_data),
+    .stage_data  (sum),
+    .buffer_data (buffer_data),
+    .operand     (operand)
   );
 
   // ADDER LANES AND ROUNDING

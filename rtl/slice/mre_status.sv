@@ -1,4 +1,4 @@
-// Status return to the credit tracker, with its two credits.
+// Status return to the credit tracker, with its four credits.
 module mre_status (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,22 +22,22 @@ module mre_status (
   output logic [1:0]   st_port,
   output logic [3:0]   st_source,
   output logic [3:0]   st_txid,
-  output logic [1:0]   st_status,
+  output logic         st_retry,
   output logic [2:0]   st_window
 );
 
   // TOKENS
   // A line takes a token when it starts, so that its status always finds a
   // credit. A squashed or aborted line gives its token back.
-  logic [1:0] tokens;
+  logic [2:0] tokens;
 
-  assign token_ready = tokens != 2'd0;
+  assign token_ready = tokens != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tokens <= 2'd2;
+      tokens <= 3'd4;
     end else begin
-      tokens <= tokens - {1'b0, line_start} + {1'b0, squash} + {1'b0, abort_line} + {1'b0, st_credit};
+      tokens <= tokens - {2'b0, line_start} + {2'b0, squash} + {2'b0, abort_line} + {2'b0, st_credit};
     end
   end
 
@@ -63,11 +63,11 @@ module mre_status (
     st_port   <= port;
     st_source <= source;
     st_txid   <= txid;
-    st_status <= {1'b0, retry};
+    st_retry  <= retry;
     st_window <= window;
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) tokens <= 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) tokens <= 3'd4);
 
 endmodule

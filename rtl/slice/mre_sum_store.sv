@@ -1,4 +1,4 @@
-// Partial sum store of two banks, each of two macros and a write buffer.
+// Partial sum store of two banks, each of two macros and a one-entry write buffer.
 module mre_sum_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -15,77 +15,59 @@ module mre_sum_store (
   input  logic [7:0]   write_address,
   input  logic [255:0] write_data,
 
-  // TO THE HAZARD UNIT
-  output logic [255:0] read_data      [2],
-  output logic [1:0]   buffer_valid   [2],
-  output logic         buffer_older   [2],
-  output logic [7:0]   buffer_address [2][2],
-  output logic [255:0] buffer_data    [2][2]
+  // TO THE OPERAND MUX
+  output logic [255:0] read_data   [2],
+  output logic [255:0] buffer_data [2]
 );
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic       bank_read;
-    logic       bank_write;
-    logic       drain;
-    logic       direct;
-    logic       push;
-    logic       drain_slot;
-    logic       push_slot;
-    logic [7:0] address;
+    logic         bank_read;
+    logic         bank_write;
+    logic         buffer_valid;
+    logic         push;
+    logic         direct;
+    logic [7:0]   buffer_address;
+    logic [255:0] buffer_entry;
+    logic [7:0]   address;
     logic [255:0] data;
 
     // BANK ARBITRATION
-    // A read always takes the bank. Writes drain from the buffer oldest
-    // first, and a new write goes straight to the macro only when the buffer
-    // is empty, so writes to one sector land in order.
+    // Reads of one bank, and writes of one bank, are each at least two
+    // cycles apart, so a write that meets a read is parked for one cycle
+    // and always drains in the next, which has no read of the bank.
     assign bank_read  = read && read_bank == b;
     assign bank_write = write && write_bank == b;
-    assign drain      = !bank_read && (|buffer_valid[b]);
-    assign direct     = !bank_read && !(|buffer_valid[b]) && bank_write;
-    assign push       = bank_write && (bank_read || (|buffer_valid[b]));
-    assign drain_slot = (&buffer_valid[b]) ? buffer_older[b] : buffer_valid[b][1];
-    assign push_slot  = !buffer_valid[b][0] ? 1'b0 : !buffer_valid[b][1] ? 1'b1 : drain_slot;
+    assign push       = bank_write && bank_read;
+    assign direct     = bank_write && !bank_read;
 
-    assign address = bank_read ? read_address : drain ? buffer_address[b][drain_slot] : write_address;
-    assign data    = drain ? buffer_data[b][drain_slot] : write_data;
+    assign address = bank_read ? read_address : buffer_valid ? buffer_address : write_address;
+    assign data    = buffer_valid ? buffer_entry : write_data;
 
     // BUFFER STATE
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        buffer_valid[b] <= 2'b0;
-        buffer_older[b] <= 1'b0;
+        buffer_valid <= 1'b0;
       end else begin
-        for (int s = 0; s < 2; s++) begin
-          buffer_valid[b][s] <= (buffer_valid[b][s] && !(drain && drain_slot == 1'(s))) || (push && push_slot == 1'(s));
-        end
-        if (push) begin
-          buffer_older[b] <= !push_slot;
-        end
+        buffer_valid <= push;
       end
     end
 
-    // BUFFER ENTRIES
-    for (genvar s = 0; s < 2; s++) begin : g_entry
-      logic entry_clk;
+    // BUFFER ENTRY
+    logic entry_clk;
 
-      clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (push && push_slot == s),
-        .scan_en   (scan_en),
-        .clk_gated (entry_clk)
-      );
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push),
+      .scan_en   (scan_en),
+      .clk_gated (entry_clk)
+    );
 
-      logic [7:0]   address_entry;
-      logic [255:0] data_entry;
-
-      always_ff @(posedge entry_clk) begin
-        address_entry <= write_address;
-        data_entry    <= write_data;
-      end
-
-      assign buffer_address[b][s] = address_entry;
-      assign buffer_data[b][s]    = data_entry;
+    always_ff @(posedge entry_clk) begin
+      buffer_address <= write_address;
+      buffer_entry   <= write_data;
     end
+
+    assign buffer_data[b] = buffer_entry;
 
     // MACROS
     // Half 0 holds lanes 0 to 3 and half 1 lanes 4 to 7.
@@ -93,7 +75,7 @@ module mre_sum_store (
       sram_sum u_sum (
         .clk        (clk),
         .read       (bank_read),
-        .write      (drain || direct),
+        .write      (buffer_valid || direct),
         .address    (address),
         .write_data (data[128*h +: 128]),
         .read_data  (read_data[b][128*h +: 128])
@@ -101,7 +83,10 @@ module mre_sum_store (
     end
 
     // ASSERTIONS
-    assert property (@(posedge clk) disable iff (!rst_n) !push || !(&buffer_valid[b]) || drain);
+    // The parked write reaches its macro before the next write of the bank,
+    // and never meets a second read.
+    assert property (@(posedge clk) disable iff (!rst_n) !(buffer_valid && bank_write));
+    assert property (@(posedge clk) disable iff (!rst_n) !(buffer_valid && bank_read));
   end
 
 endmodule
