@@ -35,7 +35,6 @@
     "files": [
       "rtl/common/sync_2ff.sv",
       "rtl/top/mre_reset.sv",
-      "rtl/top/mre_window_table.sv",
       "rtl/top/mre_ingress.sv",
       "rtl/top/mre_arbiter.sv",
       "rtl/top/mre_link_mux.sv",

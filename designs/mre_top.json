@@ -18,7 +18,6 @@
     "rtl/slice/mre_output_queue.sv",
     "rtl/slice/mre_slice.sv",
     "rtl/top/mre_reset.sv",
-    "rtl/top/mre_window_table.sv",
     "rtl/top/mre_ingress.sv",
     "rtl/top/mre_arbiter.sv",
     "rtl/top/mre_link_mux.sv",
@@ -30,14 +29,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mre_tb",
-    "files": ["model/mre_model.sv", "tb/mre_tb.sv"],
+    "files": [
+      "model/mre_model.sv",
+      "tb/mre_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -59,9 +79,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/mre_model.sv",
-  "macros": ["mre_slice", "fakeram_32x46", "fakeram_256x128"],
+  "macros": [
+    "mre_slice",
+    "fakeram_32x46",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mre_top.sdc"]},
-  "goal": {"figure": "bench_ingress_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mre_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

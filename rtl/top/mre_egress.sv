@@ -4,12 +4,13 @@ module mre_egress #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             stop_n,
   input  logic             scan_en,
 
-  // REGISTER WRITE BUS
+  // BASE WRITE BUS
   input  logic             write_valid,
   input  logic [2:0]       write_window,
-  input  logic [2:0]       write_field,
+  input  logic             write_high,      // base bits 57:32 rather than 31:0
   input  logic [31:0]      write_data,
 
   // SLICE OUTPUTS
@@ -33,18 +34,15 @@ module mre_egress #(
   output logic [7:0]       window_busy
 );
 
-  localparam logic [2:0] FieldBaseLow  = 3'd0;
-  localparam logic [2:0] FieldBaseHigh = 3'd1;
-
   // WINDOW BASES
   logic [7:0][57:0] window_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_base <= '0;
-    end else if (write_valid & (write_field == FieldBaseLow)) begin
+    end else if (write_valid & !write_high) begin
       window_base[write_window][31:0] <= write_data;
-    end else if (write_valid & (write_field == FieldBaseHigh)) begin
+    end else if (write_valid & write_high) begin
       window_base[write_window][57:32] <= write_data[25:0];
     end
   end
@@ -170,21 +168,26 @@ module mre_egress #(
 
   // EGRESS OUTPUT REGISTER
   always_ff @(posedge clk) begin
+    if (!stop_n | !rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= active ? beat_ready : start_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       active         <= 1'b0;
       current        <= 2'd0;
       next_beat      <= 2'd0;
       priority_slice <= 2'd0;
-      out_valid      <= 1'b0;
     end else if (load) begin
       if (active) begin
-        out_valid <= beat_ready;
         if (beat_ready) begin
           active    <= next_beat != 2'd3;
           next_beat <= next_beat + 2'd1;
         end
       end else begin
-        out_valid <= start_found;
         if (start_found) begin
           active         <= 1'b1;
           current        <= start_slice;

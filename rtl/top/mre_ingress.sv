@@ -2,6 +2,7 @@
 module mre_ingress (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             stop_n,
   input  logic             scan_en,
   input  logic             init_done,
 
@@ -14,10 +15,10 @@ module mre_ingress (
   input  logic [3:0]       in_source,
   input  logic [3:0]       in_txid,
 
-  // WINDOW TABLE
+  // WINDOW REGISTERS
   input  logic [7:0]       window_enable,
   input  logic [7:0][57:0] window_base,
-  input  logic [7:0][58:0] window_limit,
+  input  logic [7:0][33:0] window_size,
   input  logic [7:0][15:0] window_mask,
 
   // TRACKER
@@ -25,14 +26,11 @@ module mre_ingress (
   output logic [3:0]       credit_source,
   output logic [2:0]       credit_window,
   input  logic             credit_ok,
-  output logic             drop_valid,
-  output logic [1:0]       drop_kind,       // 0 no window, 1 not a member, 2 no credit
-  output logic [3:0]       drop_source,
-  output logic [3:0]       drop_txid,
-  output logic             abort_valid,
-  output logic [3:0]       abort_source,
-  output logic [3:0]       abort_txid,
-  output logic [2:0]       abort_window,
+  output logic             error_valid,
+  output logic [1:0]       error_kind,      // 0 no window, 1 not a member, 2 no credit, 3 aborted
+  output logic [3:0]       error_source,
+  output logic [3:0]       error_txid,
+  output logic [2:0]       error_window,
 
   // ARBITER
   input  logic [7:0]       slice_available,
@@ -84,6 +82,7 @@ module mre_ingress (
   logic        line_open;
   logic        line_kept;
   logic        line_slot;
+  logic [1:0]  line_drop;
   logic [1:0]  line_next;
   logic [57:0] line_addr;
   logic [3:0]  line_source;
@@ -111,11 +110,13 @@ module mre_ingress (
   logic [7:0]       window_first;
   logic [7:0]       window_member;
   logic [7:0][58:0] window_offset;  // with the borrow on top
+  logic [7:0]       window_inside;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       window_offset[w] = {1'b0, port_addr} - {1'b0, window_base[w]};
-      window_hit[w]    = window_enable[w] & !window_offset[w][58] & ({1'b0, port_addr} < window_limit[w]);
+      window_inside[w] = (window_offset[w][58:34] == 25'd0) & (window_offset[w][33:0] < window_size[w]);
+      window_hit[w]    = window_enable[w] & window_inside[w];
       window_member[w] = window_mask[w][port_source];
     end
   end
@@ -161,16 +162,17 @@ module mre_ingress (
   assign accept         = credit_request & credit_ok;
 
   // ERROR STATUSES
-  assign drop_valid  = first_beat & !accept;
-  assign drop_kind   = !match_found ? 2'd0 : (!member ? 2'd1 : 2'd2);
-  assign drop_source = port_source;
-  assign drop_txid   = port_txid;
+  // A dropped line keeps the check that failed at beat 0 and reports it when
+  // the line ends or breaks, so that no status leaves before its beat 3. Only
+  // kept lines count as aborted. A port ends at most one line a cycle.
+  logic [1:0] drop_kind;
 
-  // A dropped line already has its status, so only kept lines count as aborted.
-  assign abort_valid  = line_abort & line_kept;
-  assign abort_source = line_source;
-  assign abort_txid   = line_txid;
-  assign abort_window = line_window;
+  assign drop_kind    = !match_found ? 2'd0 : (!member ? 2'd1 : 2'd2);
+  assign error_valid  = line_abort | (line_end & !line_kept);
+  assign error_kind   = line_kept ? 2'd3 : line_drop;
+  assign error_source = line_source;
+  assign error_txid   = line_txid;
+  assign error_window = line_window;
 
   // LINE STATE
   logic [1:0] slot_busy;
@@ -188,6 +190,7 @@ module mre_ingress (
       line_open <= 1'b0;
       line_kept <= 1'b0;
       line_slot <= 1'b0;
+      line_drop <= 2'd0;
       line_next <= 2'd0;
       gap_count <= 4'd0;
     end else begin
@@ -195,6 +198,7 @@ module mre_ingress (
         line_open <= 1'b1;
         line_kept <= accept;
         line_slot <= allocate_slot;
+        line_drop <= drop_kind;
         line_next <= 2'd1;
       end else if (next_beat) begin
         line_open <= !line_end;
@@ -234,10 +238,16 @@ module mre_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_open <= 1'b0;
-      ready_q  <= 1'b0;
     end else begin
       pin_open <= pin_open_next;
-      ready_q  <= init_done & (pin_open_next | free_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stop_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= init_done & (pin_open_next | free_slot);
     end
   end
 
@@ -253,7 +263,6 @@ module mre_ingress (
   logic [1:0][2:0]       slot_slice;
   logic [1:0][4:0]       slot_set;
   logic [1:0][25:0]      slot_tag;
-  logic [1:0][15:0]      slot_mask;
 
   // Beats of a dropped line are written too, into the slot it holds, so that
   // the write enables do not wait for the credit check.
@@ -290,7 +299,6 @@ module mre_ingress (
     logic [2:0]  header_slice;
     logic [4:0]  header_set;
     logic [25:0] header_tag;
-    logic [15:0] header_mask;
 
     always_ff @(posedge slot_clock[j][0]) begin
       header_source <= port_source;
@@ -299,7 +307,6 @@ module mre_ingress (
       header_slice  <= hash_slice;
       header_set    <= hash_set;
       header_tag    <= hash_tag;
-      header_mask   <= window_mask[match_window];
     end
 
     assign slot_source[j] = header_source;
@@ -308,7 +315,6 @@ module mre_ingress (
     assign slot_slice[j]  = header_slice;
     assign slot_set[j]    = header_set;
     assign slot_tag[j]    = header_tag;
-    assign slot_mask[j]   = header_mask;
   end
 
   // SLOT STATE
@@ -386,8 +392,11 @@ module mre_ingress (
   logic abort_sent_line;
   logic abort_granted_line;
 
-  assign abort_sent_line    = abort_valid & (line_slot == send_slot);
-  assign abort_granted_line = abort_valid & (line_slot == request_slot);
+  logic abort_kept_line;
+
+  assign abort_kept_line    = line_abort & line_kept;
+  assign abort_sent_line    = abort_kept_line & (line_slot == send_slot);
+  assign abort_granted_line = abort_kept_line & (line_slot == request_slot);
 
   logic       launch_valid;
   logic [1:0] launch_beat;
@@ -426,6 +435,8 @@ module mre_ingress (
   // launch data and header
   // An idle port loads the beat 0 of its candidate line whether or not the
   // grant comes, so the grant only reaches the valid and the launch state.
+  // The mask is read at launch, because it cannot change while a line of the
+  // window is in flight.
   always_ff @(posedge clk) begin
     if (!send_active) begin
       bus_data   <= slot_data[request_slot][0];
@@ -434,7 +445,7 @@ module mre_ingress (
       bus_window <= slot_window[request_slot];
       bus_set    <= slot_set[request_slot];
       bus_tag    <= slot_tag[request_slot];
-      bus_mask   <= slot_mask[request_slot];
+      bus_mask   <= window_mask[slot_window[request_slot]];
     end else begin
       bus_data   <= slot_data[send_slot][send_beat];
     end
@@ -446,5 +457,9 @@ module mre_ingress (
   assign bus_last  = launch_valid & (launch_beat == 2'd3);
 
   assign bus_last_next = send_active & (send_beat == 2'd3) & (send_abort | send_ready);
+
+  // CHECKS
+  // No line passes the match of a disabled window.
+  a_enabled_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !credit_request | window_enable[credit_window]);
 
 endmodule

@@ -32,15 +32,20 @@ module mre_regs (
   input  logic [7:0]      egress0_busy,
   input  logic [7:0]      egress1_busy,
 
-  // REGISTER WRITE BUS
+  // WINDOWS, TO THE INGRESS UNITS
+  output logic [7:0]       window_enable,
+  output logic [7:0][57:0] window_base,
+  output logic [7:0][33:0] window_size,
+  output logic [7:0][15:0] window_mask,
+
+  // BASE WRITE BUS, TO THE EGRESS MERGES
   output logic            write_valid,
   output logic [2:0]      write_window,
-  output logic [2:0]      write_field,
+  output logic            write_high,
   output logic [31:0]     write_data
 );
 
-  localparam logic [2:0]  FieldControl = 3'd5;
-  localparam logic [31:0] Identity     = 32'h4D52_4501;
+  localparam logic [31:0] Identity = 32'h4D52_4501;
 
   // HANDSHAKE
   logic request_seen;
@@ -93,10 +98,6 @@ module mre_regs (
   assign listed         = is_config | is_control | is_freed | is_counter | is_identity;
 
   // WINDOW REGISTERS
-  logic [7:0][57:0] window_base;
-  logic [7:0][33:0] window_size;
-  logic [7:0][15:0] window_mask;
-  logic [7:0]       window_enable;
   logic [7:0]       window_busy;
   logic [7:0][10:0] window_freed;
 
@@ -184,31 +185,33 @@ module mre_regs (
     end
   end
 
-  // WRITE BUS
+  // BASE WRITE BUS
+  logic base_write;
+
+  assign base_write = config_write & (register_index <= 3'd1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid  <= 1'b0;
       write_window <= 3'd0;
-      write_field  <= 3'd0;
+      write_high   <= 1'b0;
       write_data   <= 32'd0;
     end else begin
-      write_valid <= config_write | enable_on | enable_off;
-      if (config_write | enable_on | enable_off) begin
+      write_valid <= base_write;
+      if (base_write) begin
         write_window <= window_index;
-        write_field  <= is_control ? FieldControl : register_index;
-        write_data   <= is_control ? {31'd0, request_wdata[0]} : request_wdata;
+        write_high   <= register_index[0];
+        write_data   <= request_wdata;
       end
     end
   end
 
   // SWEEP CONTROL
-  localparam logic [2:0] StateClear       = 3'd0;
-  localparam logic [2:0] StateIdle        = 3'd1;
-  localparam logic [2:0] StateSettle      = 3'd2;
-  localparam logic [2:0] StateLines       = 3'd3;
-  localparam logic [2:0] StateDone        = 3'd4;
-  localparam logic [2:0] StateDrainSettle = 3'd5;
-  localparam logic [2:0] StateDrain       = 3'd6;
+  localparam logic [2:0] StateClear = 3'd0;
+  localparam logic [2:0] StateIdle  = 3'd1;
+  localparam logic [2:0] StateLines = 3'd2;
+  localparam logic [2:0] StateDone  = 3'd3;
+  localparam logic [2:0] StateDrain = 3'd4;
 
   logic [7:0]      done_capture;
   logic [7:0][7:0] count_capture;
@@ -226,7 +229,6 @@ module mre_regs (
   end
 
   logic [2:0]  state;
-  logic [2:0]  settle;
   logic [7:0]  done_seen;
   logic [10:0] freed_sum;
   logic [10:0] freed_step;
@@ -250,13 +252,18 @@ module mre_regs (
   assign done_all = done_seen | done_capture;
   assign drained  = !egress0_busy[sweep_window] & !egress1_busy[sweep_window];
 
-  // The settle waits cover the write bus, the ingress pipeline and the window
-  // counts before the line count is read, and the slice output wires and the
-  // occupancy registers before the egress is read.
+  // The ingress units match against window_enable itself, so a window that
+  // is busy here took its last line in the cycle before BUSY rose. The idle
+  // flag read in StateLines is registered from a cycle after that one and
+  // counts the lines of its own cycle, so no wait is needed before it.
+  //
+  // A slice pulses sw_done no earlier than beat 0 of its last line of the
+  // window on so_valid, and the merge holds a line from the cycle after that
+  // beat. done_capture adds that cycle, so the egress occupancy read in
+  // StateDrain already holds every such line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= StateClear;
-      settle        <= 3'd0;
       done_seen     <= '0;
       freed_sum     <= 11'd0;
       sweep_request <= 1'b0;
@@ -279,14 +286,7 @@ module mre_regs (
         StateIdle: begin
           if (|window_busy) begin
             sweep_window <= lowest_busy;
-            settle       <= 3'd0;
-            state        <= StateSettle;
-          end
-        end
-        StateSettle: begin
-          settle <= settle + 3'd1;
-          if (settle == 3'd7) begin
-            state <= StateLines;
+            state        <= StateLines;
           end
         end
         StateLines: begin
@@ -301,13 +301,6 @@ module mre_regs (
           done_seen <= done_all;
           freed_sum <= freed_sum + freed_step;
           if (&done_all) begin
-            settle <= 3'd0;
-            state  <= StateDrainSettle;
-          end
-        end
-        StateDrainSettle: begin
-          settle <= settle + 3'd1;
-          if (settle == 3'd7) begin
             state <= StateDrain;
           end
         end
@@ -339,6 +332,26 @@ module mre_regs (
         window_freed[sweep_window] <= freed_sum;
       end
     end
+  end
+
+  // CHECKS
+  // A sweep starts only on a disabled window, and the slices end sweeps
+  // only while one is running.
+  a_sweep_disabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !sweep_request | (!window_enable[sweep_window] & window_busy[sweep_window]));
+  a_sweep_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|done_capture) | (state == StateDone) | (state == StateClear));
+
+  // No line of the window passes the match once its count has been read idle.
+  a_lines_stay_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((state == StateDone) | (state == StateDrain)) | window_idle[sweep_window]);
+
+  for (genvar w = 0; w < 8; w++) begin : g_check
+    // A busy window stays disabled, and its registers are not written.
+    a_busy_disabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(window_busy[w] & window_enable[w]));
+
+    // BUSY falls only when no merge or egress register holds a line of the window.
+    a_busy_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !($past(window_busy[w]) & !window_busy[w]) | !($past(egress0_busy[w]) | $past(egress1_busy[w])));
+
+    // After BUSY has fallen no reduced line of the window is left behind.
+    a_none_left: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) window_busy[w] | window_enable[w] | $past(window_enable[w]) | !(egress0_busy[w] | egress1_busy[w]));
   end
 
 endmodule

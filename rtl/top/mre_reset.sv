@@ -5,7 +5,7 @@ module mre_reset (
   input  logic rst_core_n,
   input  logic rst_apb_n,
   input  logic test_mode,
-  output logic core_output_enable,  // gates the handshake outputs at the pins
+  output logic core_stop_n,         // clears the handshake output registers
   output logic core_reset_n,        // synchronous reset of the top's core logic
   output logic slice_reset_n,       // to every slice's rst_core_n
   output logic apb_reset_n          // synchronous reset of the APB slave
@@ -22,11 +22,13 @@ module mre_reset (
     .q   (core_synced_n)
   );
 
-  assign core_output_enable = test_mode ? rst_core_n : core_synced_n;
+  // The handshake output registers clear from this stage, one ahead of the
+  // logic, so that ready and valid are low from the third edge after the pin.
+  assign core_stop_n = test_mode ? rst_core_n : core_synced_n;
 
   // The pipeline registers carry the reset itself, so they have no reset.
   always_ff @(posedge clk_core) begin
-    core_reset_q  <= core_output_enable;
+    core_reset_q  <= core_stop_n;
     slice_reset_q <= core_reset_q;
   end
 

@@ -85,7 +85,7 @@ module mre_top (
 );
 
   // RESETS
-  logic output_enable;
+  logic core_stop_n;
   logic core_reset_n;
   logic slice_reset_n;
   logic apb_reset_n;
@@ -96,7 +96,7 @@ module mre_top (
     .rst_core_n         (rst_core_n),
     .rst_apb_n          (rst_apb_n),
     .test_mode          (test_mode),
-    .core_output_enable (output_enable),
+    .core_stop_n        (core_stop_n),
     .core_reset_n       (core_reset_n),
     .slice_reset_n      (slice_reset_n),
     .apb_reset_n        (apb_reset_n)
@@ -118,35 +118,22 @@ module mre_top (
   assign in_source = {ig3_source, ig2_source, ig1_source, ig0_source};
   assign in_txid   = {ig3_txid, ig2_txid, ig1_txid, ig0_txid};
 
-  assign ig0_ready = in_ready[0] & output_enable;
-  assign ig1_ready = in_ready[1] & output_enable;
-  assign ig2_ready = in_ready[2] & output_enable;
-  assign ig3_ready = in_ready[3] & output_enable;
+  assign ig0_ready = in_ready[0];
+  assign ig1_ready = in_ready[1];
+  assign ig2_ready = in_ready[2];
+  assign ig3_ready = in_ready[3];
 
-  // REGISTER WRITE BUS
+  // BASE WRITE BUS
   logic        write_valid;
   logic [2:0]  write_window;
-  logic [2:0]  write_field;
+  logic        write_high;
   logic [31:0] write_data;
 
-  // WINDOW TABLE
+  // WINDOWS
   logic [7:0]       window_enable;
   logic [7:0][57:0] window_base;
-  logic [7:0][58:0] window_limit;
+  logic [7:0][33:0] window_size;
   logic [7:0][15:0] window_mask;
-
-  mre_window_table u_window_table (
-    .clk           (clk_core),
-    .rst_n         (core_reset_n),
-    .write_valid   (write_valid),
-    .write_window  (write_window),
-    .write_field   (write_field),
-    .write_data    (write_data),
-    .window_enable (window_enable),
-    .window_base   (window_base),
-    .window_limit  (window_limit),
-    .window_mask   (window_mask)
-  );
 
   // INGRESS UNITS
   logic            init_done;
@@ -154,14 +141,11 @@ module mre_top (
   logic [3:0][3:0] credit_source;
   logic [3:0][2:0] credit_window;
   logic [3:0]      credit_ok;
-  logic [3:0]      drop_valid;
-  logic [3:0][1:0] drop_kind;
-  logic [3:0][3:0] drop_source;
-  logic [3:0][3:0] drop_txid;
-  logic [3:0]      abort_valid;
-  logic [3:0][3:0] abort_source;
-  logic [3:0][3:0] abort_txid;
-  logic [3:0][2:0] abort_window;
+  logic [3:0]      error_valid;
+  logic [3:0][1:0] error_kind;
+  logic [3:0][3:0] error_source;
+  logic [3:0][3:0] error_txid;
+  logic [3:0][2:0] error_window;
 
   logic [7:0]      slice_available;
   logic [3:0]      launch_request;
@@ -185,6 +169,7 @@ module mre_top (
     mre_ingress u_ingress (
       .clk             (clk_core),
       .rst_n           (core_reset_n),
+      .stop_n          (core_stop_n),
       .scan_en         (scan_en),
       .init_done       (init_done),
       .in_valid        (in_valid[p]),
@@ -196,20 +181,17 @@ module mre_top (
       .in_txid         (in_txid[p]),
       .window_enable   (window_enable),
       .window_base     (window_base),
-      .window_limit    (window_limit),
+      .window_size     (window_size),
       .window_mask     (window_mask),
       .credit_request  (credit_request[p]),
       .credit_source   (credit_source[p]),
       .credit_window   (credit_window[p]),
       .credit_ok       (credit_ok[p]),
-      .drop_valid      (drop_valid[p]),
-      .drop_kind       (drop_kind[p]),
-      .drop_source     (drop_source[p]),
-      .drop_txid       (drop_txid[p]),
-      .abort_valid     (abort_valid[p]),
-      .abort_source    (abort_source[p]),
-      .abort_txid      (abort_txid[p]),
-      .abort_window    (abort_window[p]),
+      .error_valid     (error_valid[p]),
+      .error_kind      (error_kind[p]),
+      .error_source    (error_source[p]),
+      .error_txid      (error_txid[p]),
+      .error_window    (error_window[p]),
       .slice_available (slice_available),
       .launch_request  (launch_request[p]),
       .launch_slice    (launch_slice[p]),
@@ -273,7 +255,7 @@ module mre_top (
   logic [7:0][1:0] status_port;
   logic [7:0][3:0] status_source;
   logic [7:0][3:0] status_txid;
-  logic [7:0][1:0] status_code;
+  logic [7:0]      status_retry;
   logic [7:0][2:0] status_window;
   logic [7:0]      status_credit;
 
@@ -355,7 +337,7 @@ module mre_top (
     .st_port     (status_port[0]),
     .st_source   (status_source[0]),
     .st_txid     (status_txid[0]),
-    .st_status   (status_code[0]),
+    .st_retry    (status_retry[0]),
     .st_window   (status_window[0]),
     .st_credit   (status_credit[0]),
     .sw_req      (sweep_request),
@@ -406,7 +388,7 @@ module mre_top (
     .st_port     (status_port[1]),
     .st_source   (status_source[1]),
     .st_txid     (status_txid[1]),
-    .st_status   (status_code[1]),
+    .st_retry    (status_retry[1]),
     .st_window   (status_window[1]),
     .st_credit   (status_credit[1]),
     .sw_req      (sweep_request),
@@ -457,7 +439,7 @@ module mre_top (
     .st_port     (status_port[2]),
     .st_source   (status_source[2]),
     .st_txid     (status_txid[2]),
-    .st_status   (status_code[2]),
+    .st_retry    (status_retry[2]),
     .st_window   (status_window[2]),
     .st_credit   (status_credit[2]),
     .sw_req      (sweep_request),
@@ -508,7 +490,7 @@ module mre_top (
     .st_port     (status_port[3]),
     .st_source   (status_source[3]),
     .st_txid     (status_txid[3]),
-    .st_status   (status_code[3]),
+    .st_retry    (status_retry[3]),
     .st_window   (status_window[3]),
     .st_credit   (status_credit[3]),
     .sw_req      (sweep_request),
@@ -559,7 +541,7 @@ module mre_top (
     .st_port     (status_port[4]),
     .st_source   (status_source[4]),
     .st_txid     (status_txid[4]),
-    .st_status   (status_code[4]),
+    .st_retry    (status_retry[4]),
     .st_window   (status_window[4]),
     .st_credit   (status_credit[4]),
     .sw_req      (sweep_request),
@@ -610,7 +592,7 @@ module mre_top (
     .st_port     (status_port[5]),
     .st_source   (status_source[5]),
     .st_txid     (status_txid[5]),
-    .st_status   (status_code[5]),
+    .st_retry    (status_retry[5]),
     .st_window   (status_window[5]),
     .st_credit   (status_credit[5]),
     .sw_req      (sweep_request),
@@ -661,7 +643,7 @@ module mre_top (
     .st_port     (status_port[6]),
     .st_source   (status_source[6]),
     .st_txid     (status_txid[6]),
-    .st_status   (status_code[6]),
+    .st_retry    (status_retry[6]),
     .st_window   (status_window[6]),
     .st_credit   (status_credit[6]),
     .sw_req      (sweep_request),
@@ -712,7 +694,7 @@ module mre_top (
     .st_port     (status_port[7]),
     .st_source   (status_source[7]),
     .st_txid     (status_txid[7]),
-    .st_status   (status_code[7]),
+    .st_retry    (status_retry[7]),
     .st_window   (status_window[7]),
     .st_credit   (status_credit[7]),
     .sw_req      (sweep_request),
@@ -746,25 +728,23 @@ module mre_top (
   mre_tracker u_tracker (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .stop_n         (core_stop_n),
     .clear_done     (clear_done),
     .init_done      (init_done),
     .credit_request (credit_request),
     .credit_source  (credit_source),
     .credit_window  (credit_window),
     .credit_ok      (credit_ok),
-    .drop_valid     (drop_valid),
-    .drop_kind      (drop_kind),
-    .drop_source    (drop_source),
-    .drop_txid      (drop_txid),
-    .abort_valid    (abort_valid),
-    .abort_source   (abort_source),
-    .abort_txid     (abort_txid),
-    .abort_window   (abort_window),
+    .error_valid    (error_valid),
+    .error_kind     (error_kind),
+    .error_source   (error_source),
+    .error_txid     (error_txid),
+    .error_window   (error_window),
     .status_valid   (status_valid),
     .status_port    (status_port),
     .status_source  (status_source),
     .status_txid    (status_txid),
-    .status_code    (status_code),
+    .status_retry   (status_retry),
     .status_window  (status_window),
     .status_credit  (status_credit),
     .return_valid   (return_valid),
@@ -779,19 +759,19 @@ module mre_top (
     .count_retry    (count_retry)
   );
 
-  assign cr0_valid  = return_valid[0] & output_enable;
+  assign cr0_valid  = return_valid[0];
   assign cr0_source = return_source[0];
   assign cr0_txid   = return_txid[0];
   assign cr0_status = return_status[0];
-  assign cr1_valid  = return_valid[1] & output_enable;
+  assign cr1_valid  = return_valid[1];
   assign cr1_source = return_source[1];
   assign cr1_txid   = return_txid[1];
   assign cr1_status = return_status[1];
-  assign cr2_valid  = return_valid[2] & output_enable;
+  assign cr2_valid  = return_valid[2];
   assign cr2_source = return_source[2];
   assign cr2_txid   = return_txid[2];
   assign cr2_status = return_status[2];
-  assign cr3_valid  = return_valid[3] & output_enable;
+  assign cr3_valid  = return_valid[3];
   assign cr3_source = return_source[3];
   assign cr3_txid   = return_txid[3];
   assign cr3_status = return_status[3];
@@ -806,10 +786,11 @@ module mre_top (
   ) u_egress0 (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .stop_n       (core_stop_n),
     .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_window (write_window),
-    .write_field  (write_field),
+    .write_high   (write_high),
     .write_data   (write_data),
     .line_valid   (line_valid[3:0]),
     .line_data    (line_data[3:0]),
@@ -832,10 +813,11 @@ module mre_top (
   ) u_egress1 (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .stop_n       (core_stop_n),
     .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_window (write_window),
-    .write_field  (write_field),
+    .write_high   (write_high),
     .write_data   (write_data),
     .line_valid   (line_valid[7:4]),
     .line_data    (line_data[7:4]),
@@ -853,8 +835,8 @@ module mre_top (
     .window_busy  (egress1_busy)
   );
 
-  assign eg0_valid = out_valid[0] & output_enable;
-  assign eg1_valid = out_valid[1] & output_enable;
+  assign eg0_valid = out_valid[0];
+  assign eg1_valid = out_valid[1];
 
   // REGISTER BLOCK
   logic        request;
@@ -892,9 +874,13 @@ module mre_top (
     .sweep_window   (sweep_window),
     .egress0_busy   (egress0_busy),
     .egress1_busy   (egress1_busy),
+    .window_enable  (window_enable),
+    .window_base    (window_base),
+    .window_size    (window_size),
+    .window_mask    (window_mask),
     .write_valid    (write_valid),
     .write_window   (write_window),
-    .write_field    (write_field),
+    .write_high     (write_high),
     .write_data     (write_data)
   );
 

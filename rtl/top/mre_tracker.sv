@@ -2,6 +2,7 @@
 module mre_tracker (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            stop_n,
   input  logic            clear_done,
   output logic            init_done,
 
@@ -10,21 +11,18 @@ module mre_tracker (
   input  logic [3:0][3:0] credit_source,
   input  logic [3:0][2:0] credit_window,
   output logic [3:0]      credit_ok,
-  input  logic [3:0]      drop_valid,
-  input  logic [3:0][1:0] drop_kind,
-  input  logic [3:0][3:0] drop_source,
-  input  logic [3:0][3:0] drop_txid,
-  input  logic [3:0]      abort_valid,
-  input  logic [3:0][3:0] abort_source,
-  input  logic [3:0][3:0] abort_txid,
-  input  logic [3:0][2:0] abort_window,
+  input  logic [3:0]      error_valid,
+  input  logic [3:0][1:0] error_kind,
+  input  logic [3:0][3:0] error_source,
+  input  logic [3:0][3:0] error_txid,
+  input  logic [3:0][2:0] error_window,
 
   // SLICE STATUS
   input  logic [7:0]      status_valid,
   input  logic [7:0][1:0] status_port,
   input  logic [7:0][3:0] status_source,
   input  logic [7:0][3:0] status_txid,
-  input  logic [7:0][1:0] status_code,
+  input  logic [7:0]      status_retry,
   input  logic [7:0][2:0] status_window,
   output logic [7:0]      status_credit,
 
@@ -46,18 +44,44 @@ module mre_tracker (
   localparam logic [1:0] StatusRetry = 2'd1;
   localparam logic [1:0] StatusError = 2'd2;
   localparam logic [1:0] StatusInit  = 2'd3;
+  localparam logic [1:0] KindAbort   = 2'd3;
+
+  // ACCEPTED LINES
+  // The lines accepted in a cycle are registered before any count takes them,
+  // so that no adder follows the window match and the credit check.
+  logic [3:0]      accepted;
+  logic [3:0]      accepted_q;
+  logic [3:0][3:0] accepted_source;
+  logic [3:0][2:0] accepted_window;
+
+  assign accepted = credit_request & credit_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_q <= '0;
+    end else begin
+      accepted_q <= accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_source <= credit_source;
+    accepted_window <= credit_window;
+  end
 
   // SOURCE CREDITS
-  // Lines accepted in the last cycle are counted into the outstanding lines a
-  // cycle late, and the check adds them in, so that no adder follows the window
-  // match.
+  // The lines of the last cycle are added to the outstanding ones here, from
+  // registers only, while the window match runs.
   logic [15:0][3:0] outstanding;
   logic [15:0][2:0] taken;
   logic [15:0][3:0] committed;
-  logic [3:0]       accepted;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
+      taken[s] = 3'd0;
+      for (int p = 0; p < 4; p++) begin
+        taken[s] = taken[s] + {2'd0, accepted_q[p] & (accepted_source[p] == 4'(s))};
+      end
       committed[s] = outstanding[s] + {1'b0, taken[s]};
     end
   end
@@ -74,8 +98,6 @@ module mre_tracker (
       credit_ok[p] = (committed[credit_source[p]] + ahead) < 4'd8;
     end
   end
-
-  assign accepted = credit_request & credit_ok;
 
   // COUNTING HELPER
   function automatic logic [2:0] popcount(logic [3:0] bits);
@@ -102,22 +124,27 @@ module mre_tracker (
     capture_port   <= status_port;
     capture_source <= status_source;
     capture_txid   <= status_txid;
-    for (int s = 0; s < 8; s++) begin
-      capture_retry[s] <= status_code[s] == StatusRetry;
-    end
+    capture_retry  <= status_retry;
     capture_window <= status_window;
   end
 
   // SLICE STATUS QUEUES
-  // Two entries each, matching the two status credits that a slice holds. The
-  // capture register and the queue together never hold more than two.
-  logic [7:0]           slice_head;
-  logic [7:0][1:0]      slice_count;
-  logic [7:0][1:0][1:0] slice_port;
-  logic [7:0][1:0][3:0] slice_source;
-  logic [7:0][1:0][3:0] slice_txid;
-  logic [7:0][1:0]      slice_retry;
+  // Four entries each, one for every status credit that a slice holds. The
+  // capture register and the queue together never hold more than four.
+  logic [7:0][1:0]      slice_head;
+  logic [7:0][1:0]      slice_tail;
+  logic [7:0][2:0]      slice_count;
+  logic [7:0][3:0][1:0] slice_port;
+  logic [7:0][3:0][3:0] slice_source;
+  logic [7:0][3:0][3:0] slice_txid;
+  logic [7:0][3:0]      slice_retry;
   logic [7:0]           slice_pop;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      slice_tail[s] = slice_head[s] + slice_count[s][1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,8 +152,8 @@ module mre_tracker (
       slice_count <= '0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        slice_head[s]  <= slice_head[s] ^ slice_pop[s];
-        slice_count[s] <= slice_count[s] + 2'(capture_valid[s]) - 2'(slice_pop[s]);
+        slice_head[s]  <= slice_head[s] + 2'(slice_pop[s]);
+        slice_count[s] <= slice_count[s] + 3'(capture_valid[s]) - 3'(slice_pop[s]);
       end
     end
   end
@@ -134,10 +161,10 @@ module mre_tracker (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (capture_valid[s]) begin
-        slice_port[s][slice_head[s] ^ (slice_count[s] != 2'd0)]   <= capture_port[s];
-        slice_source[s][slice_head[s] ^ (slice_count[s] != 2'd0)] <= capture_source[s];
-        slice_txid[s][slice_head[s] ^ (slice_count[s] != 2'd0)]   <= capture_txid[s];
-        slice_retry[s][slice_head[s] ^ (slice_count[s] != 2'd0)]  <= capture_retry[s];
+        slice_port[s][slice_tail[s]]   <= capture_port[s];
+        slice_source[s][slice_tail[s]] <= capture_source[s];
+        slice_txid[s][slice_tail[s]]   <= capture_txid[s];
+        slice_retry[s][slice_tail[s]]  <= capture_retry[s];
       end
     end
   end
@@ -150,44 +177,34 @@ module mre_tracker (
     end
   end
 
-  // ERROR QUEUES
-  // Four entries per port. Errors have priority at their credit port, and a
-  // port starts at most one line a cycle, each with at most one error, so a
-  // queue never holds more than two.
-  logic [3:0][1:0]      error_head;
-  logic [3:0][2:0]      error_count;
-  logic [3:0][3:0][3:0] error_source;
-  logic [3:0][3:0][3:0] error_txid;
-  logic [3:0][3:0]      error_counted;
-  logic [3:0]           error_pop;
+  // ERROR REGISTERS
+  // A port ends at most one line a cycle and its error goes out in the next
+  // one, ahead of the slices, so one register per port is enough.
+  logic [3:0]      error_held;
+  logic [3:0][1:0] error_held_kind;
+  logic [3:0][3:0] error_held_source;
+  logic [3:0][3:0] error_held_txid;
+  logic [3:0][2:0] error_held_window;
+  logic [3:0]      error_aborted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_head  <= '0;
-      error_count <= '0;
+      error_held <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        error_head[p]  <= error_head[p] + 2'(error_pop[p]);
-        error_count[p] <= error_count[p] + 3'(abort_valid[p]) + 3'(drop_valid[p]) - 3'(error_pop[p]);
-      end
+      error_held <= error_valid;
     end
   end
 
-  // The aborted line is the older one, so it goes in first.
   always_ff @(posedge clk) begin
+    error_held_kind   <= error_kind;
+    error_held_source <= error_source;
+    error_held_txid   <= error_txid;
+    error_held_window <= error_window;
+  end
+
+  always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [1:0] tail;
-      tail = error_head[p] + error_count[p][1:0];
-      if (abort_valid[p]) begin
-        error_source[p][tail]  <= abort_source[p];
-        error_txid[p][tail]    <= abort_txid[p];
-        error_counted[p][tail] <= 1'b1;
-      end
-      if (drop_valid[p]) begin
-        error_source[p][tail + 2'(abort_valid[p])]  <= drop_source[p];
-        error_txid[p][tail + 2'(abort_valid[p])]    <= drop_txid[p];
-        error_counted[p][tail + 2'(abort_valid[p])] <= 1'b0;
-      end
+      error_aborted[p] = error_held[p] & (error_held_kind[p] == KindAbort);
     end
   end
 
@@ -220,7 +237,6 @@ module mre_tracker (
 
   always_comb begin
     slice_pop = '0;
-    error_pop = '0;
     for (int p = 0; p < 4; p++) begin
       logic found;
       port_load[p]    = 1'b0;
@@ -231,16 +247,15 @@ module mre_tracker (
       found           = 1'b0;
       if (init_active) begin
         port_load[p] = 1'b1;
-      end else if (error_count[p] != 3'd0) begin
+      end else if (error_held[p]) begin
         port_load[p]    = 1'b1;
-        port_source[p]  = error_source[p][error_head[p]];
-        port_txid[p]    = error_txid[p][error_head[p]];
+        port_source[p]  = error_held_source[p];
+        port_txid[p]    = error_held_txid[p];
         port_status[p]  = StatusError;
-        port_counted[p] = error_counted[p][error_head[p]];
-        error_pop[p]    = 1'b1;
+        port_counted[p] = error_aborted[p];
       end else begin
         for (int s = 0; s < 8; s++) begin
-          if (!found & (slice_count[s] != 2'd0) & (slice_port[s][slice_head[s]] == 2'(p))) begin
+          if (!found & (slice_count[s] != 3'd0) & (slice_port[s][slice_head[s]] == 2'(p))) begin
             found           = 1'b1;
             port_load[p]    = 1'b1;
             port_source[p]  = slice_source[s][slice_head[s]];
@@ -255,7 +270,7 @@ module mre_tracker (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stop_n) begin
       return_valid <= '0;
     end else begin
       return_valid <= port_load;
@@ -272,31 +287,27 @@ module mre_tracker (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-      taken       <= '0;
     end else begin
       for (int s = 0; s < 16; s++) begin
-        logic [2:0] started;
         logic [3:0] returned;
-        started  = 3'd0;
         returned = 4'd0;
         for (int p = 0; p < 4; p++) begin
-          started  = started + {2'd0, accepted[p] & (credit_source[p] == 4'(s))};
           returned = returned + {3'd0, port_load[p] & port_counted[p] & (port_source[p] == 4'(s))};
         end
-        taken[s]       <= started;
         outstanding[s] <= committed[s] - returned;
       end
     end
   end
 
   // LINES IN FLIGHT PER WINDOW
+  // The idle flag takes the count before this cycle's statuses, and the lines
+  // accepted in the last cycle, so it holds every line that passed the match
+  // up to the cycle before it is read.
   logic [7:0][7:0] pending;
-  logic [7:0][2:0] opened;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending     <= '0;
-      opened      <= '0;
       window_idle <= '1;
     end else begin
       for (int w = 0; w < 8; w++) begin
@@ -305,54 +316,41 @@ module mre_tracker (
         started  = 3'd0;
         finished = 4'd0;
         for (int p = 0; p < 4; p++) begin
-          started  = started + {2'd0, accepted[p] & (credit_window[p] == 3'(w))};
-          finished = finished + {3'd0, abort_valid[p] & (abort_window[p] == 3'(w))};
+          started  = started + {2'd0, accepted_q[p] & (accepted_window[p] == 3'(w))};
+          finished = finished + {3'd0, error_aborted[p] & (error_held_window[p] == 3'(w))};
         end
         for (int s = 0; s < 8; s++) begin
           finished = finished + {3'd0, capture_valid[s] & (capture_window[s] == 3'(w))};
         end
-        opened[w]      <= started;
-        pending[w]     <= pending[w] + {5'd0, opened[w]} - {4'd0, finished};
-        window_idle[w] <= (pending[w] == 8'd0) & (opened[w] == 3'd0);
+        pending[w]     <= pending[w] + {5'd0, started} - {4'd0, finished};
+        window_idle[w] <= (pending[w] == 8'd0) & (started == 3'd0);
       end
     end
   end
 
   // ERROR AND RETRY COUNTERS
-  // The events are counted a cycle late, so that the adders do not follow the
-  // window match in the same cycle.
   logic [3:0] window_drop;
   logic [3:0] member_drop;
   logic [3:0] credit_drop;
   logic [3:0] retry_load;
-  logic [2:0] window_errors;
-  logic [2:0] member_errors;
-  logic [2:0] credit_errors;
-  logic [2:0] abort_errors;
   logic [2:0] retries;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      window_drop[p] = drop_valid[p] & (drop_kind[p] == 2'd0);
-      member_drop[p] = drop_valid[p] & (drop_kind[p] == 2'd1);
-      credit_drop[p] = drop_valid[p] & (drop_kind[p] == 2'd2);
+      window_drop[p] = error_held[p] & (error_held_kind[p] == 2'd0);
+      member_drop[p] = error_held[p] & (error_held_kind[p] == 2'd1);
+      credit_drop[p] = error_held[p] & (error_held_kind[p] == 2'd2);
       retry_load[p]  = port_load[p] & (port_status[p] == StatusRetry);
     end
   end
 
+  // Retries are counted a cycle late, so that the adder does not follow the
+  // port selection.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_errors <= 3'd0;
-      member_errors <= 3'd0;
-      credit_errors <= 3'd0;
-      abort_errors  <= 3'd0;
-      retries       <= 3'd0;
+      retries <= 3'd0;
     end else begin
-      window_errors <= popcount(window_drop);
-      member_errors <= popcount(member_drop);
-      credit_errors <= popcount(credit_drop);
-      abort_errors  <= popcount(abort_valid);
-      retries       <= popcount(retry_load);
+      retries <= popcount(retry_load);
     end
   end
 
@@ -364,12 +362,19 @@ module mre_tracker (
       count_abort  <= '0;
       count_retry  <= '0;
     end else begin
-      count_window <= count_window + 32'(window_errors);
-      count_member <= count_member + 32'(member_errors);
-      count_credit <= count_credit + 32'(credit_errors);
-      count_abort  <= count_abort + 32'(abort_errors);
+      count_window <= count_window + 32'(popcount(window_drop));
+      count_member <= count_member + 32'(popcount(member_drop));
+      count_credit <= count_credit + 32'(popcount(credit_drop));
+      count_abort  <= count_abort + 32'(popcount(error_aborted));
       count_retry  <= count_retry + 32'(retries);
     end
+  end
+
+  // CHECKS
+  a_error_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(init_active & (|error_held)));
+
+  for (genvar s = 0; s < 8; s++) begin : g_check
+    a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture_valid[s] & (slice_count[s] == 3'd4)));
   end
 
 endmodule
