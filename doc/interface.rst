@@ -50,8 +50,8 @@ apb_pready         out   1     transfer ends
 apb_pslverr        out   1     transfer refused, no effect
 scan_en            in    1     scan shift enable, 0 in func
 test_mode          in    1     test mode, 0 in func
-scan_in            in    10    scan chain inputs
-scan_out           out   10    scan chain outputs, 0 unless test_mode is 1
+scan_in            in    12    scan chain inputs
+scan_out           out   12    scan chain outputs, 0 unless test_mode is 1
 ================== ===== ===== ==================================================
 
 Lines and beats

@@ -39,8 +39,9 @@ Top:
   set and slice with its own copy of the window bases.
 - Register block in clk_core, with eight windows and the counters. The APB
   slave in clk_apb reaches it through a four-phase request and acknowledge
-  handshake. A narrow register write bus loads the copies of the window
-  registers at the ingress units and egress merges.
+  handshake. The ingress units read the window registers straight from the
+  register block, and a narrow register write bus loads the copies of the
+  window bases at the egress merges.
 - Reset unit, with both reset synchronizers and the register pipeline that
   carries the core reset to the slices.
 

@@ -320,7 +320,7 @@ module mre_lookup
 
   // ASSERTIONS
   // The pending write always lands before the next commit.
-  assert property (@(posedge clk) disable iff (!rst_n) !(tag_update && bypass_pending));
-  assert property (@(posedge clk) disable iff (!rst_n) request_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_update && bypass_pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_count <= 4'd8);
 
 endmodule

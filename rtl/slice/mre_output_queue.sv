@@ -151,7 +151,7 @@ module mre_output_queue (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !sending || written[head][send_beat] || bypass);
-  assert property (@(posedge clk) disable iff (!rst_n) !(reserve && full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !sending || written[head][send_beat] || bypass);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(reserve && full));
 
 endmodule

@@ -68,6 +68,6 @@ module mre_status (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) tokens <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tokens <= 3'd4);
 
 endmodule

@@ -85,8 +85,8 @@ module mre_sum_store (
     // ASSERTIONS
     // The parked write reaches its macro before the next write of the bank,
     // and never meets a second read.
-    assert property (@(posedge clk) disable iff (!rst_n) !(buffer_valid && bank_write));
-    assert property (@(posedge clk) disable iff (!rst_n) !(buffer_valid && bank_read));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_valid && bank_write));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_valid && bank_read));
   end
 
 endmodule
