@@ -174,7 +174,9 @@ another line between them. While ``ready`` stays high the four beats are on
 consecutive cycles. ``egN_valid`` and the other outputs hold while
 ``egN_ready`` is low. ``egN_addr`` is the line's address, rebuilt from the
 window's base and the line's tag, set and slice, and ``egN_window`` its
-window. Lines leave in any order.
+window. Lines of different addresses leave in any order. Two reduced lines
+of one address (two rounds) leave in round order, because each slice's output
+queue is first in, first out and the egress merge keeps each slice's order.
 
 Without contention, the first beat of a reduced line is valid on its egress
 port at most 16 cycles after the cycle in which beat 0 of the last
@@ -195,6 +197,14 @@ must keep these rules:
    the second window sends to it before every reduced line of the first
    window has left on egress.
 4. A source keeps at most 8 lines outstanding.
+
+Rule 1 fixes the order of first sends only. A retried line may be sent
+again at any later time, before or after later lines. A line answered with
+error is not part of the reduction, and the source may send it again as a
+new line. For rule 3, a window that was disabled counts as reduced once its
+BUSY has fallen. After init every source starts each reduction again from the
+window's first line, round 0, and software enables the windows only after the
+last init.
 
 Without rule 1, members far apart fill every set and livelock on retries.
 Without rule 2, a retried round can be overtaken by the next one. Without

@@ -1,0 +1,600 @@
+-- SIZES
+const
+  SOURCES: 2;
+  WAYS: 1;
+  CREDITS: 2;
+  QUEUE: 2;                     -- lines per input queue
+  OUTQ: 2;                      -- output queue lines
+  LINES0: 2;                    -- window 0 lines, all in the one set
+  ROUNDS0: 1;
+  WINDOW1: 1;                   -- window 1 takes part
+  LINES1: 1;
+  ROUNDS1: 1;
+  ROUNDS: 2;                    -- at least ROUNDS0 and ROUNDS1
+  ABORTS: 1;
+  DISABLES: 1;
+  RESETS: 1;
+
+-- SENDER RULES AND OUTPUT ORDER
+  RULE2: 1;                     -- round r+1 only after round r came back absorbed
+  RULE3: 1;                     -- windows with shared members one after the other
+  OUTQ_FIFO: 1;                 -- output queue leaves in decision order
+  RESEND_FIRST: 0;              -- a retried line goes again before any new line
+
+  ITEMS0: LINES0 * ROUNDS0;
+  ITEMS: LINES0 * ROUNDS0 + WINDOW1 * LINES1 * ROUNDS1;
+  LINES: LINES0 + LINES1;
+
+type
+  source_t: 0..SOURCES-1;
+  window_t: 0..1;
+  line_t: 0..LINES-1;
+  round_t: 0..ROUNDS-1;
+  rounds_t: 0..ROUNDS;
+  item_t: 0..ITEMS-1;
+  position_t: 0..ITEMS-1;
+  txid_t: 0..CREDITS-1;
+  way_t: 0..WAYS-1;
+  qslot_t: 0..QUEUE-1;
+  qcount_t: 0..QUEUE;
+  oslot_t: 0..OUTQ-1;
+  ocount_t: 0..OUTQ;
+
+  progress_t: enum { TODO, SENT, AGAIN, DONE, DROPPED };
+  status_t: enum { NONE, ABSORBED, RETRY, REFUSED };
+  control_t: enum { ENABLED, DRAIN, SWEEP, EGRESS, DISABLED };
+
+  line_message_t: record
+    source: source_t;
+    txid: txid_t;
+    item: item_t;
+    aborted: boolean;
+  end;
+
+  link_t: record
+    count: qcount_t;
+    slot: array[qslot_t] of line_message_t;
+  end;
+
+  entry_t: record
+    valid: boolean;
+    line: line_t;
+    bitmap: array[source_t] of boolean;
+    round: round_t;             -- ghost, round of every contribution held
+  end;
+
+  reduced_t: record
+    line: line_t;
+    round: round_t;
+  end;
+
+  transaction_t: record
+    valid: boolean;
+    item: item_t;
+    aborted: boolean;
+  end;
+
+var
+-- SOURCES
+  progress: array[source_t] of array[item_t] of progress_t;
+  transaction: array[source_t] of array[txid_t] of transaction_t;
+
+-- CREDIT PORTS
+  status: array[source_t] of array[txid_t] of status_t;
+  init: array[source_t] of boolean;
+
+-- TOP
+  ready: boolean;
+  control: array[window_t] of control_t;
+  link: array[source_t] of link_t;
+
+-- SLICE
+  turn: source_t;
+  way: array[way_t] of entry_t;
+  outq_count: ocount_t;
+  outq: array[oslot_t] of reduced_t;
+  egress_valid: boolean;
+  egress: reduced_t;
+
+-- GHOST
+  added: array[source_t] of array[item_t] of boolean;
+  reduced: array[line_t] of rounds_t;
+  egressed: array[line_t] of rounds_t;
+  aborts_left: 0..ABORTS;
+  disables_left: 0..DISABLES;
+  resets_left: 0..RESETS;
+  cut: boolean;                 -- a disable since the last reset voided work
+
+-- ITEMS
+function item_window(i: item_t): window_t;
+begin
+  if i < ITEMS0 then return 0; else return 1; endif;
+end;
+
+function item_round(i: item_t): round_t;
+begin
+  if i < ITEMS0 then return i / LINES0; else return (i - ITEMS0) / LINES1; endif;
+end;
+
+function item_line(i: item_t): line_t;
+begin
+  if i < ITEMS0 then return i % LINES0; else return LINES0 + (i - ITEMS0) % LINES1; endif;
+end;
+
+function line_window(l: line_t): window_t;
+begin
+  if l < LINES0 then return 0; else return 1; endif;
+end;
+
+function line_rounds(l: line_t): rounds_t;
+begin
+  if l < LINES0 then return ROUNDS0; else return WINDOW1 * ROUNDS1; endif;
+end;
+
+function item_of(l: line_t; r: round_t): item_t;
+begin
+  if l < LINES0 then return r * LINES0 + l; else return ITEMS0 + r * LINES1 + l - LINES0; endif;
+end;
+
+-- Every source runs window 0 and then window 1. With rule 3 off, source 1
+-- runs them the other way round.
+function program(s: source_t; k: position_t): item_t;
+begin
+  if RULE3 = 0 & s = 1 then
+    if k < ITEMS - ITEMS0 then return ITEMS0 + k; else return k - (ITEMS - ITEMS0); endif;
+  endif;
+  return k;
+end;
+
+-- SENDER RULES
+function window_finished(w: window_t): boolean;
+begin
+  if control[w] = DRAIN | control[w] = SWEEP | control[w] = EGRESS then return false; endif;
+  for s: source_t do
+    for i: item_t do
+      if item_window(i) = w & progress[s][i] != DONE & progress[s][i] != DROPPED then return false; endif;
+    end;
+  end;
+  for o: oslot_t do
+    if o < outq_count then
+      if line_window(outq[o].line) = w then return false; endif;
+    endif;
+  end;
+  if egress_valid then
+    if line_window(egress.line) = w then return false; endif;
+  endif;
+  return true;
+end;
+
+function may_send(s: source_t; k: position_t): boolean;
+var i: item_t;
+begin
+  i := program(s, k);
+
+  if progress[s][i] = TODO then
+    for j: position_t do
+      if j < k & progress[s][program(s, j)] = TODO then return false; endif;
+      if RESEND_FIRST = 1 & progress[s][program(s, j)] = AGAIN then return false; endif;
+    end;
+  elsif progress[s][i] != AGAIN then
+    return false;
+  endif;
+
+  if RULE2 = 1 & item_round(i) > 0 then
+    if progress[s][item_of(item_line(i), item_round(i) - 1)] != DONE then return false; endif;
+  endif;
+
+  if RULE3 = 1 & item_window(i) = 1 then
+    if !window_finished(0) then return false; endif;
+  endif;
+
+  return true;
+end;
+
+function free_txid(s: source_t): boolean;
+begin
+  return exists t: txid_t do !transaction[s][t].valid end;
+end;
+
+-- TOP
+function outstanding(s: source_t): 0..SOURCES * QUEUE;
+var n: 0..SOURCES * QUEUE;
+begin
+  n := 0;
+  for q: source_t do
+    for k: qslot_t do
+      if k < link[q].count then
+        if link[q].slot[k].source = s & !link[q].slot[k].aborted then n := n + 1; endif;
+      endif;
+    end;
+  end;
+  return n;
+end;
+
+procedure give_status(s: source_t; t: txid_t; value: status_t);
+begin
+  assert status[s][t] = NONE "second status for one txid";
+  status[s][t] := value;
+end;
+
+-- SLICE
+procedure add(s: source_t; i: item_t);
+begin
+  assert !added[s][i] "contribution added twice";
+  added[s][i] := true;
+end;
+
+procedure free_entry(h: way_t);
+begin
+  way[h].valid := false;
+  undefine way[h].line;
+  undefine way[h].bitmap;
+  undefine way[h].round;
+end;
+
+procedure decide(m: line_message_t);
+var l: line_t; r: round_t; hit: boolean; h: way_t; complete: boolean; free: boolean; f: way_t;
+begin
+  l := item_line(m.item);
+  r := item_round(m.item);
+
+  hit := false;
+  free := false;
+  for k: way_t do
+    if way[k].valid then
+      if way[k].line = l then hit := true; h := k; endif;
+    elsif !free then
+      free := true;
+      f := k;
+    endif;
+  end;
+
+  complete := true;
+  for s: source_t do
+    if s != m.source then
+      if !hit then complete := false;
+      elsif !way[h].bitmap[s] then complete := false;
+      endif;
+    endif;
+  end;
+
+  if complete then
+    if outq_count < OUTQ then
+      if hit then assert way[h].round = r "contributions of two rounds in one line"; endif;
+      add(m.source, m.item);
+      assert reduced[l] = r "rounds of a line reduced out of order";
+      reduced[l] := reduced[l] + 1;
+      outq[outq_count].line := l;
+      outq[outq_count].round := r;
+      outq_count := outq_count + 1;
+      if hit then free_entry(h); endif;
+      give_status(m.source, m.txid, ABSORBED);
+    else
+      give_status(m.source, m.txid, RETRY);
+    endif;
+  elsif hit then
+    if way[h].bitmap[m.source] then
+      give_status(m.source, m.txid, RETRY);
+    else
+      assert way[h].round = r "contributions of two rounds in one line";
+      add(m.source, m.item);
+      way[h].bitmap[m.source] := true;
+      give_status(m.source, m.txid, ABSORBED);
+    endif;
+  elsif free then
+    add(m.source, m.item);
+    way[f].valid := true;
+    way[f].line := l;
+    for s: source_t do way[f].bitmap[s] := (s = m.source); end;
+    way[f].round := r;
+    give_status(m.source, m.txid, ABSORBED);
+  else
+    give_status(m.source, m.txid, RETRY);
+  endif;
+end;
+
+function slice_sweeping(): boolean;
+begin
+  return exists w: window_t do control[w] = SWEEP end;
+end;
+
+function entries_of(w: window_t): boolean;
+begin
+  return exists k: way_t do way[k].valid & line_window(way[k].line) = w end;
+end;
+
+function matched_without_status(w: window_t): boolean;
+begin
+  for q: source_t do
+    for k: qslot_t do
+      if k < link[q].count then
+        if !link[q].slot[k].aborted & item_window(link[q].slot[k].item) = w then return true; endif;
+      endif;
+    end;
+  end;
+  return false;
+end;
+
+function outq_holds(w: window_t): boolean;
+begin
+  for o: oslot_t do
+    if o < outq_count then
+      if line_window(outq[o].line) = w then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- START
+procedure restart_source(s: source_t);
+begin
+  for i: item_t do
+    progress[s][i] := TODO;
+    added[s][i] := false;
+  end;
+  for t: txid_t do
+    transaction[s][t].valid := false;
+    undefine transaction[s][t].item;
+    undefine transaction[s][t].aborted;
+  end;
+end;
+
+procedure clear_engine();
+begin
+  for s: source_t do
+    for t: txid_t do status[s][t] := NONE; end;
+    link[s].count := 0;
+    undefine link[s].slot;
+  end;
+  for k: way_t do free_entry(k); end;
+  outq_count := 0;
+  undefine outq;
+  egress_valid := false;
+  undefine egress;
+  turn := 0;
+  for l: line_t do
+    reduced[l] := 0;
+    egressed[l] := 0;
+  end;
+end;
+
+startstate
+begin
+  for s: source_t do
+    restart_source(s);
+    init[s] := false;
+  end;
+  clear_engine();
+  ready := true;
+  for w: window_t do control[w] := ENABLED; end;
+  aborts_left := ABORTS;
+  disables_left := DISABLES;
+  resets_left := RESETS;
+  cut := false;
+end;
+
+-- SOURCE SENDS A LINE
+ruleset s: source_t; k: position_t; broken: boolean do
+  rule "send"
+    ready & free_txid(s) & link[s].count < QUEUE & may_send(s, k) & (!broken | aborts_left > 0)
+  ==>
+  var i: item_t; t: txid_t; found: boolean;
+  begin
+    i := program(s, k);
+    found := false;
+    for u: txid_t do
+      if !found & !transaction[s][u].valid then t := u; found := true; endif;
+    end;
+    transaction[s][t].valid := true;
+    transaction[s][t].item := i;
+    transaction[s][t].aborted := broken;
+    progress[s][i] := SENT;
+
+    if control[item_window(i)] != ENABLED then
+      give_status(s, t, REFUSED);
+    else
+      assert outstanding(s) < CREDITS "line dropped for want of a credit";
+      link[s].slot[link[s].count].source := s;
+      link[s].slot[link[s].count].txid := t;
+      link[s].slot[link[s].count].item := i;
+      link[s].slot[link[s].count].aborted := broken;
+      link[s].count := link[s].count + 1;
+      if broken then
+        aborts_left := aborts_left - 1;
+        give_status(s, t, REFUSED);
+      endif;
+    endif;
+  end;
+end;
+
+-- SOURCE TAKES A STATUS
+ruleset s: source_t; t: txid_t do
+  rule "status"
+    status[s][t] != NONE
+  ==>
+  var i: item_t;
+  begin
+    assert transaction[s][t].valid "status for a txid that is not outstanding";
+    i := transaction[s][t].item;
+    assert progress[s][i] = SENT "status for a line that was not sent";
+
+    if status[s][t] = ABSORBED then
+      progress[s][i] := DONE;
+    elsif status[s][t] = RETRY then
+      progress[s][i] := AGAIN;
+    elsif transaction[s][t].aborted then
+      progress[s][i] := AGAIN;
+    else
+      for j: item_t do
+        if item_window(j) = item_window(i) & (progress[s][j] = TODO | progress[s][j] = AGAIN) then
+          progress[s][j] := DROPPED;
+        endif;
+      end;
+      progress[s][i] := DROPPED;
+    endif;
+
+    status[s][t] := NONE;
+    transaction[s][t].valid := false;
+    undefine transaction[s][t].item;
+    undefine transaction[s][t].aborted;
+  end;
+end;
+
+-- Init voids every txid, and the source starts its reduction again.
+ruleset s: source_t do
+  rule "init"
+    init[s]
+  ==>
+  begin
+    assert forall t: txid_t do status[s][t] = NONE end "status beside init";
+    restart_source(s);
+    init[s] := false;
+  end;
+end;
+
+-- SLICE TAKES A LINE
+ruleset q: source_t do
+  rule "decide"
+    ready & !slice_sweeping() & link[q].count > 0 & (q = turn | link[turn].count = 0)
+  ==>
+  var m: line_message_t;
+  begin
+    m := link[q].slot[0];
+    for k: qslot_t do
+      if k + 1 < link[q].count then link[q].slot[k] := link[q].slot[k + 1]; endif;
+    end;
+    link[q].count := link[q].count - 1;
+    undefine link[q].slot[link[q].count];
+    turn := 1 - q;
+
+    if !m.aborted then decide(m); endif;
+  end;
+end;
+
+-- OUTPUT QUEUE AND EGRESS
+ruleset o: oslot_t do
+  rule "merge"
+    o < outq_count & !egress_valid & (OUTQ_FIFO = 0 | o = 0)
+  ==>
+  begin
+    egress_valid := true;
+    egress := outq[o];
+    for k: oslot_t do
+      if k >= o & k + 1 < outq_count then outq[k] := outq[k + 1]; endif;
+    end;
+    outq_count := outq_count - 1;
+    undefine outq[outq_count];
+  end;
+end;
+
+rule "egress"
+  egress_valid
+==>
+begin
+  assert egressed[egress.line] = egress.round "rounds of a line leave egress out of order";
+  egressed[egress.line] := egressed[egress.line] + 1;
+  egress_valid := false;
+  undefine egress;
+end;
+
+-- WINDOW DISABLE AND SWEEP
+ruleset w: window_t do
+  rule "disable"
+    ready & control[w] = ENABLED & disables_left > 0
+  ==>
+  begin
+    control[w] := DRAIN;
+    disables_left := disables_left - 1;
+    cut := true;
+  end;
+
+  rule "sweep request"
+    control[w] = DRAIN & !matched_without_status(w) & !slice_sweeping()
+  ==>
+  begin
+    control[w] := SWEEP;
+    for k: way_t do
+      if way[k].valid then
+        if line_window(way[k].line) = w then free_entry(k); endif;
+      endif;
+    end;
+  end;
+
+  rule "sweep done"
+    control[w] = SWEEP & !outq_holds(w)
+  ==>
+  begin
+    control[w] := EGRESS;
+  end;
+
+  rule "busy falls"
+    control[w] = EGRESS & !(egress_valid & line_window(egress.line) = w)
+  ==>
+  begin
+    assert !entries_of(w) "sweep left an entry of the window";
+    assert forall l: line_t do line_window(l) != w | egressed[l] = reduced[l] end
+      "BUSY fell while a reduced line of the window waits for egress";
+    control[w] := DISABLED;
+  end;
+end;
+
+-- CORE RESET
+rule "core reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  clear_engine();
+  ready := false;
+  for w: window_t do control[w] := DISABLED; end;
+  for s: source_t do init[s] := true; end;
+  cut := false;
+end;
+
+-- Software enables the windows again once the last init is out.
+rule "ready rises"
+  !ready & forall s: source_t do !init[s] end
+==>
+begin
+  ready := true;
+  for w: window_t do control[w] := ENABLED; end;
+end;
+
+-- PROPERTIES
+function quiet(): boolean;
+begin
+  return ready
+    & forall s: source_t do
+        forall t: txid_t do !transaction[s][t].valid end
+      end
+    & forall s: source_t do link[s].count = 0 end;
+end;
+
+function finished(): boolean;
+begin
+  return quiet() & outq_count = 0 & !egress_valid
+    & forall s: source_t do
+        forall i: item_t do progress[s][i] = DONE | progress[s][i] = DROPPED end
+      end;
+end;
+
+invariant "one entry per line"
+  forall j: way_t do
+    forall k: way_t do
+      j = k | !way[j].valid | !way[k].valid | way[j].line != way[k].line
+    end
+  end;
+
+invariant "swept window holds no entry"
+  forall w: window_t do control[w] != DISABLED | !entries_of(w) end;
+
+invariant "every contribution reduced once"
+  !finished() | cut |
+  ((forall s: source_t do forall i: item_t do progress[s][i] = DONE & added[s][i] end end)
+   & (forall l: line_t do reduced[l] = line_rounds(l) & egressed[l] = line_rounds(l) end));
+
+liveness "every line decided"
+  quiet();
+
+liveness "reduction finishes"
+  finished();
