@@ -18,7 +18,7 @@ module mre_ingress (
   // WINDOW REGISTERS
   input  logic [7:0]       window_enable,
   input  logic [7:0][57:0] window_base,
-  input  logic [7:0][33:0] window_size,
+  input  logic [7:0][58:0] window_limit,
   input  logic [7:0][15:0] window_mask,
 
   // TRACKER
@@ -106,17 +106,13 @@ module mre_ingress (
   assign line_end    = next_beat & (port_beat == 2'd3);
 
   // WINDOW MATCH
-  logic [7:0]       window_hit;
-  logic [7:0]       window_first;
-  logic [7:0]       window_member;
-  logic [7:0][58:0] window_offset;  // with the borrow on top
-  logic [7:0]       window_inside;
+  logic [7:0] window_hit;
+  logic [7:0] window_first;
+  logic [7:0] window_member;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      window_offset[w] = {1'b0, port_addr} - {1'b0, window_base[w]};
-      window_inside[w] = (window_offset[w][58:34] == 25'd0) & (window_offset[w][33:0] < window_size[w]);
-      window_hit[w]    = window_enable[w] & window_inside[w];
+      window_hit[w]    = window_enable[w] & (port_addr >= window_base[w]) & ({1'b0, port_addr} < window_limit[w]);
       window_member[w] = window_mask[w][port_source];
     end
   end
@@ -124,23 +120,38 @@ module mre_ingress (
   // lowest window number wins
   assign window_first = window_hit & (~window_hit + 8'd1);
 
-  logic        match_found;
-  logic        member;
-  logic [2:0]  match_window;
-  logic [33:0] offset;
+  logic       match_found;
+  logic       member;
+  logic [2:0] match_window;
 
   always_comb begin
     member       = 1'b0;
     match_window = 3'd0;
-    offset       = '0;
     for (int w = 0; w < 8; w++) begin
       member       = member | (window_first[w] & window_member[w]);
       match_window = match_window | ({3{window_first[w]}} & 3'(w));
-      offset       = offset | ({34{window_first[w]}} & window_offset[w][33:0]);
     end
   end
 
   assign match_found = |window_hit;
+
+  // OFFSET
+  // The offset and hash are taken a cycle after the match, from the line
+  // registers. The base cannot change meanwhile, because the window is
+  // enabled or busy until this line has its status. Inside a window the
+  // offset is below 2^34, so its low 34 bits are exact.
+  logic [7:0]  line_first;     // line_window, one-hot
+  logic [33:0] line_base;
+  logic [33:0] offset;
+
+  always_comb begin
+    line_base = '0;
+    for (int w = 0; w < 8; w++) begin
+      line_base = line_base | ({34{line_first[w]}} & window_base[w][33:0]);
+    end
+  end
+
+  assign offset = line_addr[33:0] - line_base;
 
   // HASH
   logic [7:0]  hash_index;
@@ -221,6 +232,7 @@ module mre_ingress (
       line_source <= port_source;
       line_txid   <= port_txid;
       line_window <= match_window;
+      line_first  <= window_first;
     end
   end
 
@@ -254,6 +266,7 @@ module mre_ingress (
   assign in_ready = ready_q;
 
   // SLOT STORAGE
+  logic [1:0]            hash_write;    // the slot took a beat 0 in the cycle before
   logic [1:0][3:0]       slot_write;
   logic [1:0][3:0]       slot_clock;
   logic [1:0][3:0][127:0] slot_data;
@@ -299,14 +312,25 @@ module mre_ingress (
     logic [2:0]  header_slice;
     logic [4:0]  header_set;
     logic [25:0] header_tag;
+    logic        hash_clock;
 
     always_ff @(posedge slot_clock[j][0]) begin
       header_source <= port_source;
       header_txid   <= port_txid;
       header_window <= match_window;
-      header_slice  <= hash_slice;
-      header_set    <= hash_set;
-      header_tag    <= hash_tag;
+    end
+
+    clock_gate u_hash_gate (
+      .clk       (clk),
+      .enable    (hash_write[j]),
+      .scan_en   (scan_en),
+      .clk_gated (hash_clock)
+    );
+
+    always_ff @(posedge hash_clock) begin
+      header_slice <= hash_slice;
+      header_set   <= hash_set;
+      header_tag   <= hash_tag;
     end
 
     assign slot_source[j] = header_source;
@@ -345,6 +369,14 @@ module mre_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hash_write <= '0;
+    end else begin
+      hash_write <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       slot_busy     <= '0;
       slot_kept     <= '0;
       slot_launched <= '0;
@@ -375,18 +407,49 @@ module mre_ingress (
   end
 
   // LAUNCH REQUEST
-  logic [1:0] slot_pending;
-  logic       younger_slot;
-  logic       older_candidate;
-  logic       younger_candidate;
+  // The request is registered, so that the arbiter's grant is the only part
+  // of the round trip in one cycle. A slot that is granted or freed in the
+  // cycle loses its request. A slot that took its beat 0 in the cycle before
+  // requests with the slice that the hash gives now, and is taken as
+  // available to keep the hash off the request. If its slice is busy, the
+  // request is refused once and chosen afresh in the next cycle.
+  logic [1:0]      slot_pending;
+  logic [1:0]      slot_open;
+  logic [1:0][2:0] slot_target;
+  logic            younger_slot;
+  logic            older_candidate;
+  logic            younger_candidate;
+  logic            candidate_slot;
+  logic            request_valid;
+  logic [2:0]      request_slice;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      slot_target[j] = hash_write[j] ? hash_slice : slot_slice[j];
+      slot_open[j]   = hash_write[j] | slice_available[slot_slice[j]];
+    end
+  end
 
   assign slot_pending      = slot_busy & slot_kept & ~slot_launched;
   assign younger_slot      = !older_slot;
-  assign older_candidate   = slot_pending[older_slot] & slice_available[slot_slice[older_slot]];
-  assign younger_candidate = slot_pending[younger_slot] & slice_available[slot_slice[younger_slot]];
-  assign request_slot      = older_candidate ? older_slot : younger_slot;
-  assign launch_request    = !send_active & (older_candidate | younger_candidate);
-  assign launch_slice      = slot_slice[request_slot];
+  assign older_candidate   = slot_pending[older_slot] & slot_open[older_slot];
+  assign younger_candidate = slot_pending[younger_slot] & slot_open[younger_slot];
+  assign candidate_slot    = older_candidate ? older_slot : younger_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_slot  <= 1'b0;
+      request_slice <= 3'd0;
+    end else begin
+      request_valid <= !send_active & !launch_grant & (older_candidate | younger_candidate) & !slot_free[candidate_slot];
+      request_slot  <= candidate_slot;
+      request_slice <= slot_target[candidate_slot];
+    end
+  end
+
+  assign launch_request = request_valid;
+  assign launch_slice   = request_slice;
 
   // LAUNCH
   logic abort_sent_line;

@@ -35,7 +35,7 @@ module mre_regs (
   // WINDOWS, TO THE INGRESS UNITS
   output logic [7:0]       window_enable,
   output logic [7:0][57:0] window_base,
-  output logic [7:0][33:0] window_size,
+  output logic [7:0][58:0] window_limit,   // base plus size
   output logic [7:0][15:0] window_mask,
 
   // BASE WRITE BUS, TO THE EGRESS MERGES
@@ -119,30 +119,73 @@ module mre_regs (
                  | (request_write & is_config & (selected_enable | selected_busy))
                  | (request_write & is_control & request_wdata[0] & !selected_enable & selected_busy);
 
-  // Base, size and mask change only on a register write, so they sit behind
-  // one clock gate. Reset opens the gate.
+  // SIZE AND LIMIT
+  // The size is kept only as the limit, base plus size in 59 bits, so that
+  // the ingress units match with two compares. The size reads back as the
+  // low 34 bits of limit less base, which is exact.
+  logic [33:0] selected_size;
+  logic        update_pending;
+  logic [2:0]  update_window;
+  logic [33:0] update_size;
+  logic [33:0] written_size;
+  logic        size_write;
+
+  assign selected_size = window_limit[window_index][33:0] - window_base[window_index][33:0];
+  assign size_write    = config_write & (register_index <= 3'd3);
+
+  always_comb begin
+    written_size = selected_size;
+    if (register_index == 3'd2) begin
+      written_size[31:0] = request_wdata;
+    end
+    if (register_index == 3'd3) begin
+      written_size[33:32] = request_wdata[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_pending <= 1'b0;
+    end else begin
+      update_pending <= size_write;
+    end
+  end
+
+  // Base, mask and limit change only after a register write, so they sit
+  // behind one clock gate. Reset opens the gate. The limit follows a cycle
+  // after the write, long before the next access can enable the window.
   logic register_clock;
 
   clock_gate u_register_gate (
     .clk       (clk),
-    .enable    (config_write | !rst_n),
+    .enable    (config_write | update_pending | !rst_n),
     .scan_en   (scan_en),
     .clk_gated (register_clock)
   );
 
   always_ff @(posedge register_clock) begin
     if (!rst_n) begin
-      window_base <= '0;
-      window_size <= '0;
-      window_mask <= '0;
+      window_base   <= '0;
+      window_limit  <= '0;
+      window_mask   <= '0;
+      update_window <= 3'd0;
+      update_size   <= 34'd0;
     end else begin
-      case (register_index)
-        3'd0:    window_base[window_index][31:0]  <= request_wdata;
-        3'd1:    window_base[window_index][57:32] <= request_wdata[25:0];
-        3'd2:    window_size[window_index][31:0]  <= request_wdata;
-        3'd3:    window_size[window_index][33:32] <= request_wdata[1:0];
-        default: window_mask[window_index]        <= request_wdata[15:0];
-      endcase
+      if (config_write) begin
+        case (register_index)
+          3'd0:    window_base[window_index][31:0]  <= request_wdata;
+          3'd1:    window_base[window_index][57:32] <= request_wdata[25:0];
+          3'd4:    window_mask[window_index]        <= request_wdata[15:0];
+          default: ;
+        endcase
+      end
+      if (size_write) begin
+        update_window <= window_index;
+        update_size   <= written_size;
+      end
+      if (update_pending) begin
+        window_limit[update_window] <= {1'b0, window_base[update_window]} + {25'd0, update_size};
+      end
     end
   end
 
@@ -155,8 +198,8 @@ module mre_regs (
       case (register_index)
         3'd0:    read_data = window_base[window_index][31:0];
         3'd1:    read_data = {6'd0, window_base[window_index][57:32]};
-        3'd2:    read_data = window_size[window_index][31:0];
-        3'd3:    read_data = {30'd0, window_size[window_index][33:32]};
+        3'd2:    read_data = selected_size[31:0];
+        3'd3:    read_data = {30'd0, selected_size[33:32]};
         3'd4:    read_data = {16'd0, window_mask[window_index]};
         3'd5:    read_data = {30'd0, selected_busy, selected_enable};
         3'd6:    read_data = {21'd0, window_freed[window_index]};
@@ -335,6 +378,9 @@ module mre_regs (
   end
 
   // CHECKS
+  // The limit is written before any other access can start.
+  a_update_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(update_pending & start));
+
   // A sweep starts only on a disabled window, and the slices end sweeps
   // only while one is running.
   a_sweep_disabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !sweep_request | (!window_enable[sweep_window] & window_busy[sweep_window]));

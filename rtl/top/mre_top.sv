@@ -80,8 +80,8 @@ module mre_top (
   // SCAN
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [9:0]   scan_in,
-  output logic [9:0]   scan_out
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out
 );
 
   // RESETS
@@ -132,7 +132,7 @@ module mre_top (
   // WINDOWS
   logic [7:0]       window_enable;
   logic [7:0][57:0] window_base;
-  logic [7:0][33:0] window_size;
+  logic [7:0][58:0] window_limit;
   logic [7:0][15:0] window_mask;
 
   // INGRESS UNITS
@@ -181,7 +181,7 @@ module mre_top (
       .in_txid         (in_txid[p]),
       .window_enable   (window_enable),
       .window_base     (window_base),
-      .window_size     (window_size),
+      .window_limit    (window_limit),
       .window_mask     (window_mask),
       .credit_request  (credit_request[p]),
       .credit_source   (credit_source[p]),
@@ -708,9 +708,10 @@ module mre_top (
   );
 
   // SCAN OUTPUTS
-  // Chains 8 and 9 are stitched in the layout.
-  assign scan_out[7:0] = chain[8] & {8{test_mode}};
-  assign scan_out[9:8] = 2'b00;
+  // Chains 8 to 10 (clk_core) and 11 (clk_apb) hold the top's own flops and
+  // are stitched in the layout, so their outputs are tied low here.
+  assign scan_out[7:0]  = chain[8] & {8{test_mode}};
+  assign scan_out[11:8] = 4'b0000;
 
   // TRACKER
   logic       clear_done;
@@ -876,7 +877,7 @@ module mre_top (
     .egress1_busy   (egress1_busy),
     .window_enable  (window_enable),
     .window_base    (window_base),
-    .window_size    (window_size),
+    .window_limit   (window_limit),
     .window_mask    (window_mask),
     .write_valid    (write_valid),
     .write_window   (write_window),
