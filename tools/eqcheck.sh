@@ -47,3 +47,6 @@ cp -r "$stages" "$work/in/stages"
 
 cd "$work"
 eqcheck --config job.yaml > run.log 2>&1
+
+# Only a written verdict of equivalence passes.
+grep -Eq '"verdict": *"EQUIVALENT"' report.json || { echo "eqcheck: no equivalence verdict in $work/report.json"; exit 1; }
