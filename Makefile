@@ -1,5 +1,6 @@
 REV ?= a0
 THREADS ?= 8
+BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -26,14 +27,14 @@ SRAM_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_32x46.lef
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # LEVELS
-B_mre_slice := build/mre_slice/$(REV)
-B_mre_top := build/mre_top/$(REV)
+B_mre_slice := $(BUILD)/mre_slice/$(REV)
+B_mre_top := $(BUILD)/mre_top/$(REV)
 SDC_mre_slice := constraints/mre_slice.sdc
 SDC_mre_top := constraints/mre_top.sdc
 FILE_LISTS_mre_slice ?= $(wildcard rtl/common/files.f rtl/slice/files.f)
 FILE_LISTS_mre_top ?= $(wildcard rtl/common/files.f rtl/top/files.f)
 BLACKBOXES_mre_top := mre_slice
-SLICE_VIEWS := build/mre_slice/$(REV)
+SLICE_VIEWS := $(BUILD)/mre_slice/$(REV)
 SYNTH_LIBS_mre_slice = $(call kit_libs,SS) $(SRAM_LIBS)
 SYNTH_LIBS_mre_top = $(call kit_libs,SS) $(SLICE_VIEWS)/mre_slice_SS.lib
 LEFS_mre_slice = $(KIT_LEFS) $(SRAM_LEFS)
@@ -54,6 +55,9 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
+# A step that exits cleanly but leaves a file out still fails.
+written = @for file in $(1); do test -s $$file || { echo "$$file was not written"; exit 1; }; done
+
 rtl_files = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILE_LISTS_$(1)) 2>/dev/null)
 timed = @start=$$(date +%s); $(1); echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(dir $(2))times.txt
 
@@ -63,6 +67,7 @@ $$(B_$(1))/synth.stamp: FORCE $(2)
 	$$(call stamp,$$@,tools/synth.tcl tools/tools.mk $$(SDC_$(1)) $$(FILE_LISTS_$(1)) $$(call rtl_files,$(1)) $(2),$$(SYNTH_LIBS_$(1)) $$(DONT_USE))
 $$(B_$(1))/synth.v: $$(B_$(1))/synth.stamp
 	$$(call timed,$$(call synthesize,$(1),$$(B_$(1))),$$(B_$(1))/synth)
+	$$(call written,$$@)
 endef
 
 # PLACEMENT STAGES
@@ -72,10 +77,11 @@ $$(B_$(1))/$(2).stamp: $(if $(4),$$(B_$(1))/$(4).odb,$$(call first_netlist,$(1))
 	$$(call stamp,$$@,flow/$(3).tcl flow/settings.tcl $$(SDC_$(1)) $(if $(4),$$(B_$(1))/$(4).def,$$(call first_netlist,$(1))),$$(LEFS_$(1)) $$(LIBS_$(1)) $$(DONT_USE) $$(REV))
 $$(B_$(1))/$(2).odb: $$(B_$(1))/$(2).stamp
 	$$(call timed,$$(call pnr,$(1),flow/$(3).tcl,$$(B_$(1))/$(2).log),$$(B_$(1))/$(2))
+	$$(call written,$$@ $$(B_$(1))/$(2).def)
 endef
 
 # B0 starts from A0's stitched netlist.
-first_netlist = $(if $(filter a0,$(REV)),$(B_$(1))/synth.v,build/$(1)/a0/stitched.v)
+first_netlist = $(if $(filter a0,$(REV)),$(B_$(1))/synth.v,$(BUILD)/$(1)/a0/stitched.v)
 
 # stage:script:previous
 ifeq ($(REV),a0)
@@ -86,6 +92,8 @@ else
 STAGES := 2_floorplan:floorplan:synth 3_macros:macros:2_floorplan 4_pins:pins:3_macros \
   5_grid:grid:4_pins 7_global_place:global_place:5_grid 9_place:place:7_global_place
 endif
+STAGES += 10_cts:cts:9_place 11_global_route:global_route:10_cts 12_route:route:11_global_route \
+  13_finish:finish:12_route
 field = $(word $(2),$(subst :, ,$(1)))
 
 define level_rules
@@ -99,40 +107,73 @@ endef
 $(call level_rules,mre_slice,slice,)
 $(call level_rules,mre_top,top,$(SLICE_VIEWS)/mre_slice_SS.lib $(SLICE_VIEWS)/mre_slice.lef)
 
-# SLICE VIEWS
-# LEF from the placed slice, and one Liberty view a corner, each written in a
-# session of its own from the constraints without the driving cells.
+# HAND-OFF VIEWS
+# LEF and one Liberty view a corner of each level, each written in a session
+# of its own from the constraints without the driving cells. CI takes the
+# slice's views from placement (VIEW_STAGE=9_place), the hand-off from the
+# finished layout.
+VIEW_STAGE ?= 13_finish
 VIEW_CORNERS := SS TT FF
-$(SLICE_VIEWS)/view.sdc: $(SDC_mre_slice)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-$(SLICE_VIEWS)/mre_slice.lef: $(B_mre_slice)/9_place.odb flow/abstract.tcl
-	$(call timed,$(call pnr,mre_slice,flow/abstract.tcl,$(B_mre_slice)/abstract.log),$(B_mre_slice)/abstract)
-$(SLICE_VIEWS)/mre_slice_%.lib: $(B_mre_slice)/9_place.odb $(SLICE_VIEWS)/view.sdc flow/timing_view.tcl
-	$(call timed,FLOW_VIEW_CORNER=$* FLOW_VIEW_SDC=$(SLICE_VIEWS)/view.sdc \
-	  $(call pnr,mre_slice,flow/timing_view.tcl,$(B_mre_slice)/view_$*.log,$(call kit_libs,$*) $(SRAM_LIBS)),$(B_mre_slice)/view_$*)
-.PHONY: slice-views
-slice-views: $(SLICE_VIEWS)/mre_slice.lef $(foreach c,$(VIEW_CORNERS),$(SLICE_VIEWS)/mre_slice_$(c).lib)
+view_libs_mre_slice = $(call kit_libs,$(1)) $(SRAM_LIBS)
+view_libs_mre_top = $(call kit_libs,$(1)) $(SLICE_VIEWS)/mre_slice_$(1).lib
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# $(1) level, $(2) short name, $(3) extra views for the Liberty pattern, $(4) extra layouts
+define view_rules
+$$(B_$(1))/view.sdc: $$(SDC_$(1))
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
+$$(B_$(1))/$(1).lef: $$(B_$(1))/$$(VIEW_STAGE).odb flow/abstract.tcl
+	$$(call timed,FLOW_VIEW_STAGE=$$(VIEW_STAGE) $$(call pnr,$(1),flow/abstract.tcl,$$(B_$(1))/abstract.log),$$(B_$(1))/abstract)
+	$$(call written,$$@)
+$$(B_$(1))/$(1)_%.lib: $$(B_$(1))/$$(VIEW_STAGE).odb $$(B_$(1))/view.sdc flow/timing_view.tcl $(3)
+	$$(call timed,FLOW_VIEW_STAGE=$$(VIEW_STAGE) FLOW_VIEW_CORNER=$$* FLOW_VIEW_SDC=$$(B_$(1))/view.sdc \
+	  $$(call pnr,$(1),flow/timing_view.tcl,$$(B_$(1))/view_$$*.log,$$(call view_libs_$(1),$$*)),$$(B_$(1))/view_$$*)
+	$$(call written,$$@)
+$$(B_$(1))/final.gds: $$(B_$(1))/13_finish.odb flow/gds.py $(4)
+	$$(call timed,klayout -zz -r flow/gds.py -rd tech=$$(LAYER_TECH) -rd design=$$(B_$(1))/final.def \
+	  -rd lefs="$$(LEFS_$(1))" -rd layouts="$$(KIT_GDS) $(4)" -rd out=$$@ > $$(B_$(1))/gds.log 2>&1 \
+	  || { tail -20 $$(B_$(1))/gds.log; exit 1; },$$(B_$(1))/gds)
+	$$(call written,$$@)
+.PHONY: $(2)-views $(2)-gds $(2)-handoff
+$(2)-views: $$(B_$(1))/$(1).lef $$(foreach c,$$(VIEW_CORNERS),$$(B_$(1))/$(1)_$$(c).lib)
+$(2)-gds: $$(B_$(1))/final.gds
+$(2)-handoff: $(2)-views $(2)-gds
+	$$(call written,$$(addprefix $$(B_$(1))/final.,v spef sdc def))
+endef
+
+$(eval $(call view_rules,mre_slice,slice,,))
+$(eval $(call view_rules,mre_top,top,$(SLICE_VIEWS)/mre_slice_%.lib,$(SLICE_VIEWS)/final.gds))
 
 # PICTURES
 # Drawn by OpenROAD from the DEF, since it cannot read the router's database.
-doc/images/mre_slice_$(REV).png: $(B_mre_slice)/9_place.odb flow/image.tcl
-	@mkdir -p $(@D)
-	IMAGE_LEFS="$(LEFS_mre_slice)" IMAGE_DEF=$(B_mre_slice)/9_place.def IMAGE_OUT=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(B_mre_slice)/image.log 2>&1
-doc/images/mre_top_$(REV).png: $(B_mre_top)/9_place.odb flow/image.tcl
-	@mkdir -p $(@D)
-	IMAGE_LEFS="$(LEFS_mre_top)" IMAGE_DEF=$(B_mre_top)/9_place.def IMAGE_OUT=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(B_mre_top)/image.log 2>&1
+IMAGE_STAGE ?= 13_finish
+define image_rule
+doc/images/$(1)_$(REV).png: $$(B_$(1))/$$(IMAGE_STAGE).odb flow/image.tcl
+	@mkdir -p $$(@D)
+	IMAGE_LEFS="$$(LEFS_$(1))" IMAGE_DEF=$$(B_$(1))/$$(IMAGE_STAGE).def IMAGE_OUT=$$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $$(B_$(1))/image.log 2>&1 \
+	  || { tail -20 $$(B_$(1))/image.log; exit 1; }
+	$$(call written,$$@)
+endef
+$(eval $(call image_rule,mre_slice))
+$(eval $(call image_rule,mre_top))
 .PHONY: images
 images: doc/images/mre_slice_$(REV).png doc/images/mre_top_$(REV).png
 
 # CHECKS
+# Each session must end on its own pass line, so a log cut short fails.
+# $(call passed,LOG,WORD)
+passed = @grep -q "^$(2): pass$$" $(1) || { echo "$(1) has no pass line"; exit 1; }
+
 .PHONY: slice-check top-check
 slice-check: $(B_mre_slice)/9_place.odb
 	$(call pnr,mre_slice,scripts/check_floorplan.tcl,$(B_mre_slice)/check_floorplan.log)
+	$(call passed,$(B_mre_slice)/check_floorplan.log,check_floorplan)
 top-check: $(B_mre_top)/9_place.odb
 	$(call pnr,mre_top,scripts/check_floorplan.tcl,$(B_mre_top)/check_floorplan.log)
+	$(call passed,$(B_mre_top)/check_floorplan.log,check_floorplan)
 
 # CI FLOW
 # The slice from synthesis through global placement and the stitch, held to
@@ -141,14 +182,62 @@ CI_B := $(B_mre_slice)
 .PHONY: ci-flow ci-flow-checks ci-equivalence
 ci-flow: ci-flow-checks ci-equivalence
 ci-flow-checks: $(CI_B)/8_scan_stitch.odb
-	@rm -f $(CI_B)/ci_checks.log
+	@rm -f $(CI_B)/ci_checks.log $(CI_B)/check_stitch.log
 	FLOW_CHECK_STAGE=8_scan_stitch $(call pnr,mre_slice,flow/ci_checks.tcl,$(CI_B)/ci_checks.log)
 	$(call check_constraint_log,$(CI_B)/ci_checks.log)
-	FLOW_CHECK_STAGE=8_scan_stitch $(call pnr,mre_slice,scripts/check_floorplan.tcl,$(CI_B)/check_floorplan.log)
+	$(call passed,$(CI_B)/ci_checks.log,ci_checks)
+	FLOW_CHECK_STAGE=8_scan_stitch $(call pnr,mre_slice,scripts/check_floorplan.tcl,$(CI_B)/check_stitch.log)
+	$(call passed,$(CI_B)/check_stitch.log,check_floorplan)
 ci-equivalence: $(CI_B)/8_scan_stitch.odb
 	$(call timed,$(call prove_placed,mre_slice,$(CI_B)/stitched.v,$(CI_B)/eqcheck),$(CI_B)/eqcheck)
 
+# SIGN-OFF RUNS
+# Only the checks that CI can afford. The integrator widens the list as the
+# testbench and the mutants land.
+CI_SIGNOFF_CHECKS ?= lock,design
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# $(call signoff_run,LEVEL,OUT,ARGS)
+define signoff_run
+@mkdir -p $(dir $(2))
+@echo "signoff run signoff/$(1).toml $(3) --out $(2)"
+@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) -D rev=$(REV) --out $(2) $(3) > $(2).log 2>&1; \
+  status=$$?; tail -3 $(2).log; \
+  if [ $$status -ne 0 ] || [ ! -s $(2)/report.json ] || ! tail -1 $(2).log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'; then \
+    echo "signoff run on $(1) failed (exit $$status), see $(2).log"; exit 1; fi
+endef
+
+.PHONY: ci-signoff ci-early
+ci-signoff:
+	$(call signoff_run,mre_slice,$(SIGNOFF_OUT)/ci_mre_slice,--only $(CI_SIGNOFF_CHECKS))
+	$(call signoff_run,mre_top,$(SIGNOFF_OUT)/ci_mre_top,--only $(CI_SIGNOFF_CHECKS))
+ci-early: $(B_mre_slice)/9_place.odb $(B_mre_top)/9_place.odb
+	$(call signoff_run,mre_slice,$(SIGNOFF_OUT)/ci_mre_slice.early,--early $(B_mre_slice)/9_place.def)
+	$(call signoff_run,mre_top,$(SIGNOFF_OUT)/ci_mre_top.early,--early $(B_mre_top)/9_place.def)
+
+# CI
+# The steps run one after another, and the first that fails stops the target.
+# Thread counts are fixed, so that CI times compare from run to run.
+CI_THREADS := 8
+CI_TIMES := $(BUILD)/ci_times.txt
+ci_step = @start=$$(date +%s); $(MAKE) --no-print-directory THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS) \
+  VIEW_STAGE=9_place $(1) || exit 1; \
+  echo "ci $(1): $$(( $$(date +%s) - start )) s" | tee -a $(CI_TIMES)
+
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)
+	@rm -f $(CI_TIMES)
+	$(call ci_step,ci-signoff)
+	$(call ci_step,ci-flow)
+	$(call ci_step,slice-views)
+	$(call ci_step,top-place)
+	$(call ci_step,ci-early)
+	$(call ci_step,slice-check top-check)
+	@echo "ci: pass"
+
 # LEVELS
 .PHONY: slice top
-slice: slice-place slice-views doc/images/mre_slice_$(REV).png
-top: top-place doc/images/mre_top_$(REV).png
+slice: slice-handoff doc/images/mre_slice_$(REV).png
+top: top-handoff doc/images/mre_top_$(REV).png

@@ -50,10 +50,11 @@ set ingress_inputs [get_ports {ig?_valid ig?_data[*] ig?_addr[*] ig?_beat[*] ig?
 set core_outputs [get_ports {ig?_ready cr?_* eg?_valid eg?_data[*] eg?_addr[*] eg?_beat[*] eg?_window[*]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set apb_scan_input [get_ports {scan_in[9]}]
-set apb_scan_output [get_ports {scan_out[9]}]
+# Chains 0 to 10 shift in clk_core, chain 11 in clk_apb.
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set apb_scan_input [get_ports {scan_in[11]}]
+set apb_scan_output [get_ports {scan_out[11]}]
 
 # PORT BUDGETS
 if {$sdc_mode eq "shift"} {
@@ -88,11 +89,6 @@ if {$sdc_mode eq "func"} {
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
   # No hold check on the asynchronous core reset, for the same reason.
   set_false_path -hold -from [get_ports rst_core_n]
-  # The arcs from rst_core_n to the gated outputs (ig ready, cr valid, eg
-  # valid) are the test_mode bypass. With test_mode low they carry nothing,
-  # but the bypass mux is merged into the output gates, so case analysis
-  # alone does not break them.
-  set_false_path -from [get_ports rst_core_n] -to $core_outputs
   # rst_apb_n is asynchronous and reaches only its synchronizer while
   # test_mode is low; its bound is the 5 ns APB budget plus one clk_apb half
   # period for the wire.
@@ -102,11 +98,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # CLOCK CROSSINGS
-# The APB request and the core reset copy cross through sync_2ff, and the
-# address and write data are held from before the request rises. The register
-# block reads them only two clk_core edges after the request is seen, so the
-# decode from the held address to the read data register is bounded by 2000
-# ps, inside those two periods.
+# The APB request crosses through sync_2ff, and the address and write data
+# are held from before the request rises. The register block reads them only
+# two clk_core edges after the request is seen, so the decode from the held
+# address to the read data register is bounded by 2000 ps, inside those two
+# periods.
 set_max_delay 2000.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # The acknowledge and the core-ready flag cross through sync_2ff, and the read
 # data is held until the acknowledge is seen in clk_apb. One clk_core period

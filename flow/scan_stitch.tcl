@@ -14,28 +14,6 @@ proc port_net {name} {
   return [$term getNet]
 }
 
-# The clock port that reaches a flop, through buffers, inverters and gates.
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach term [$net getBTerms] {
-      if {[$term getIoType] eq "INPUT"} { return [$term getName] }
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver $term }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set next [$inst findITerm CLK]
-    if {$next eq "NULL"} { set next [$inst findITerm A] }
-    if {$next eq "NULL"} { return "" }
-    set iterm $next
-  }
-  return ""
-}
-
 # Orders flops in a loop that leaves and returns along one edge: out along
 # the lower (or western) half, back along the other.
 proc snake {flops axis} {
@@ -186,8 +164,9 @@ if {$level eq "mre_slice"} {
   }
 
   # OWN CHAINS
-  # The top's clk_core flops and its clk_apb flops each form one chain, both
-  # loops from the west edge.
+  # The top's clk_core flops are cut into three bands of equal count across
+  # the spine's height, one chain each, and its clk_apb flops form one more.
+  # Every chain is a loop out from the west edge along the spine and back.
   set core_flops {}
   set apb_flops {}
   foreach flop $flops {
@@ -197,9 +176,19 @@ if {$level eq "mre_slice"} {
       default { error "scan_stitch: no clock port for [$flop getName]" }
     }
   }
-  stitch 8 [snake $core_flops x]
-  stitch 9 [snake $apb_flops x]
-  puts "scan_stitch: chain 8 holds [llength $core_flops] flops, chain 9 [llength $apb_flops]"
+  set keyed [lsort -integer -index 2 [lmap flop $core_flops { list $flop {*}[centre $flop] }]]
+  set total [llength $keyed]
+  set bands [llength $top_core_chains]
+  for {set part 0} {$part < $bands} {incr part} {
+    set chain [lindex $top_core_chains $part]
+    set first [expr {$part * $total / $bands}]
+    set last [expr {($part + 1) * $total / $bands - 1}]
+    set band [lmap item [lrange $keyed $first $last] { lindex $item 0 }]
+    stitch $chain [snake $band x]
+    puts "scan_stitch: chain $chain holds [llength $band] clk_core flops"
+  }
+  stitch $top_apb_chain [snake $apb_flops x]
+  puts "scan_stitch: chain $top_apb_chain holds [llength $apb_flops] clk_apb flops"
 }
 
 global_connect

@@ -40,33 +40,53 @@ set bottom_layer M2
 
 # SCAN
 set scan_chains_slice 8
+set scan_chains_top 12
+set top_core_chains {8 9 10}          ;# the top's clk_core flops, balanced
+set top_apb_chain 11                  ;# the top's clk_apb flops
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_skip_patterns {*.stage1$* *.stage2$*}   ;# sync_2ff stages stay plain flops
 
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set tree_skew 40.0                    ;# ps, inside the nominal budgets with room for routing
+set hold_margin 10.0                  ;# ps, for the fast corner
+
+# ROUTING
+set layer_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 proc read_views {} {
   foreach lef $::env(FLOW_LEFS) { read_lef $lef }
   foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
 }
 
+# Clock wires are estimated at M5's resistance, since the tree is routed
+# on M5 and above, not at the platform's mean of all layers.
 proc read_timing {} {
   uplevel #0 [list source $::sdc_file]
   source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 
+# Behind the tree the port budgets count from the mean register arrival, so
+# the constraints are read with the tree in place.
 proc open_stage {stage} {
   foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
   read_db $::build/$stage.odb
+  set ::clock_tree_built [expr {[lsearch -exact $::stages $stage] >= [lsearch -exact $::stages 10_cts]}]
   read_timing
 }
 
 # B0 starts from A0's stitched netlist, so it has no swap or stitch.
 if {$rev eq "a0"} {
-  set stages {2_floorplan 3_macros 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_place}
+  set stages {2_floorplan 3_macros 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_place
+    10_cts 11_global_route 12_route 13_finish}
 } else {
-  set stages {2_floorplan 3_macros 4_pins 5_grid 7_global_place 9_place}
+  set stages {2_floorplan 3_macros 4_pins 5_grid 7_global_place 9_place 10_cts 11_global_route 12_route 13_finish}
 }
 
 proc open_previous {stage} {
@@ -83,6 +103,28 @@ proc scan_skipped {name} {
     if {[string match $pattern $name]} { return 1 }
   }
   return 0
+}
+
+# The clock port that reaches a flop, through buffers, inverters and gates.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} { return [$term getName] }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} { set next [$inst findITerm A] }
+    if {$next eq "NULL"} { return "" }
+    set iterm $next
+  }
+  return ""
 }
 
 proc rows_of {length} {

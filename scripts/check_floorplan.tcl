@@ -242,25 +242,44 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is a plain flop outside the synchronizers"
   }
 }
-set chain_count [expr {$level eq "mre_slice" ? $scan_chains_slice : 10}]
+set chain_count [expr {$level eq "mre_slice" ? $scan_chains_slice : $scan_chains_top}]
 set chained 0
-set lengths {}
+set lengths [dict create]
 for {set index 0} {$index < $chain_count} {incr index} {
   lassign [follow $index] state flops slices
   set chained [expr {$chained + [llength $flops]}]
+  dict set lengths $index [llength $flops]
   if {$state ne "closed"} { fail "chain $index is $state after [llength $flops] flops" }
   foreach flop $flops {
     if {[scan_skipped [$flop getName]]} { fail "chain $index holds synchronizer flop [$flop getName]" }
   }
-  if {$level eq "mre_top" && $index < 8 && $slices ne [lmap i {0 1 2 3 4 5 6 7} { string cat u_slice $i }]} {
-    fail "chain $index passes the slices as {$slices}"
+  if {$level eq "mre_top"} {
+    if {$index < 8 && $slices ne [lmap i {0 1 2 3 4 5 6 7} { string cat u_slice $i }]} {
+      fail "chain $index passes the slices as {$slices}"
+    }
+    if {$index >= 8 && [llength $slices]} { fail "chain $index passes the slices {$slices}" }
+    set wanted [expr {$index == $top_apb_chain ? "clk_apb" : "clk_core"}]
+    foreach flop $flops {
+      set clock [clock_root [$flop findITerm CLK]]
+      if {$clock ne $wanted} {
+        fail "chain $index holds [$flop getName] of $clock, not $wanted"
+        break
+      }
+    }
   }
-  if {$level eq "mre_slice"} { lappend lengths [llength $flops] }
   puts "check_floorplan: chain $index holds [llength $flops] flops and [llength $slices] slices"
 }
 if {$chained != $scan_flops} { fail "$chained of $scan_flops scan flops are on chains" }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  fail "slice chains are uneven: $lengths"
+
+# Chains of one kind differ by one flop at most.
+if {$level eq "mre_slice"} {
+  set balanced [dict values $lengths]
+} else {
+  set balanced [lmap index $top_core_chains { dict get $lengths $index }]
+  if {[dict get $lengths $top_apb_chain] == 0} { fail "chain $top_apb_chain holds no clk_apb flop" }
+}
+if {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced] > 1} {
+  fail "chains are uneven: $balanced"
 }
 
 if {$failures} {

@@ -4,6 +4,7 @@ design = "designs/mre_slice.json"
 
 [vars]
 rev = "a0"
+build = "build"                  # the flow's build root
 
 [[mode]]
 name = "func"
@@ -41,9 +42,9 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [files]
-synth = "build/mre_slice/$rev/synth.v"
-def = "build/mre_slice/$rev/final.def"
-gds = "build/mre_slice/$rev/final.gds"
+synth = "$build/mre_slice/$rev/synth.v"
+def = "$build/mre_slice/$rev/final.def"
+gds = "$build/mre_slice/$rev/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,6 +4,7 @@ design = "designs/mre_top.json"
 
 [vars]
 rev = "a0"
+build = "build"                  # the flow's build root
 
 [[mode]]
 name = "func"
@@ -14,15 +15,15 @@ name = "shift"
 sdc = ["constraints/mre_top.sdc"]
 
 [files]
-synth = "build/mre_top/$rev/synth.v"
-def = "build/mre_top/$rev/final.def"
-gds = "build/mre_top/$rev/final.gds"
+synth = "$build/mre_top/$rev/synth.v"
+def = "$build/mre_top/$rev/final.def"
+gds = "$build/mre_top/$rev/final.gds"
 
 [[macro]]
 name = "mre_slice"
-lef = "build/mre_slice/$rev/mre_slice.lef"
-gds = "build/mre_slice/$rev/final.gds"
-lib = { slow = "build/mre_slice/$rev/mre_slice_SS.lib", typical = "build/mre_slice/$rev/mre_slice_TT.lib", fast = "build/mre_slice/$rev/mre_slice_FF.lib" }
+lef = "$build/mre_slice/$rev/mre_slice.lef"
+gds = "$build/mre_slice/$rev/final.gds"
+lib = { slow = "$build/mre_slice/$rev/mre_slice_SS.lib", typical = "$build/mre_slice/$rev/mre_slice_TT.lib", fast = "$build/mre_slice/$rev/mre_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -36,7 +37,7 @@ model = ["sim/fakeram_32x46.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 8 and 9 after global placement; the RTL ties scan_out[9:8] low"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched after global placement, its clk_core flops into chains 8 to 10 and its clk_apb flops into chain 11; the RTL ties scan_out[11:8] low"
 
 [[crossing]]
 scheme = "reset"

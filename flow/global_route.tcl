@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] settings.tcl]
+open_previous 11_global_route
+
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
+set_dont_use $dont_use_cells
+
+# FIRST ROUTE
+global_route -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Repairs on routed wires move few cells, and the routes are updated in place.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+check_placement -verbose
+
+# ANTENNAS
+repair_antennas -ratio_margin 10
+check_antennas
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 11_global_route
