@@ -44,6 +44,7 @@
       "rtl/top/mre_apb.sv",
       "rtl/top/mre_top.sv",
       "model/mre_model.sv",
+      "tb/mre_bench.sv",
       "tb/mre_tb.sv"
     ],
     "inc": [],
@@ -58,9 +59,9 @@
       "+test=slice",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_min",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4",
+      "+test=reset_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=workload",
       "+test=rates",
       "+test=latency"

@@ -10,12 +10,9 @@ package mre_model;
   localparam logic [31:0] FP32_MINUS0 = 32'h8000_0000;
   localparam logic [15:0] BF16_NAN    = 16'h7FC0;
 
-  localparam int SOURCES     = 16;
   localparam int CREDITS     = 8;
   localparam int WINDOWS     = 8;
-  localparam int SLICES      = 8;
   localparam int WAYS        = 4;
-  localparam int SETS        = 32;
   localparam int ID_VALUE    = 32'h4D52_4501;
 
   // WINDOW CONFIGURATION
