@@ -318,9 +318,23 @@ module mre_lookup
     end
   end
 
+  // ASSERTION ENABLE
+  // From a random start the reset can read high for a few cycles before the
+  // pin's low level reaches it. The checks therefore start only after the
+  // reset has been high for sixteen cycles, longer than the reset pipeline.
+  // Nothing but the checks reads these registers.
+  logic [15:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], rst_n};
+  end
+
+  assign checks_on = rst_n & (&reset_history);
+
   // ASSERTIONS
   // The pending write always lands before the next commit.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_update && bypass_pending));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(tag_update && bypass_pending));
+  assert property (@(posedge clk) disable iff (checks_on !== 1'b1) request_count <= 4'd8);
 
 endmodule

@@ -20,6 +20,20 @@ module mre_sum_store (
   output logic [255:0] buffer_data [2]
 );
 
+  // ASSERTION ENABLE
+  // From a random start the reset can read high for a few cycles before the
+  // pin's low level reaches it. The checks therefore start only after the
+  // reset has been high for sixteen cycles, longer than the reset pipeline.
+  // Nothing but the checks reads these registers.
+  logic [15:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], rst_n};
+  end
+
+  assign checks_on = rst_n & (&reset_history);
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic         bank_read;
     logic         bank_write;
@@ -85,8 +99,8 @@ module mre_sum_store (
     // ASSERTIONS
     // The parked write reaches its macro before the next write of the bank,
     // and never meets a second read.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_valid && bank_write));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(buffer_valid && bank_read));
+    assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(buffer_valid && bank_write));
+    assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(buffer_valid && bank_read));
   end
 
 endmodule

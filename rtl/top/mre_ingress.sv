@@ -187,6 +187,7 @@ module mre_ingress (
 
   // LINE STATE
   logic [1:0] slot_busy;
+  logic [1:0] slot_busy_next;
   logic       allocate_slot;
   logic [1:0] allocate;
 
@@ -240,12 +241,10 @@ module mre_ingress (
   logic pin_open;
   logic pin_open_next;
   logic take;
-  logic free_slot;
 
   assign take          = in_valid & ready_q;
   assign pin_open_next = (take & (in_beat == 2'd0))
                        | (pin_open & !(take & (in_beat == 2'd3)) & !(broken_beat | gap_abort));
-  assign free_slot     = (!slot_busy[0] & !allocate[0]) | (!slot_busy[1] & !allocate[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,7 +258,9 @@ module mre_ingress (
     if (!stop_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= init_done & (pin_open_next | free_slot);
+      // A slot whose last beat is sent in this cycle counts as free, so
+      // that back-to-back lines see no ready bubble.
+      ready_q <= init_done & (pin_open_next | !slot_busy_next[0] | !slot_busy_next[1]);
     end
   end
 
@@ -346,7 +347,6 @@ module mre_ingress (
   logic [1:0]      slot_launched;
   logic [1:0][3:0] slot_present;
   logic [1:0]      slot_free;
-  logic [1:0]      slot_busy_next;
   logic            older_slot;
 
   logic            send_active;
@@ -408,11 +408,14 @@ module mre_ingress (
 
   // LAUNCH REQUEST
   // The request is registered, so that the arbiter's grant is the only part
-  // of the round trip in one cycle. A slot that is granted or freed in the
-  // cycle loses its request. A slot that took its beat 0 in the cycle before
-  // requests with the slice that the hash gives now, and is taken as
-  // available to keep the hash off the request. If its slice is busy, the
-  // request is refused once and chosen afresh in the next cycle.
+  // of the round trip in one cycle. The next line may request while the last
+  // beat of the line before goes to the launch register, so that its grant
+  // comes with that beat on the bus and the link sees no idle cycle between
+  // lines. A slot that is granted or freed in the cycle loses its request. A
+  // slot that took its beat 0 in the cycle before requests with the slice
+  // that the hash gives now, and is taken as available to keep the hash off
+  // the request. If its slice is busy, the request is refused once and chosen
+  // afresh in the next cycle.
   logic [1:0]      slot_pending;
   logic [1:0]      slot_open;
   logic [1:0][2:0] slot_target;
@@ -442,7 +445,7 @@ module mre_ingress (
       request_slot  <= 1'b0;
       request_slice <= 3'd0;
     end else begin
-      request_valid <= !send_active & !launch_grant & (older_candidate | younger_candidate) & !slot_free[candidate_slot];
+      request_valid <= (!send_active | bus_last_next) & !launch_grant & (older_candidate | younger_candidate) & !slot_free[candidate_slot];
       request_slot  <= candidate_slot;
       request_slice <= slot_target[candidate_slot];
     end
@@ -521,8 +524,22 @@ module mre_ingress (
 
   assign bus_last_next = send_active & (send_beat == 2'd3) & (send_abort | send_ready);
 
+  // ASSERTION ENABLE
+  // From a random start the reset can read high for a few cycles before the
+  // pin's low level reaches it. The checks therefore start only after the
+  // reset has been high for sixteen cycles, longer than the reset pipeline.
+  // Nothing but the checks reads these registers.
+  logic [15:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], rst_n};
+  end
+
+  assign checks_on = rst_n & (&reset_history);
+
   // CHECKS
   // No line passes the match of a disabled window.
-  a_enabled_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !credit_request | window_enable[credit_window]);
+  a_enabled_match: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !credit_request | window_enable[credit_window]);
 
 endmodule

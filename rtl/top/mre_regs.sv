@@ -377,27 +377,41 @@ module mre_regs (
     end
   end
 
+  // ASSERTION ENABLE
+  // From a random start the reset can read high for a few cycles before the
+  // pin's low level reaches it. The checks therefore start only after the
+  // reset has been high for sixteen cycles, longer than the reset pipeline.
+  // Nothing but the checks reads these registers.
+  logic [15:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], rst_n};
+  end
+
+  assign checks_on = rst_n & (&reset_history);
+
   // CHECKS
   // The limit is written before any other access can start.
-  a_update_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(update_pending & start));
+  a_update_alone: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(update_pending & start));
 
   // A sweep starts only on a disabled window, and the slices end sweeps
   // only while one is running.
-  a_sweep_disabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !sweep_request | (!window_enable[sweep_window] & window_busy[sweep_window]));
-  a_sweep_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|done_capture) | (state == StateDone) | (state == StateClear));
+  a_sweep_disabled: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !sweep_request | (!window_enable[sweep_window] & window_busy[sweep_window]));
+  a_sweep_alone: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(|done_capture) | (state == StateDone) | (state == StateClear));
 
   // No line of the window passes the match once its count has been read idle.
-  a_lines_stay_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((state == StateDone) | (state == StateDrain)) | window_idle[sweep_window]);
+  a_lines_stay_idle: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !((state == StateDone) | (state == StateDrain)) | window_idle[sweep_window]);
 
   for (genvar w = 0; w < 8; w++) begin : g_check
     // A busy window stays disabled, and its registers are not written.
-    a_busy_disabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(window_busy[w] & window_enable[w]));
+    a_busy_disabled: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(window_busy[w] & window_enable[w]));
 
     // BUSY falls only when no merge or egress register holds a line of the window.
-    a_busy_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !($past(window_busy[w]) & !window_busy[w]) | !($past(egress0_busy[w]) | $past(egress1_busy[w])));
+    a_busy_drained: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !($past(window_busy[w]) & !window_busy[w]) | !($past(egress0_busy[w]) | $past(egress1_busy[w])));
 
     // After BUSY has fallen no reduced line of the window is left behind.
-    a_none_left: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) window_busy[w] | window_enable[w] | $past(window_enable[w]) | !(egress0_busy[w] | egress1_busy[w]));
+    a_none_left: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) window_busy[w] | window_enable[w] | $past(window_enable[w]) | !(egress0_busy[w] | egress1_busy[w]));
   end
 
 endmodule

@@ -370,11 +370,25 @@ module mre_tracker (
     end
   end
 
+  // ASSERTION ENABLE
+  // From a random start the reset can read high for a few cycles before the
+  // pin's low level reaches it. The checks therefore start only after the
+  // reset has been high for sixteen cycles, longer than the reset pipeline.
+  // Nothing but the checks reads these registers.
+  logic [15:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[14:0], rst_n};
+  end
+
+  assign checks_on = rst_n & (&reset_history);
+
   // CHECKS
-  a_error_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(init_active & (|error_held)));
+  a_error_waits: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(init_active & (|error_held)));
 
   for (genvar s = 0; s < 8; s++) begin : g_check
-    a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture_valid[s] & (slice_count[s] == 3'd4)));
+    a_queue_room: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(capture_valid[s] & (slice_count[s] == 3'd4)));
   end
 
 endmodule
