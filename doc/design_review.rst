@@ -26,7 +26,7 @@ the plan.
        after the last came back absorbed). The testbench's senders keep and
        assert them.
      - message model (deadlock, round order, rule 2 counterexample); bench
-       ``early_round`` and ``full_set`` cases
+       ``slice`` (full set, next round early) and ``random`` (hot sets)
    * - R2
      - A window disabled with a half-reduced line keeps the entry, and the
        next job completes it with stale sums.
@@ -34,8 +34,8 @@ the plan.
      - Disabling a window sweeps its entries out of every slice and counts
        them in FREED. Base, size and mask writes are refused while the window
        is enabled or busy.
-     - bench ``registers`` run (disable with open lines, re-enable, writes
-       while enabled)
+     - bench ``windows`` (disable with open lines, re-enable, writes while
+       enabled)
    * - R3
      - A beat out of order, or a source that stops mid-line, is found after
        beat 0 was decided in the slice.
@@ -43,7 +43,8 @@ the plan.
      - Every line on a link has four beats; a broken line is filled with
        abort beats after a gap of 8 cycles. The slice commits at beat 3 and
        has a one-entry tag bypass for the next line.
-     - pipeline model (commit, bypass, abort); bench ``errors`` cases
+     - pipeline model (commit, bypass, abort); bench ``protocol`` (every
+       abort kind, gaps of 8 and 9)
    * - R4
      - A core reset alone in mid-traffic keeps ready high for the
        synchronizer's cycles, and the credits of lines in flight never come
@@ -52,7 +53,7 @@ the plan.
      - Ready falls within three edges of the pin; after the clear sweep every
        credit port sends init for every source; the APB side answers PSLVERR
        while the core is in reset.
-     - bench ``core_reset`` run
+     - bench ``reset_core`` and ``reset_min``
    * - R5
      - B0 restitches scan in a new placement, so its scan netlists differ
        from A0's.
@@ -66,27 +67,28 @@ the plan.
      - high
      - Two-line output queue reserved at the decision; a completion that finds
        none is retried unchanged.
-     - message model (output queue); bench ``backpressure`` case
+     - message model (output queue order); bench ``slice`` (completions
+       back to back with egress held)
    * - R7
      - Three ports' lines to one slice overrun a port without a buffer while
        the grant returns from 400 um away.
      - high
      - Central arbitration beside the ingress units from queue credits, and a
        two-line buffer per ingress port.
-     - bench ``random`` runs (hot slice)
+     - bench ``slice`` (four and three ports into one slice)
    * - R8
      - With uniform targets the plan gives about 98% of the port rate, 87% in
        lockstep and 77% at four lanes.
      - medium
      - Two-line ingress buffers with lookahead, eight lanes, and a named
        workload behind the 54 GB/s figure.
-     - bench ``workload`` (FIGURE ingress_gbps), ``lockstep`` and
-       ``two_member`` runs
+     - bench ``workload`` (ingress_gbps) and ``rates`` (lockstep_gbps,
+       two_member_gbps)
    * - R9
      - Four credits per source leave too little slack in the credit loop.
      - medium
      - Eight credits per source.
-     - bench ``one_per_port`` run
+     - bench ``rates`` (one_per_port_gbps)
    * - R10
      - Under 5% OCV at SS the slice skew and the block insertion exceed their
        limits when the nominal tree uses the whole budget.
@@ -99,32 +101,33 @@ the plan.
        output is +0.
      - low
      - The allocating operand is -0.
-     - bench ``directed`` run (negative zero lane)
+     - bench ``arith`` (all -0 lanes)
    * - R12
      - A one-member window matches both allocate and complete; in table order
        it never completes.
      - low
      - The decision table checks completion first.
-     - bench ``directed`` run (one-member window)
+     - bench ``arith`` and ``slice`` (one-member window)
    * - R13
      - The egress merges need the window bases along the spine, and the spine
        track count was raw.
      - low
      - Copies of the bases at each merge through a register write bus; the
        spine width is set by global route.
-     - top global route run (not yet built)
+     - top placement runs (runs/top_placement.rst); global route not yet
+       judged
    * - R14
      - The top comes to 25,000 to 30,000 cells against the estimate of 19,000.
      - low
      - The planned size is corrected at the first synthesis.
-     - first synthesis record in runs/
+     - runs/first_synthesis.rst; the plan's Size section
    * - R15
      - Gated registers cleared by a synchronous reset keep their value when
        the gate is closed in reset; logic a stage is nearer 900 ps than
        1,010 ps.
      - low
      - The reset joins the gate enable; the budget table uses 900 ps.
-     - bench reset runs; placed timing
+     - bench ``reset_core`` and ``reset_min``; placed timing in runs/
    * - S1
      - Windows 0 and 1 share members A and B. A writes window 0 first and B
        writes window 1 first. Every line stays open, the sets fill, and each
@@ -133,7 +136,7 @@ the plan.
      - Sender rule 3: windows that share a member are reduced one after the
        other.
      - message model (two windows, rule 3 counterexample); bench
-       ``directed`` run (shared members)
+       ``windows`` (two windows sharing members)
    * - S2
      - A line that passed the window match waits in an ingress buffer while
        its window is disabled and swept. It then allocates an entry that
@@ -142,26 +145,30 @@ the plan.
      - The tracker counts each window's lines in flight; the slices sweep only
        when that count is zero. The slice ports carry sweep request, window,
        done and count.
-     - message model (disable with a line in flight); bench ``registers``
-       run
+     - message model (disable with a line in flight); bench ``windows``
+       (a stream across a disable)
    * - S3
      - A reduced line waits for egress while its window is disabled and its
        base rewritten, and leaves with the new base.
      - high
      - BUSY falls, and base writes are allowed, only when no output queue,
        merge buffer or egress register holds a line of the window.
-     - message model (BUSY with a waiting line); bench ``registers`` run
+     - message model (BUSY with a waiting line); bench ``windows`` (a
+       reduced line held at egress while disabled)
    * - S4
      - The asynchronously asserted reset synchronizer drives ready and valid
        outputs between clock edges into the running crossbar.
      - high
      - Assertion is synchronized too; handshake outputs come from registers
        of their own domain. The delay is counted in the minimum reset length.
-     - bench ``core_reset`` run (outputs sampled on every edge)
+     - bench ``reset_core`` and ``reset_min``; the outputs are registers
+       in the RTL. The bench samples outputs at falling edges only, so a
+       change between edges is not observed by simulation.
    * - S5
      - A one-member window completes on a miss, adds SRAM data from an
        undefined way, and may free another line's entry.
      - high
      - A completing miss has its own row: -0 operand, the contribution is the
        result, no tag or sum write. The mux gives -0 on every miss.
-     - pipeline model (completing miss); bench ``directed`` run
+     - pipeline model (completing miss); bench ``arith`` (a one-member miss
+       completes) and ``slice`` (one-member miss in a full set)

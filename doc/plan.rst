@@ -218,6 +218,35 @@ Under 5% OCV at SS the late clock arrival grows by about 5% of the insertion
 and the arrivals spread by up to 5% of it, so the nominal budgets are 55 ps of
 skew in a slice, 50 ps across the block and 565 ps of insertion.
 
+Size
+----
+
+The requirements estimate a slice at about 27,000 cells and the top at about
+19,000, 235,000 placed in all. The first synthesis with eight lanes gave
+these counts, which now replace the estimates as the planned size:
+
+================ ============= ============ ================= ===========
+Level            Synthesized   Flops        Placed, with taps Estimate
+                 cells                      and repair
+================ ============= ============ ================= ===========
+mre_slice        19,742        6,183        22,611            27,000
+mre_top          54,749        17,849       75,769            19,000
+engine           212,685                    256,657           235,000
+================ ============= ============ ================= ===========
+
+Synthesized cells are counted as the sign-off size check counts them,
+buffers and ties aside. The slice is smaller than estimated because one write
+buffer entry a bank is enough and the lanes need no more than three stages.
+The top is almost three times its estimate. Its flops are the ingress
+buffers (four ports, two lines of four beats), the egress merges' line
+buffer for each slice, the link registers under every slice and the port and
+launch registers, about 17,800 in all, and every flop of the kit gives only
+QN, so synthesis adds an inverter to most of them to keep register polarity.
+The locked limits plan 54,000 cells for the slice and 38,000 for the top,
+which the slice meets by far and the top meets within the 1.5 times that the
+size check allows. We build eight lanes, the planned figure, because four
+lanes cannot reach the throughput goal.
+
 Revision B0
 -----------
 

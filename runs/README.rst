@@ -1,0 +1,24 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup
+uncertainty, with ideal clocks until the clock tree is built. The commit is
+the one whose RTL and scripts made the run. Records of single runs are in the
+files named in the last column.
+
+======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
+Run      Level      Commit    Stage         WNS ps   TNS ns    Hold   Overflow DRC   Area                 Record
+======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
+synth-1  mre_slice  0e03cd1   synthesis     \-       \-        \-     \-       \-    20,554 cells         first_synthesis.rst
+synth-1  mre_top    0653e54   synthesis     \-       \-        \-     \-       \-    64,160 cells         first_synthesis.rst
+place-1  mre_slice  1a52240   placement     +76.9    0         \-     \-       \-    50.8%, 100.9x200.1   first_synthesis.rst
+place-1  mre_top    1a52240   placement     -200.3   -44.6     \-     \-       \-    82%, 879.2x246.2     top_placement.rst
+place-2  mre_slice  cb320da   placement     +53.8    0         \-     \-       \-    51.2%, 99.7x197.6    top_placement.rst
+place-2  mre_top    cb320da   placement     +30.0    0         \-     \-       \-    81%, 59,681 cells    top_placement.rst
+place-3  mre_top    ab3fc1e   placement     +53.0    0         \-     \-       \-    81%, 54,749 cells    top_placement.rst
+bench-1  mre_top    7052944   RTL bench     \-       \-        \-     \-       \-    43.5 GB/s, 15 cyc.   throughput.rst
+======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
+
+Placement figures before ``place-3`` came from working copies close to the
+named commit, so they may not repeat exactly from it.
