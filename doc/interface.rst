@@ -92,7 +92,9 @@ Each failure, and each abort, counts in its own error counter. A dropped line
 is not counted as outstanding. A line dropped at beat 0 gets one error status
 and one count, under the check that dropped it, even if its later beats break
 the line too. Lines of one source whose beats 0 are taken in the same cycle on
-several ports are credit-checked in port order, lowest port first.
+several ports are credit-checked in port order, lowest port first, and each
+of them counts against the ones after it, even if it fails its own window or
+member check.
 
 The line's offset in its window is ``off = addr - BASE`` (34 bits). The hash
 gives the slice and set of the line:

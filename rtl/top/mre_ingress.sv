@@ -22,6 +22,7 @@ module mre_ingress (
   input  logic [7:0][15:0] window_mask,
 
   // TRACKER
+  output logic             credit_claim,    // any beat 0, for the port order of the credit check
   output logic             credit_request,
   output logic [3:0]       credit_source,
   output logic [2:0]       credit_window,
@@ -167,6 +168,7 @@ module mre_ingress (
   // CREDIT CHECK
   logic accept;
 
+  assign credit_claim   = first_beat;
   assign credit_request = first_beat & match_found & member;
   assign credit_source  = port_source;
   assign credit_window  = match_window;

@@ -137,6 +137,7 @@ module mre_top (
 
   // INGRESS UNITS
   logic            init_done;
+  logic [3:0]      credit_claim;
   logic [3:0]      credit_request;
   logic [3:0][3:0] credit_source;
   logic [3:0][2:0] credit_window;
@@ -183,6 +184,7 @@ module mre_top (
       .window_base     (window_base),
       .window_limit    (window_limit),
       .window_mask     (window_mask),
+      .credit_claim    (credit_claim[p]),
       .credit_request  (credit_request[p]),
       .credit_source   (credit_source[p]),
       .credit_window   (credit_window[p]),
@@ -732,6 +734,7 @@ module mre_top (
     .stop_n         (core_stop_n),
     .clear_done     (clear_done),
     .init_done      (init_done),
+    .credit_claim   (credit_claim),
     .credit_request (credit_request),
     .credit_source  (credit_source),
     .credit_window  (credit_window),

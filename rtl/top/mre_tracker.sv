@@ -7,6 +7,7 @@ module mre_tracker (
   output logic            init_done,
 
   // INGRESS UNITS
+  input  logic [3:0]      credit_claim,
   input  logic [3:0]      credit_request,
   input  logic [3:0][3:0] credit_source,
   input  logic [3:0][2:0] credit_window,
@@ -86,14 +87,15 @@ module mre_tracker (
     end
   end
 
-  // Every request of the same source on a lower port counts against this one,
-  // accepted or not. A lower request that failed leaves this one failing too.
+  // Every beat 0 of the same source on a lower port counts against this one,
+  // whether its line passes the window and member checks or not. That keeps
+  // the window match of one port off the credit check of another.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       logic [3:0] ahead;
       ahead = 4'd0;
       for (int q = 0; q < p; q++) begin
-        ahead = ahead + {3'd0, credit_request[q] & (credit_source[q] == credit_source[p])};
+        ahead = ahead + {3'd0, credit_claim[q] & (credit_source[q] == credit_source[p])};
       end
       credit_ok[p] = (committed[credit_source[p]] + ahead) < 4'd8;
     end
