@@ -194,7 +194,9 @@ ci-equivalence: $(CI_B)/8_scan_stitch.odb
 # SIGN-OFF RUNS
 # Only the checks that CI can afford. The integrator widens the list as the
 # testbench and the mutants land.
-CI_SIGNOFF_CHECKS ?= lock,design
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+# The top's RTL holds the slice's, so mutants are drawn over both levels there.
+CI_SIGNOFF_CHECKS_TOP ?= $(CI_SIGNOFF_CHECKS),mutants
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -211,7 +213,7 @@ endef
 .PHONY: ci-signoff ci-early
 ci-signoff:
 	$(call signoff_run,mre_slice,$(SIGNOFF_OUT)/ci_mre_slice,--only $(CI_SIGNOFF_CHECKS))
-	$(call signoff_run,mre_top,$(SIGNOFF_OUT)/ci_mre_top,--only $(CI_SIGNOFF_CHECKS))
+	$(call signoff_run,mre_top,$(SIGNOFF_OUT)/ci_mre_top,--only $(CI_SIGNOFF_CHECKS_TOP))
 ci-early: $(B_mre_slice)/9_place.odb $(B_mre_top)/9_place.odb
 	$(call signoff_run,mre_slice,$(SIGNOFF_OUT)/ci_mre_slice.early,--early $(B_mre_slice)/9_place.def)
 	$(call signoff_run,mre_top,$(SIGNOFF_OUT)/ci_mre_top.early,--early $(B_mre_top)/9_place.def)
