@@ -18,6 +18,9 @@ place-2  mre_slice  cb320da   placement     +53.8    0         \-     \-       \
 place-2  mre_top    cb320da   placement     +30.0    0         \-     \-       \-    81%, 59,681 cells    top_placement.rst
 place-3  mre_top    ab3fc1e   placement     +53.0    0         \-     \-       \-    81%, 54,749 cells    top_placement.rst
 bench-1  mre_top    7052944   RTL bench     \-       \-        \-     \-       \-    43.5 GB/s, 15 cyc.   throughput.rst
+bench-2  mre_top    e44d6cf   RTL bench     \-       \-        \-     \-       \-    54.4 GB/s, 15 cyc.   throughput.rst
+place-4  mre_slice  2f87489   placement     +54.9    0         \-     \-       \-    51%, 22,528 placed   top_placement.rst
+place-4  mre_top    2f87489   placement     +49.9    0         \-     \-       \-    79%, 75,446 placed   top_placement.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

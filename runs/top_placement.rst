@@ -42,3 +42,16 @@ place-3   54,749       17,849       +53.0          15
 57000)``). The margin is 4%, so new top logic has little room. Timing is with
 ideal clocks; the clock tree and the flat timing across the slices are not
 judged yet.
+
+The throughput fix (``e44d6cf``) put one port's window match in front of
+another port's credit check, and placement read -33.1 ps:
+
+::
+
+  g_ingress[2].u_ingress.port_addr[0] -> g_ingress[3].u_ingress.slot_kept[0]
+  slack -33.1 ps, TNS -0.146 ns
+
+The credit check in port order now counts every beat 0 of the same source on
+a lower port, whether its line matches a window or not (``2f87489``), and
+``place-4`` met timing again with +49.9 ps. A sender that keeps its credits
+sees no difference.

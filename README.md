@@ -1,0 +1,66 @@
+# Brunnera-MRE
+
+The multicast reduction engine of a scale-up PCIe switch. Peers write the
+lines of a reduce window as 16-byte beats of eight BF16 elements; the engine
+adds every member's contribution in FP32 and sends each reduced line, rounded
+to BF16, once on one of two egress ports. It is built in ASAP7 at 850 MHz as
+eight hardened slices (`mre_slice`, 64 SRAM macros in all) under a top level
+(`mre_top`). Revision A0 is in progress; B0, the same design in an outline
+4% shorter, follows once A0 is signed off.
+
+![Placed mre_top, revision A0](doc/images/mre_top_a0.png)
+
+## Targets and results
+
+Figures are from commit 2f87489 unless the row says otherwise. Timing
+is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty, with
+ideal clocks: no clock tree is built yet. Paths through the SRAMs rest on
+the kit's typical-only Liberty with a 10% derate, so those figures are
+estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench, `+test=workload` |
+| Latency, last contribution to first egress beat | at most 16 cycles | 15 | bench, `+test=latency` |
+| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; mutants and coverage pass, 6 survivors | sign-off command, e44d6cf |
+| Slice placed worst slack, SS | within 5% of 1,176 ps (-59 ps) | +54.9 ps | runs/ `place-4` |
+| Top placed worst slack, SS | within 5% of 1,176 ps (-59 ps) | +49.9 ps | runs/ `place-4` |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 54,749 | runs/ `place-3` (e44d6cf) |
+| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,742 | runs/ `place-2` |
+| Slice utilization, A0 | 50% | 50.0% at the floorplan, 51% placed | runs/ `place-4` |
+| Channels between slices | at most 12 um | 10 um | doc/floorplan.rst |
+| Insertion delay, skew | 595 / 350 ps, 100 / 80 ps | not built | |
+| SLVT share | at most 28% | not measured | |
+| Static IR drop | 3% per rail | not measured | |
+| DRC, LVS, sign-off | SIGNOFF PASS at every level | not run | |
+
+## Using the repository
+
+`make ci` is the test command (`.ci/run` calls it). It runs the sign-off
+command's lock, design and bench checks on both levels, the slice from
+synthesis through global placement with its checks and the equivalence proof
+of the placed netlist, both levels placed, the early sign-off of each level
+and the floorplan check. `make slice top` builds both levels, `make model`
+runs the protocol models (it needs the Debian package rumur), and
+`make images` draws the pictures.
+
+The project needs the installed sign-off command `signoff`, which judges
+every level (signoff/*.toml), OpenROAD and KLayout for pictures and GDS,
+Verilator, Yosys, and the tools that tools/README.rst names for synthesis,
+placement and routing, simulation and equivalence. Build output goes to
+`build/`, which is never committed.
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog of both levels and the wrappers |
+| sim/ | simulation models of the two SRAM macros |
+| tb/, model/ | testbench and reference model; Murphi models in model/murphi |
+| constraints/ | SDC by level, mode, clock and interface |
+| flow/, tools/ | one Tcl script per stage; tool commands and notes |
+| designs/, signoff/ | design descriptions and sign-off configurations |
+| doc/ | plan, interface, slice ports, floorplan, models, design review |
+| runs/ | the table of runs and a record of each run that decided something |
+
+## Status
+
+STATUS_TEXT
