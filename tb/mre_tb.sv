@@ -388,7 +388,7 @@ module mre_tb;
       fail("APB handshake output changed off a clk_apb edge");
 
   always @(scan_out)
-    if (checks_on && scan_out != '0)
+    if (checks_on && !test_mode && scan_out != '0)
       fail("scan_out is not 0 with test_mode low");
 
   // SOURCES
@@ -1112,11 +1112,12 @@ module mre_tb;
 
   function automatic void cycle_step();
     longint since_fall = core_cycle - core_fall_cycle;
+    int stop_edge = test_mode ? 1 : 3;      // test mode bypasses the synchronizer
     for (int s = 0; s < 16; s++)
       returned_now[s] = 0;
 
     if (core_phase == PHASE_RESET) begin
-      if (checks_on && since_fall >= 3)
+      if (checks_on && since_fall >= stop_edge)
         for (int p = 0; p < 4; p++) begin
           if (ig_ready[p] || cr_valid[p])
             fail($sformatf("port %0d: ready or credit valid high %0d edges into a core reset", p, since_fall));
@@ -1501,8 +1502,12 @@ module mre_tb;
 
   // Send one directed line and wait for its status.
   task automatic send_wait(input line_tx tx);
-    int guard = 0;
     tx_queue[tx.port].push_back(tx);
+    wait_status(tx);
+  endtask
+
+  task automatic wait_status(input line_tx tx);
+    int guard = 0;
     while (!tx.done) begin
       @(negedge clk_core);
       guard++;
@@ -2056,6 +2061,24 @@ module mre_tb;
   endtask
 
   // SLICE CASES
+  // Lines outside every window, one beat 0 a cycle on one port. Each beat 0
+  // aborts the line before, so the port's credit port sends an error in
+  // every cycle while the stream runs.
+  task automatic error_stream(input int p, input int count);
+    line_tx tx = null;
+    int sent = 0;
+    while (sent < count) begin
+      if (tx_queue[p].size() < 2) begin
+        tx = directed(4 + sent % 4, p, 58'h0000_0F00_0000 + 58'(sent), exact_line(0), STATUS_ERROR);
+        tx.expect_abort = 1'b1;
+        tx.beats_to_send = 1;
+        tx_queue[p].push_back(tx);
+        sent++;
+      end else
+        @(negedge clk_core);
+    end
+  endtask
+
   task automatic test_slice();
     set_model model = new();
     logic [57:0] base = 58'h0000_0300_0000;
@@ -2134,6 +2157,35 @@ module mre_tb;
     egress_hold[0] = 1'b0;
     resend_retried(batch);
     drain(2000);
+
+    // statuses of slice 1 held behind errors on credit port 0
+    // The first line's status waits at the head of the slice's status queue
+    // while port 0 streams errors, and the three after it queue behind. The
+    // last of them is a retry, so a status bit written into the wrong entry
+    // shows. The second burst starts one status later in the queue.
+    window_open(7, 58'h0000_0B00_0000, 34'h10_0000, 16'h0C00);
+    addr = line_in(58'h0000_0B00_0000, 1, 0, 40);
+    send_wait(directed(10, 1, addr, exact_line(0), STATUS_ABSORBED));
+    for (int burst = 0; burst < 2; burst++) begin
+      if (burst == 1)
+        send_wait(directed(11, 1, line_in(58'h0000_0B00_0000, 1, 9, 41), exact_line(0), STATUS_ABSORBED));
+      batch.delete();
+      for (int k = 0; k < 4; k++) begin
+        if (k < 3)
+          tx = directed(10, k, line_in(58'h0000_0B00_0000, 1, 1 + 4 * burst + k, 42), exact_line(0),
+                        STATUS_ABSORBED);
+        else
+          tx = directed(10, k, addr, exact_line(0), STATUS_RETRY);
+        tx.gap[0] = 6 * k;
+        batch.push_back(tx);
+        tx_queue[k].push_back(tx);
+      end
+      error_stream(0, 60);
+      foreach (batch[i])
+        wait_status(batch[i]);
+    end
+    drain(2000);
+    window_close(7, freed);
 
     // four ports, then three, into one slice
     window_open(3, 58'h0000_0900_0000, 34'h10_0000, 16'h0F00);
@@ -2418,6 +2470,24 @@ module mre_tb;
         window_close(w, freed);
       check_counters();
     end
+
+    // core reset in test mode
+    // The pin falls a quarter period after a falling edge, away from the
+    // rising edge, so that the first edge after it is known exactly.
+    test_mode = 1'b1;
+    core_cycles(4);
+    #(core_period / 4.0);
+    rst_core_n = 1'b0;
+    #(16.0 * core_period > 4.0 * apb_period ? 16.0 * core_period : 4.0 * apb_period);
+    rst_core_n = 1'b1;
+    wait_init();
+    window_open(0, 58'h0000_0C00_0000, 34'd64, 16'h0003);
+    send_wait(directed(0, 0, 58'h0000_0C00_0005, exact_line(0), STATUS_ABSORBED));
+    send_wait(directed(1, 3, 58'h0000_0C00_0005, exact_line(0), STATUS_ABSORBED));
+    wait_egress_left(200);
+    window_close(0, freed);
+    check_counters();
+    test_mode = 1'b0;
   endtask
 
   // APB RESET
@@ -2651,6 +2721,8 @@ module mre_tb;
   task automatic test_latency();
     logic [57:0] base = 58'h0000_4000_0000;
     logic [57:0] addr;
+    line_tx clean = null;
+    line_tx gapped = null;
     longint worst = 0;
     longint sample;
     int freed;
@@ -2677,9 +2749,28 @@ module mre_tb;
         note($sformatf("slice %0d one-member line: %0d cycles", slice, sample));
         core_cycles(40);
       end
+
+    // squash on link 1 of slice 1, then a line alone on link 0
+    // The gapped line starts two cycles after the clean one, so that it finds
+    // link 0 taken and is squashed after the clean line has left queue 0.
+    clean = directed(0, 0, line_in(base, 1, 21, 31), exact_line(0), STATUS_ABSORBED);
+    gapped = directed(1, 1, line_in(base, 1, 20, 30), exact_line(0), STATUS_ABSORBED);
+    gapped.gap[0] = 2;
+    gapped.gap[2] = 4;
+    tx_queue[1].push_back(gapped);
+    send_wait(clean);
+    wait_status(gapped);
+    core_cycles(40);
+    send_wait(directed(2, 2, line_in(base + 58'h10_0000, 1, 22, 6), exact_line(0), STATUS_ABSORBED));
+    wait_egress_left(200);
+    sample = latency_samples[$];
+    if (sample > worst)
+      worst = sample;
+    note($sformatf("slice 1 line after a squash: %0d cycles", sample));
+
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > 16)
-      note("latency above the 16-cycle goal");
+      fail($sformatf("latency of %0d cycles without contention, above 16", worst));
     window_close(0, freed);
     window_close(1, freed);
     check_counters();
