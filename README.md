@@ -63,4 +63,30 @@ placement and routing, simulation and equivalence. Build output goes to
 
 ## Status
 
-STATUS_TEXT
+A0 is placed at both levels on the designed floorplan, with all 64 macros,
+and meets timing at SS with ideal clocks. The RTL, the testbench, the
+reference model and the protocol models are complete for A0 and pass; CI
+(`make ci`) passes in about 13 minutes. The design is not signed off.
+
+Closed:
+
+- Specification (doc/plan.rst, doc/interface.rst, doc/slice.rst,
+  doc/floorplan.rst), the design review table (doc/design_review.rst) and the
+  Murphi models (doc/models.rst).
+- RTL of both levels with eight lanes; the testbench's twelve runs pass;
+  the sign-off command's bench, coverage and mutant checks pass on both
+  levels (three surviving mutants are listed in tb/README.rst).
+- Sustained throughput 54.41 GB/s and latency 15 cycles, against 54.0 and 16.
+- Synthesis, floorplan, grid, scan swap and stitching, placement, the early
+  sign-off of both levels and the floorplan check, all in CI.
+
+Open:
+
+- Clock trees, routing, GDS and the hand-off views are being built; no
+  whole sign-off run has finished yet, so every check beyond those above is
+  unjudged.
+- The project's own sign-off scripts (flat timing, scan shift through every
+  chain, insertion and skew, SLVT share, B0 pin freeze) are not written.
+- RTL freeze is not declared; revision B0 is not started.
+- Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
+  staggered workload is bound by the 54 GB/s goal (runs/throughput.rst).
