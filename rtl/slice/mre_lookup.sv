@@ -325,12 +325,19 @@ module mre_lookup
   // Nothing but the checks reads these registers.
   logic [15:0] reset_history;
   logic        checks_on;
+  logic        reset_unseen;   // 1 until a reset was seen, so an all-ones start keeps the checks off
 
   always_ff @(posedge clk) begin
     reset_history <= {reset_history[14:0], rst_n};
   end
 
-  assign checks_on = rst_n & (&reset_history);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_unseen <= 1'b0;
+    end
+  end
+
+  assign checks_on = rst_n & (&reset_history) & !reset_unseen;
 
   // ASSERTIONS
   // The pending write always lands before the next commit.
