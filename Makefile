@@ -196,7 +196,7 @@ ci-equivalence: $(CI_B)/8_scan_stitch.odb
 # testbench and the mutants land.
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 # The top's RTL holds the slice's, so mutants are drawn over both levels there.
-CI_SIGNOFF_CHECKS_TOP ?= $(CI_SIGNOFF_CHECKS),mutants
+CI_SIGNOFF_CHECKS_TOP ?= $(CI_SIGNOFF_CHECKS),mutants,coverage
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -243,3 +243,5 @@ ci:
 .PHONY: slice top
 slice: slice-handoff doc/images/mre_slice_$(REV).png
 top: top-handoff doc/images/mre_top_$(REV).png
+
+include scripts/checks.mk
