@@ -21,7 +21,7 @@ bench-1  mre_top    7052944   RTL bench     \-       \-        \-     \-       \
 bench-2  mre_top    e44d6cf   RTL bench     \-       \-        \-     \-       \-    54.4 GB/s, 15 cyc.   throughput.rst
 place-4  mre_slice  2f87489   placement     +54.9    0         \-     \-       \-    51%, 22,528 placed   top_placement.rst
 place-4  mre_top    2f87489   placement     +49.9    0         \-     \-       \-    79%, 75,446 placed   top_placement.rst
-signoff-1 mre_slice db7eba0  routed, GDS   +42.4    0         +5.6   0        0     52.8%, 99.7x197.6    slice_signoff_1.rst
+route-1  mre_slice  db7eba0   routed, GDS   +42.4    0         +5.6   0        0     52.8%, 99.7x197.6    slice_signoff_1.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
