@@ -82,11 +82,19 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS and the hand-off views are being built; no
-  whole sign-off run has finished yet, so every check beyond those above is
-  unjudged.
-- The project's own sign-off scripts (flat timing, scan shift through every
-  chain, insertion and skew, SLVT share, B0 pin freeze) are not written.
+- The slice is routed to GDS, and its first whole sign-off run passed 25
+  checks (timing +42.4 ps setup and +5.6 ps hold, DRC, LVS, IR drop 1.66%
+  against 2.0%, power, coverage, mutants) and failed three: buffers at the
+  scan outputs, gate simulation from all ones (fixed since in the RTL's
+  assertion guard) and the record (runs/slice_signoff_1.rst, signoff/pending).
+- The top's clock tree is built, but its global route overflows in the
+  middle of the spine, so the top has no routed database, GDS or sign-off
+  run yet.
+- The project's own sign-off scripts (doc/checks.rst) run on the slice and on
+  the top's clock tree stage: scan shift through all chains, SLVT share and
+  channels pass; flat setup at SS misses by 25 ps on the APB crossing, flat
+  hold in shift mode by 25 ps on the reset input, and block skew reads
+  107.6 ps against 100 ps, all before the top is routed.
 - RTL freeze is not declared; revision B0 is not started.
 - Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
   staggered workload is bound by the 54 GB/s goal (runs/throughput.rst).
