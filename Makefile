@@ -41,9 +41,12 @@ LEFS_mre_slice = $(KIT_LEFS) $(SRAM_LEFS)
 LEFS_mre_top = $(KIT_LEFS) $(SLICE_VIEWS)/mre_slice.lef
 LIBS_mre_slice = $(call kit_libs,SS) $(SRAM_LIBS)
 LIBS_mre_top = $(call kit_libs,SS) $(SLICE_VIEWS)/mre_slice_SS.lib
+FAST_LIBS_mre_slice = $(call kit_libs,FF) $(SRAM_LIBS)
+FAST_LIBS_mre_top = $(call kit_libs,FF) $(SLICE_VIEWS)/mre_slice_FF.lib
 
 flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_BUILD=$(B_$(1)) FLOW_PLATFORM=$(PLATFORM_DIR) \
   FLOW_SDC=$(SDC_$(1)) FLOW_THREADS=$(THREADS) FLOW_LEFS="$(LEFS_$(1))" FLOW_LIBS="$(or $(2),$(LIBS_$(1)))" \
+  FLOW_FAST_LIBS="$(if $(2),,$(FAST_LIBS_$(1)))" \
   FLOW_DONT_USE="$(DONT_USE)"
 
 # STAMPS
@@ -74,7 +77,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) previous stage
 define pnr_rule
 $$(B_$(1))/$(2).stamp: $(if $(4),$$(B_$(1))/$(4).odb,$$(call first_netlist,$(1))) FORCE
-	$$(call stamp,$$@,flow/$(3).tcl flow/settings.tcl $$(SDC_$(1)) $(if $(4),$$(B_$(1))/$(4).def,$$(call first_netlist,$(1))),$$(LEFS_$(1)) $$(LIBS_$(1)) $$(DONT_USE) $$(REV))
+	$$(call stamp,$$@,flow/$(3).tcl flow/settings.tcl $$(SDC_$(1)) $(if $(4),$$(B_$(1))/$(4).def,$$(call first_netlist,$(1))),$$(LEFS_$(1)) $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) $$(DONT_USE) $$(REV))
 $$(B_$(1))/$(2).odb: $$(B_$(1))/$(2).stamp
 	$$(call timed,$$(call pnr,$(1),flow/$(3).tcl,$$(B_$(1))/$(2).log),$$(B_$(1))/$(2))
 	$$(call written,$$@ $$(B_$(1))/$(2).def)
@@ -105,7 +108,7 @@ $(foreach s,$(STAGES),$(eval $(2)-$(call field,$(s),2): $(B_$(1))/$(call field,$
 endef
 
 $(call level_rules,mre_slice,slice,)
-$(call level_rules,mre_top,top,$(SLICE_VIEWS)/mre_slice_SS.lib $(SLICE_VIEWS)/mre_slice.lef)
+$(call level_rules,mre_top,top,$(SLICE_VIEWS)/mre_slice_SS.lib $(SLICE_VIEWS)/mre_slice_FF.lib $(SLICE_VIEWS)/mre_slice.lef)
 
 # HAND-OFF VIEWS
 # LEF and one Liberty view a corner of each level, each written in a session
@@ -189,7 +192,7 @@ ci-flow-checks: $(CI_B)/8_scan_stitch.odb
 	FLOW_CHECK_STAGE=8_scan_stitch $(call pnr,mre_slice,scripts/check_floorplan.tcl,$(CI_B)/check_stitch.log)
 	$(call passed,$(CI_B)/check_stitch.log,check_floorplan)
 ci-equivalence: $(CI_B)/8_scan_stitch.odb
-	$(call timed,$(call prove_placed,mre_slice,$(CI_B)/stitched.v,$(CI_B)/eqcheck),$(CI_B)/eqcheck)
+	$(call timed,$(call prove_placed,mre_slice,$(CI_B)/stitched.v,$(CI_B)/equivalence),$(CI_B)/equivalence)
 
 # SIGN-OFF RUNS
 # Only the checks that CI can afford. The integrator widens the list as the

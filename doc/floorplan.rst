@@ -7,7 +7,7 @@ pin is on the slice's south edge, facing the spine, so the top routes to the
 slices only from below and crosses them on M7 alone. This note gives the
 sizes we build A0 with, how each was found, and what B0 keeps from A0.
 
-The figures below are from the first synthesis of each level. The floorplan
+The figures below are from the synthesis of the current RTL. The floorplan
 stage derives them again from every new netlist, so they follow the RTL.
 
 Slice outline
@@ -20,23 +20,23 @@ the floorplan are counted at the scan flop's size.
 ======================================= ===============
 Quantity                                Value
 ======================================= ===============
-standard cells after synthesis          3,387 um2
-growth from the scan swap               490 um2
+standard cells after synthesis          3,187 um2
+growth from the scan swap               451 um2
 macros (4 x 1,404.5 + 4 x 68.1 um2)     5,890 um2
-core at 50%                             19,533 um2
-core (733 rows, 1,828 sites)            98.71 x 197.91 um
-die, with a 1.08 um margin all round    100.87 x 200.07 um
+core at 50%                             19,055 um2
+core (724 rows, 1,806 sites)            97.52 x 195.48 um
+die, with a 1.08 um margin all round    99.68 x 197.64 um
 ======================================= ===============
 
 The height is the larger of two figures. A 2:1 core of that area is
-197.7 um tall. The macro column must also fit below B0's north edge with its
+195.2 um tall. The macro column must also fit below B0's north edge with its
 halo, so B0's core top, 1.08 um plus the A0 rows less the strip, must be at
 least 186 + 2 um. That gives 722 rows and does not bind here. The width then
 follows from the area. The 1.08 um margin keeps the M5 straps clear of the
 M3 and M5 signal pins on the south edge.
 
-Revision B0 loses 4% of the slice height, 30 rows (8.10 um), off the north
-edge. Its core is 703 rows tall, its top at 190.89 um, above the macro
+Revision B0 loses 4% of the slice height, 29 rows (7.83 um), off the north
+edge. Its core is 695 rows tall, its top at 188.73 um, above the macro
 ceiling and halo at 188 um. With the same cells B0's utilization rises to
 about 52%.
 
@@ -51,11 +51,15 @@ address, enables and clock in its top 6 um. Orientation is chosen from that.
 Macro             Place     Orient  Lower edge   Pins face
 ================= ========= ======= ============ ==========================
 sum bank 0 half 0 west      R180    14.04 um     east, read data at the top
-sum bank 1 half 0 west      MY      101.79 um    east, read data at the bottom
+sum bank 1 half 0 west      MY      101.81 um    east, read data at the bottom
 sum bank 0 half 1 east      MX      14.04 um     west, read data at the top
-sum bank 1 half 1 east      R0      101.79 um    west, read data at the bottom
-tag way 0 to 3    south row MY R0   14.04 um     in pairs, across a channel
+sum bank 1 half 1 east      R0      101.81 um    west, read data at the bottom
+tag way 0 to 3    south row MY R0   14.06 um     in pairs, across a channel
 ================= ========= ======= ============ ==========================
+
+Each macro is placed within one track of the place computed from the rows,
+so that its M4 pins lie on M4 tracks. Placed exactly on the row grid, the
+R0 and MY macros left 934 pins that the router could not reach.
 
 - The two columns are flush with the core edge, so no short rows are left
   beside them. Their read data pins meet at the middle of each column, around
@@ -93,22 +97,42 @@ Top outline
 ========================================== ===============
 Quantity                                   Value
 ========================================== ===============
-slice row (8 x 100.87 + 7 x 10 um)         876.98 um
-core width, on the site grid               877.01 um
-spine (163 rows)                           44.01 um
-core height (spine and slice)              244.08 um
-die                                        879.17 x 246.24 um
-outline                                    3.57 : 1
+slice row (8 x 99.68 + 7 x 10 um)          867.47 um
+core width, on the site grid               867.51 um
+spine (185 rows)                           49.95 um
+core height (spine and slice)              247.59 um
+die                                        869.67 x 249.75 um
+outline                                    3.48 : 1
 ========================================== ===============
 
 - The channels between slices are 10 um, under the 12 um limit. They get no
   rows, because a piece that narrow can take no tap.
-- The spine carries about 1,300 horizontal wires at its busiest point. In
-  44 um there are 916 tracks on M4 and 687 on M6. The M6 straps take 2 x
-  0.384 um in every 5.4 um, so about 590 M6 tracks are free, and M4 and M6
-  give 1,506 against the 1,300 wires (86%). M2 adds 1,141 tracks, which the
-  spine's cells share. We start at 44 um and widen toward 50 um if global
-  routing overflows there.
+- The spine carries about 1,300 horizontal wires at its busiest point by
+  the architecture's count. In 44 um there are 916 tracks on M4 and 687 on
+  M6. The M6 straps take 2 x 0.384 um in every 5.4 um, so about 590 M6
+  tracks are free, and M4 and M6 give 1,506 against the 1,300 wires (86%).
+  M2 adds 1,141 tracks, which the spine's cells share.
+- The first global route at 44 um overflowed by 304,000 tracks, over the
+  whole height of the spine from x = 150 to 700 um and worst at the ingress
+  ports. The router saw about 60 wires a micron cross the middle of the
+  spine, twice the count above. The top's cells sit between x = 100 and
+  750 um at 40 to 47% density, and the link registers of each slice sat
+  toward the middle (those of slice 0 at x = 104 to 326 um, under slices 1
+  to 3). We widened the spine to 50 um (185 rows), cut the routing reserve
+  on M4 to M7 from 25% to 10% and placed the top with routability driving.
+  The overflow fell to 17,400 tracks, and to 19,000 once the ports that meet
+  logic had their buffers, which still stops the flow before detailed
+  routing.
+- Two more placements were tried and dropped. Fencing each slice's link
+  registers into a band under its slice kept the overflow in the middle
+  (31,800 tracks), and a placement density of 0.45 (13,100 tracks) cost
+  250 ps of setup.
+- In trial builds outside the flow, a spine of 64.8 um (240 rows) left 104
+  tracks of overflow and one of 67.5 um (250 rows) 15 tracks, and both met
+  setup (by 36 and 23 ps) and hold (by 11 ps) on the global routes. The
+  67.5 um spine makes the die 869.7 x 267.3 um (3.25 : 1). A spine beyond
+  the planned 50 um, or fewer wires across its middle, is needed before the
+  top can be routed in detail.
 - B0 takes the same strip off the north edge of the top. The slices keep
   their south edges, so every south and west pin of the block stays put.
 
@@ -167,8 +191,98 @@ block skew         100 ps    +10% of 500 ps branches   50 ps
 
 OCV spreads two sinks by 5% late on one branch and 5% early on the other,
 below the last buffer they share. In a slice the branches below the common
-trunk are about 250 ps deep, across the block about 500 ps. The tree is not
-built in this pass, so these are targets only.
+trunk are about 250 ps deep, across the block about 500 ps.
+
+Both trees are built from LVT buffers (BUFx4 to BUFx12f, a BUFx16f at the
+root) with a skew bound of 40 ps, and their wires are estimated at M5's
+resistance. The tree builder would put the SRAMs on a macro tree of their
+own, clocked apart from the flops, so their clock pins are taken off the net
+for the build. Each then gets a BUFx12f beside its pin, driven from the
+nearest net of the register tree below its old net. A gated clock therefore
+stays gated. On a leaf net directly, the macro's pin and its wire slowed the
+leaf by up to 100 ps.
+
+From the tree on, every stage holds the slow and the fast corner, reads the
+constraints again with the tree in place (so that the port budgets count from
+the mean register arrival) and repairs hold at both. The routed slice reads
+the constraints once more on extracted wires before its last repair, because
+the extracted tree is faster than its estimate and the register nearest the
+mean changes with it.
+
+Routed slice at SS, from extracted wires, each figure midway between the
+early and the late arrival:
+
+=============================== ============================
+Figure                          Value
+=============================== ============================
+register insertion              224 to 252 ps, mean 239 ps
+SRAM clock pins                 179 to 277 ps
+insertion in the slice view     165 to 202 ps early, 276 to 313 ps late
+=============================== ============================
+
+At the top the slices' views carry their own insertion, so the tree builder
+balances the top's flops against the slices' flops. Before the tree, the
+placement stage takes the slice clock pins early by that insertion, as the
+tree will deliver them, or the slices' outputs read as 240 ps late. After
+the tree (estimated wires) the slice pins are reached at about 125 ps, so
+the slices' registers at about 360 to 430 ps. The top's registers arrive
+up to 534 ps, the latest at the egress merges, and spread by 155 ps with
+derates, over the block's 100 ps. The top's tree is not yet balanced
+to the budget.
+
+Routing
+-------
+
+The slice routes on M1 to M6 and the top on M1 to M7, signals from M2 and
+clock nets from M4 up. Global routing keeps 20% of every layer in hand in
+the slice. At 25% the slice's input buffers left one edge beside the link
+pins over by a track that was in fact free. The top keeps 25% on M2 and M3
+and 10% above. A stage
+that leaves overflow after global routing stops the flow, and its DEF is
+kept for the congestion map.
+
+A port that meets logic, rather than a register or a buffer, gets a BUFx3
+after the first placement, and later repairs may not remove it. These are
+214 ports in the slice, the scan outputs among them, and 550 at the top.
+scan_en gets its buffer tree from the placement repair (at most 64 loads a
+net in the slice).
+
+The routed slice is filled with FILLER cells of both flavours. Its LEF comes
+from the finished layout with every used layer closed over the outline. Its
+Liberty views are written one corner a session from the constraints without
+set_driving_cell, with the parasitics of the finished layout. The GDS is
+merged by KLayout with the platform's layer map, each standard cell from the
+kit's GDS. The fakeram macros have no GDS and stay empty cells. The DEF puts
+pins on the .PIN datatype (251) alone, so the merge copies every pin shape to
+the drawn metal of its layer, where the top's wires meet it.
+
+First pass of A0, slice, at SS for setup and the worse of SS and FF for
+hold (ps, um2):
+
+============== ====== ===== ====== ======== ===== ================
+Stage          WNS    TNS   Hold   Overflow DRC   Cells and macros
+============== ====== ===== ====== ======== ===== ================
+placement      +66.2  0                           9,690 (51%)
+clock tree     +34.3  0     +7.8                  10,044 (53%)
+global route   +52.0  0     +10.8  0              10,111 (53%)
+detailed route +56.7  0     +12.9           0
+finished       +56.7  0     +12.9           0     10,173 (53%)
+sign-off       +68.0        +12.2
+============== ====== ===== ====== ======== ===== ================
+
+The last row is the sign-off command's own slack check over both modes and
+every corner, from its own extraction. Its electrical, placement and routing
+checks pass on the same layout. DRC, LVS, IR drop and the rest were not run
+in this pass.
+
+The top stops at global routing. After the tree it met setup by 3 ps and
+hold by 10 ps. Global routing left 19,000 tracks of overflow in the middle
+of the spine (9% of the die over capacity, 134% beside the ingress pins),
+and on those routes setup failed by 101 ps. Repair on the global routes
+brought that to 58 ps (TNS 2.8 ns), but its own timing counts coupling on
+the nets into and over the slices, and it buffered about 3,000 of them. The
+worst path runs from an ingress port register to the clock gate of its
+buffer's beat slot. The top is not detail-routed in this pass.
 
 Scan
 ----
@@ -184,11 +298,16 @@ swap changes no logic, and the chains invert at every flop.
   edge. The RTL ties scan_out low. The stitch puts an AND with test_mode in
   front of each scan_out, so the outputs stay low in functional mode.
 - Top: chains 0 to 7 run from the west pins through u_slice0 to u_slice7 in
-  order, as the RTL connects them. Chain 8 holds the top's clk_core flops
-  (about 18,400) and chain 9 its clk_apb flops (80), each a loop out from the west
-  edge along the spine and back.
+  order, as the RTL connects them. The top's clk_core flops (about 17,800)
+  are cut by height into three bands of equal count across the spine, which
+  form chains 8, 9 and 10. Chain 11 holds the clk_apb flops (80). Each is a
+  loop out from the west edge along the spine and back, and each ends in an
+  AND with test_mode in front of its scan_out pin, which the RTL ties low.
 - The ten sync_2ff stages are plain flops on no chain, so no chain can end on
   a synchronizer's first stage.
+- The floorplan check follows every chain from its scan_in pin to its
+  scan_out pin, and fails where chains 8 to 10 differ by more than one flop
+  or a chain holds a flop of the other clock.
 
 Port budgets of the slice
 -------------------------

@@ -7,9 +7,8 @@ set_dont_use $dont_use_cells
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
-# apart from the flops. Their clock pins leave the net until the register
-# tree stands, and then join the nearest leaf below the same net, so that a
-# gated clock stays gated and a free one free.
+# apart from the flops, so their clock pins leave the net until the register
+# tree stands.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} continue
@@ -23,29 +22,24 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew
 
-# Nets of the tree below the given one that drive further buffers of the
-# tree, each with the place of its driver.
-proc trunks_below {net} {
+# Nets of the tree below the given one, each with the place of its driver.
+proc tree_below {net} {
   set nets {}
-  set driver ""
-  set branches 0
   foreach term [$net getITerms] {
     set inst [$term getInst]
     if {[$term isOutputSignal]} {
-      set driver $inst
+      lappend nets [list $net {*}[$inst getLocation]]
     } elseif {[string match clkbuf* [$inst getName]]} {
-      incr branches
-      lappend nets {*}[trunks_below [[$inst findITerm Y] getNet]]
+      lappend nets {*}[tree_below [[$inst findITerm Y] getNet]]
     }
   }
-  if {$branches && $driver ne ""} { lappend nets [list $net {*}[$driver getLocation]] }
   return $nets
 }
 
-# Each SRAM clock pin takes a buffer of its own, driven from the nearest
-# trunk net below its old net, so that it stands level with the leaves. On
-# a leaf net the macro's clock pin and its wire slowed the leaf by up to
-# 100 ps.
+# Each SRAM clock pin then takes a buffer of its own, driven from the nearest
+# net of the tree below its old net, so that a gated clock stays gated.
+# Straight on a leaf net, the macro's clock pin and its wire slowed the leaf
+# by up to 100 ps.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach item $sram_clocks {
   lassign $item term net_name
@@ -54,7 +48,7 @@ foreach item $sram_clocks {
   if {!$found} { error "cts: no shape for the clock pin of $sram" }
   set best ""
   set nearest 0
-  foreach candidate [trunks_below [$block findNet $net_name]] {
+  foreach candidate [tree_below [$block findNet $net_name]] {
     lassign $candidate net net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
     if {$best eq "" || $distance < $nearest} {

@@ -18,8 +18,11 @@ write_verilog $build/final.v
 write_sdc $build/final.sdc
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The constraints are read again, so that the port budgets count from the
+# mean arrival of the extracted tree, as at sign-off.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_spef $build/final.spef
+read_timing
 
 # REPORTS
 report_design_area

@@ -2,10 +2,14 @@ source [file join [file dirname [info script]] settings.tcl]
 open_previous 11_global_route
 
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjustment
+foreach {layers share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
 set_dont_use $dont_use_cells
 
 # FIRST ROUTE
+# The router writes its congestion reports only where overflow is left.
+file delete -force $build/congestion.rpt $build/congestion_repair.rpt
 global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -35,5 +39,12 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# OVERFLOW
+# Detailed routing starts only from a global route without overflow.
+if {[file exists $build/congestion_repair.rpt]} {
+  write_def $build/11_global_route_overflow.def
+  error "global route leaves overflow, see $build/congestion_repair.rpt"
+}
 
 save_stage 11_global_route

@@ -31,10 +31,14 @@ proc on_site {x} {
   expr {$::core_x0 + int(floor(($x - $::core_x0) / $::site_width + 1e-6)) * $::site_width}
 }
 
+# The placer moves each macro by at most a track, so that its pins lie on
+# the tracks of their layer and the router can reach them.
 proc put {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  puts [format "macros: %-40s %-6s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "macros: %-40s %-6s at %8.3f %8.3f" [$inst getName] $orient \
+    [expr {double($placed_x) / $::dbu}] [expr {double($placed_y) / $::dbu}]]
 }
 
 if {$level eq "mre_slice"} {

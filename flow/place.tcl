@@ -4,8 +4,57 @@ open_previous 9_place
 set_routing_layers -signal $bottom_layer-$top_layer
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every port that switches must meet a buffer or a register, as the
+# electrical checks ask. Ports that meet other logic get a buffer here, the
+# scan outputs among them, which the placer's own port buffering leaves out
+# because case analysis holds them. Later repairs would take them out again
+# where they cost time, so they are kept from changes.
+proc meets_logic {term} {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} { return 0 }
+  set output [expr {[$term getIoType] eq "OUTPUT"}]
+  foreach iterm [$net getITerms] {
+    if {$output != [$iterm isOutputSignal]} continue
+    if {![regexp {^(SDFH|DFFHQN|BUF)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set buffered 0
+foreach term [[ord::get_db_block] getBTerms] {
+  if {![meets_logic $term]} continue
+  set buffer [insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$term getName]]] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
+  incr buffered
+}
+puts "place: $buffered ports buffered"
+
+# SLICE INSERTION
+# The slice views hold the slices' own clock insertion in their arcs. Until
+# the top's tree delivers the slices early by that much, their clock pins
+# are taken early by it here, or the slices' outputs read as slow paths and
+# draw repair away from the top's own.
+if {$level eq "mre_top"} {
+  set view [lsearch -inline -glob $::env(FLOW_LIBS) *mre_slice_SS.lib]
+  set channel [open $view r]
+  regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)} [read $channel] -> values
+  close $channel
+  set values [split $values ,]
+  set slice_insertion [lindex $values [expr {[llength $values] / 2}]]
+  puts "place: slice insertion $slice_insertion ps"
+  set_clock_latency [expr {-$slice_insertion}] [get_pins u_slice*/clk_core]
+}
+
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+# The top's spine is short of horizontal tracks in its middle, so the top
+# spreads its cells where the wires crowd.
+if {$level eq "mre_top"} {
+  global_placement -timing_driven -routability_driven -incremental -density $place_density
+} else {
+  global_placement -timing_driven -incremental -density $place_density
+}
 estimate_parasitics -placement
 
 # REPAIR

@@ -25,7 +25,7 @@ if {$level eq "mre_slice"} {
   set macro_ceiling 186.0             ;# highest macro edge, inside B0
 } else {
   set slice_channel 10.0
-  set spine_rows 163                  ;# 44.0 um
+  set spine_rows 185                  ;# 49.95 um, widened from 44 um for the first global route
   set north_margin 1.08
 }
 set strip_share 0.04                  ;# B0 loses this share of the slice height
@@ -55,9 +55,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew 40.0                    ;# ps, inside the nominal budgets with room for routing
 set hold_margin 10.0                  ;# ps, for the fast corner
 
-# ROUTING
-set layer_adjustment 0.25
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# ROUTE AND FILL
+# The share of each layer kept in hand for detailed routing. At 25% the
+# slice's input buffers left one edge over by a track beside the link pins,
+# with free tracks there. The spine's horizontal wires pass on M2, M4 and M6
+# alone, so the top keeps less in hand on the upper layers.
+if {$level eq "mre_slice"} {
+  set layer_adjustments {M2-M6 0.20}
+} else {
+  set layer_adjustments {M2-M3 0.25 M4-M7 0.10}
+}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 proc read_views {} {
   foreach lef $::env(FLOW_LEFS) { read_lef $lef }
@@ -65,19 +73,31 @@ proc read_views {} {
 }
 
 # Clock wires are estimated at M5's resistance, since the tree is routed
-# on M5 and above, not at the platform's mean of all layers.
+# on M5 and above, not at the platform's mean of all layers. The extraction
+# rules then bring the estimates close to the extracted layout.
 proc read_timing {} {
   uplevel #0 [list source $::sdc_file]
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  set_extraction_rules_file -flow $::platform/rcx_patterns.rules
 }
 
-# Behind the tree the port budgets count from the mean register arrival, so
-# the constraints are read with the tree in place.
-proc open_stage {stage} {
-  foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+# From the clock tree on, a session holds the slow and the fast corner, so
+# that hold is repaired where it is tightest. Behind the tree the port
+# budgets count from the mean register arrival, so the constraints are read
+# with the tree in place.
+proc open_stage {stage {building ""}} {
+  if {$building eq ""} { set building $stage }
+  set tree [lsearch -exact $::stages 10_cts]
+  if {[lsearch -exact $::stages $building] >= $tree && $::env(FLOW_FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FLOW_FAST_LIBS) { read_liberty -corner fast $lib }
+  } else {
+    foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
+  }
   read_db $::build/$stage.odb
-  set ::clock_tree_built [expr {[lsearch -exact $::stages $stage] >= [lsearch -exact $::stages 10_cts]}]
+  set ::clock_tree_built [expr {[lsearch -exact $::stages $stage] >= $tree}]
   read_timing
 }
 
@@ -90,7 +110,7 @@ if {$rev eq "a0"} {
 }
 
 proc open_previous {stage} {
-  open_stage [lindex $::stages [expr {[lsearch -exact $::stages $stage] - 1}]]
+  open_stage [lindex $::stages [expr {[lsearch -exact $::stages $stage] - 1}]] $stage
 }
 
 proc save_stage {stage} {
