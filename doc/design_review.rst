@@ -6,7 +6,7 @@ at limits, errors and mode changes, and against its budgets, by readers who
 had no part in it. Each row gives a failing case that was shown, its
 severity, the fix now in the plan, and the test or run that covers it. Rows
 R1 to R15 come from the first reading, rows S1 to S5 from a second reading of
-the plan.
+the plan, and row L1 from the layout, which changed the plan.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,12 @@ the plan.
        result, no tag or sum write. The mux gives -0 on every miss.
      - pipeline model (completing miss); bench ``arith`` (a one-member miss
        completes) and ``slice`` (one-member miss in a full set)
+   * - L1
+     - The top synthesizes to about 55,000 cells, and at the planned 44 to
+       50 um spine its global route overflows by 19,000 tracks beside the
+       ingress pins, where the window registers fan out to four ingress
+       units.
+     - high
+     - The spine grows to what routes without overflow (67.5 um in a trial),
+       and the top's outline becomes about 3.3:1 instead of about 4:1.
+     - top global route runs (runs/top_route.rst)

@@ -22,6 +22,8 @@ bench-2  mre_top    e44d6cf   RTL bench     \-       \-        \-     \-       \
 place-4  mre_slice  2f87489   placement     +54.9    0         \-     \-       \-    51%, 22,528 placed   top_placement.rst
 place-4  mre_top    2f87489   placement     +49.9    0         \-     \-       \-    79%, 75,446 placed   top_placement.rst
 route-1  mre_slice  db7eba0   routed, GDS   +42.4    0         +5.6   0        0     52.8%, 99.7x197.6    slice_signoff_1.rst
+route-2  mre_slice  655c6e4   routed, GDS   +56.7    0         +12.9  0        0     53%, 99.7x197.6      slice_signoff_1.rst
+route-2  mre_top    655c6e4   global route  -58      -2.8      +10.0  19,023   \-    50 um spine          top_route.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
