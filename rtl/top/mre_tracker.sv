@@ -101,7 +101,7 @@ module mre_tracker (
     end
   end
 
-  // COUNTING HELPER
+  // BIT COUNT
   function automatic logic [2:0] popcount(logic [3:0] bits);
     return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
