@@ -92,25 +92,28 @@ pin:
 Cycle Stage                                       Place
 ===== =========================================== ============================
 0     port register                               top, at the pins
-1     window match, member check, hash, buffer    top, middle
-2     link arbitration, launch register           top, middle
-3     broadcast bus, link register                top, under the slice
-4     input queue (cut-through when empty)        slice, south
-5     tag SRAM read                               slice
-6     tag compare, decision, sum SRAM read        slice
-7     operand mux, operand register               slice, at the sum SRAM pins
-8-10  FP32 add, three stages                      slice
-11    BF16 rounding, output queue                 slice
-12    merge register                              top
-13    egress output register                      top, at the pins
+1     window match, member and credit check,      top, middle
+      buffer slot
+2     offset, hash to slice, set and tag          top, middle
+3     link arbitration, launch register           top, middle
+4     broadcast bus, link register                top, under the slice
+5     input queue (cut-through when empty)        slice, south
+6     tag SRAM read                               slice
+7     tag compare, decision, sum SRAM read        slice
+8     operand mux, operand register               slice, at the sum SRAM pins
+9-11  FP32 add, three stages                      slice
+12    BF16 rounding, output queue                 slice
+13    merge register                              top
+14    egress output register                      top, at the pins
 ===== =========================================== ============================
 
-The first beat of a reduced line is on the egress pins 14 cycles after beat 0
+The first beat of a reduced line is on the egress pins 15 cycles after beat 0
 of the last contribution reached the ingress pins, against the limit of 16.
-The two spare cycles can pay for repeater stages on the far broadcast and
-egress buses. A line commits when its beat 3 is decided, in cycle 9, before
-its first sum write and before its first beat enters the output queue, both
-in cycle 11.
+The architecture planned 14. The window match compares each window's base
+and limit, and the offset and hash of the chosen window take a cycle of their
+own, which kept the top within its size. A line commits when its beat 3 is
+decided, in cycle 10, before its first sum write and before its first beat
+enters the output queue, both in cycle 12.
 
 Same-sector hazard. A line takes at least four pipeline slots, so beat k of
 the next line reaches the operand mux at least four cycles after beat k of the
@@ -123,7 +126,7 @@ the tag SRAM in the cycle in which this line commits, so a one-entry bypass
 gives it the committed entry of the same set.
 
 Banks. Beat bit 0 picks the bank, and the sum SRAM address is {way, set, beat
-bit 1}. A sum is read in cycle 6 and written in cycle 11, an odd distance, so
+bit 1}. A sum is read in cycle 7 and written in cycle 12, an odd distance, so
 a steady stream of lines never reads and writes one bank in the same cycle.
 Gaps break that, so each bank has a write buffer. Writes yield to reads, and
 the hazard unit searches the buffer. Allocating lines do not read and
@@ -195,7 +198,7 @@ logic a stage  about 900 ps at SS: 1,176 ps less 35   pipeline above
 ingress        420 ps outside, about 720 ps inside    pin straight to the port register
 egress, credit 470 ps outside, about 670 ps inside    register straight to the pin
 APB            5 ns of 10 ns
-latency        16 cycles                              14 planned
+latency        16 cycles                              15 built
 insertion      595 ps block, 350 ps in a slice,       230 ps top plus 310 ps slice,
                with OCV                               nominal
 skew           80 ps in a slice, 100 ps in the        55 ps and 50 ps nominal
