@@ -6,7 +6,8 @@ at limits, errors and mode changes, and against its budgets, by readers who
 had no part in it. Each row gives a failing case that was shown, its
 severity, the fix now in the plan, and the test or run that covers it. Rows
 R1 to R15 come from the first reading, rows S1 to S5 from a second reading of
-the plan, and row L1 from the layout, which changed the plan.
+the plan, row L1 from the layout, which changed the plan, and rows C1 to C6
+from a reading of the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +182,45 @@ the plan, and row L1 from the layout, which changed the plan.
      - The spine grows to what routes without overflow (67.5 um in a trial),
        and the top's outline becomes about 3.3:1 instead of about 4:1.
      - top global route runs (runs/top_route.rst)
+   * - C1
+     - Lines dropped for a late beat, and lines with abort beats, take a
+       status credit and send no status; after four of them the slice takes
+       no line until a core reset.
+     - high
+     - Already built: such a line gives its credit back inside the slice.
+       doc/slice.rst now states it.
+     - bench ``slice`` (squash case) and ``protocol`` (aborts), followed by
+       normal traffic in the same runs
+   * - C2
+     - A dropped line followed at once by another line and a replay reads
+       one bank in three cycles in a row, so a parked write cannot drain.
+     - medium
+     - Already built: the slot in which a late beat is found issues nothing,
+       which keeps reads of a bank two cycles apart. The plan now says so,
+       and the sum store's assertions check it in every run.
+     - bench ``random`` and ``slice`` (gaps on both links) with the sum
+       store's assertions
+   * - C3
+     - floorplan.rst still builds the 50 um spine that does not route.
+     - medium
+     - The flow and floorplan.rst take the wider spine.
+     - top global route run
+   * - C4
+     - At the fixed width of eight slices a 4:1 outline leaves a spine of
+       about 18 um; the routable 67.5 um spine gives 3.25:1.
+     - medium
+     - Recorded as a departure from the requirements' "about 4:1", with its
+       reason, for the block owner to accept before the outline is frozen.
+     - runs/top_route.rst; README targets table
+   * - C5
+     - A reset fall inside the first synchronizer stage's sampling window
+       clears the outputs at the fourth edge, not the third.
+     - low
+     - The interface now allows the fourth edge in that case.
+     - none in simulation (a simulator cannot show it)
+   * - C6
+     - A 58-bit stored limit wraps for a window at the top of the address
+       space, and its lines answer error.
+     - low
+     - The limit is stored in 59 bits; the interface now states it.
+     - not yet in the bench (listed in tb/README.rst)

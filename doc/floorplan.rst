@@ -99,40 +99,47 @@ Quantity                                   Value
 ========================================== ===============
 slice row (8 x 99.68 + 7 x 10 um)          867.47 um
 core width, on the site grid               867.51 um
-spine (185 rows)                           49.95 um
-core height (spine and slice)              247.59 um
-die                                        869.67 x 249.75 um
-outline                                    3.48 : 1
+spine (260 rows)                           70.20 um
+core height (spine and 732 slice rows)     267.84 um
+die                                        869.67 x 270.00 um
+outline                                    3.22 : 1
+die in B0, 29 rows lower                   869.67 x 262.17 um (3.32 : 1)
 ========================================== ===============
 
+The spine's height is set by the horizontal wires that cross its middle.
+There the window registers of the register block feed the compares of all
+four ingress units (eight windows of base and limit, about 940 bits to each
+unit), and the ingress, credit and egress pins enter at the same place.
+
+- At a 50 um spine the global route overflowed over the whole height of the
+  spine between x = 350 and 390 um. The worst column of gcells (x = 357 um)
+  asked for 2,403 horizontal tracks and had 2,045, or 40.3 tracks a micron of
+  spine on M2, M4 and M6 after the routing reserve. The worst columns are
+  those of the M5 straps, whose vias down to the rails at every row take M4
+  tracks, so their capacity is the one that binds.
+- The demand across a column is set by the netlist and by how the cells
+  spread along the spine, not by its height, so it stays close to 2,400
+  tracks as the spine grows. Filled to the brim, that is 60 um.
+- At 67.5 um (250 rows) the column is filled to 88%. The first global route
+  still left 15 tracks of overflow, and 52 after the repairs, all of them
+  single tracks in strap columns. We fill it to 85% at most, which takes
+  2,403 / (0.85 x 40.3) = 70.2 um, or 260 rows.
+- At 260 rows the first global route leaves no overflow once M4 keeps 5% in
+  hand rather than 10% (see Routing). A trial at 270 rows left as many
+  single tracks after the repairs as 260 did, so beyond 260 rows the spine's
+  height no longer decides the route.
+- The outline is then about 3.2:1 (3.3:1 in B0), not the requirements'
+  "about 4:1". The requirements estimated the top at 19,000 cells, and it
+  holds about 55,000 after synthesis, almost three times as many, all of
+  them in the spine. The slice row fixes the width, so the extra logic and
+  its wires can only go into the height.
 - The channels between slices are 10 um, under the 12 um limit. They get no
   rows, because a piece that narrow can take no tap.
-- The spine carries about 1,300 horizontal wires at its busiest point by
-  the architecture's count. In 44 um there are 916 tracks on M4 and 687 on
-  M6. The M6 straps take 2 x 0.384 um in every 5.4 um, so about 590 M6
-  tracks are free, and M4 and M6 give 1,506 against the 1,300 wires (86%).
-  M2 adds 1,141 tracks, which the spine's cells share.
-- The first global route at 44 um overflowed by 304,000 tracks, over the
-  whole height of the spine from x = 150 to 700 um and worst at the ingress
-  ports. The router saw about 60 wires a micron cross the middle of the
-  spine, twice the count above. The top's cells sit between x = 100 and
-  750 um at 40 to 47% density, and the link registers of each slice sat
-  toward the middle (those of slice 0 at x = 104 to 326 um, under slices 1
-  to 3). We widened the spine to 50 um (185 rows), cut the routing reserve
-  on M4 to M7 from 25% to 10% and placed the top with routability driving.
-  The overflow fell to 17,400 tracks, and to 19,000 once the ports that meet
-  logic had their buffers, which still stops the flow before detailed
-  routing.
-- Two more placements were tried and dropped. Fencing each slice's link
-  registers into a band under its slice kept the overflow in the middle
-  (31,800 tracks), and a placement density of 0.45 (13,100 tracks) cost
-  250 ps of setup.
-- In trial builds outside the flow, a spine of 64.8 um (240 rows) left 104
-  tracks of overflow and one of 67.5 um (250 rows) 15 tracks, and both met
-  setup (by 36 and 23 ps) and hold (by 11 ps) on the global routes. The
-  67.5 um spine makes the die 869.7 x 267.3 um (3.25 : 1). A spine beyond
-  the planned 50 um, or fewer wires across its middle, is needed before the
-  top can be routed in detail.
+- Before the spine was widened, the reserve on M4 to M7 was cut from 25% to
+  10% and the top was placed with routability driving, which left 19,000
+  tracks over at 50 um. Two other placements were tried there and dropped. Fencing each slice's link registers under
+  its slice left 31,800 tracks over in the middle, and a placement density
+  of 0.45 left 13,100 and cost 250 ps of setup.
 - B0 takes the same strip off the north edge of the top. The slices keep
   their south edges, so every south and west pin of the block stays put.
 

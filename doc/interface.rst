@@ -83,8 +83,10 @@ Window match and checks
 At beat 0 the line is checked in this order, and the first failure drops the
 whole line and answers it with error:
 
-1. The address lies in an enabled window: ``BASE <= addr < BASE + SIZE``.
-   Where enabled windows overlap, the lowest window number is taken.
+1. The address lies in an enabled window: ``BASE <= addr < BASE + SIZE``,
+   with the sum taken in 59 bits, so a window may end at the top of the
+   address space. Where enabled windows overlap, the lowest window number is
+   taken.
 2. The source's bit is set in that window's ``MASK``.
 3. The source has fewer than 8 lines outstanding.
 
@@ -283,7 +285,8 @@ Core reset alone:
 
 - ``igN_ready``, ``crN_valid`` and ``egN_valid`` are low from the third
   clk_core edge after ``rst_core_n`` falls until the reset has ended, at the
-  latest. Beats taken before ``ready`` falls are dropped, and their lines get
+  latest, or from the fourth where the fall meets the synchronizer's first
+  stage inside its sampling window. Beats taken before ``ready`` falls are dropped, and their lines get
   no status other than init.
 - After ``rst_core_n`` rises, every slice clears its 32 sets. Each credit port
   then sends init once for each of the 16 sources, source 0 first, on 16

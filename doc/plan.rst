@@ -134,8 +134,9 @@ completing lines do not write.
 
 The architecture asked for two buffer entries a bank. One is enough, and we
 build one: the slice issues a line's beats on consecutive cycles (a line with
-gaps is replayed whole), beat bit 0 alternates across lines too, and only
-committed lines write, so reads of one bank and writes of one bank each come at
+gaps is replayed whole, and the slot in which its late beat is found issues
+nothing), beat bit 0 alternates across lines too, and only committed lines
+write, so reads of one bank and writes of one bank each come at
 least two cycles apart. A parked write therefore always drains in the next
 cycle. Assertions in the sum store check that a parked write never meets
 another write or a read of its bank.

@@ -65,7 +65,8 @@ line changes nothing in the slice and gets no status from it.
 The slice starts a line as soon as beat 0 is in its queue. If a later beat
 has not arrived when the pipeline needs it, the beats already issued are
 dropped, nothing is changed, and the line is issued again once all four beats
-are queued. Only lines with gaps pay for this.
+are queued. The slot in which the missing beat is found issues nothing. Only
+lines with gaps pay for this.
 
 Each link feeds an input queue of two lines. After reset the top holds two
 credits for each link, spends one when it sends beat 0 of a line, and gets it
@@ -87,7 +88,9 @@ as a one-cycle ``st_valid`` pulse. It holds four credits after reset and gets
 one back with each ``st_credit`` pulse. A line takes its credit when it
 enters the pipeline, about five cycles before its status leaves, so four
 credits are needed to keep one line every four cycles over the return path
-through the top. The slice takes no new line from its
+through the top. A line that is dropped for a late beat, or that carries
+abort beats, gives its credit back inside the slice, since it sends no
+status. The slice takes no new line from its
 queues while the statuses of the lines already in its pipeline could find no
 room.
 
