@@ -29,6 +29,7 @@ estimates.
 | Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,742 | runs/ `place-2` |
 | Slice utilization, A0 | 50% | 50.0% at the floorplan, 51% placed | runs/ `place-4` |
 | Channels between slices | at most 12 um | 10 um | doc/floorplan.rst |
+| Top outline | about 4:1 | 3.25:1 with the 67.5 um spine that routes (open) | runs/top_route.rst |
 | Insertion delay, skew | 595 / 350 ps, 100 / 80 ps | not built | |
 | SLVT share | at most 28% | not measured | |
 | Static IR drop | 3% per rail | not measured | |
