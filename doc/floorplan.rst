@@ -124,10 +124,11 @@ unit), and the ingress, credit and egress pins enter at the same place.
   still left 15 tracks of overflow, and 52 after the repairs, all of them
   single tracks in strap columns. We fill it to 85% at most, which takes
   2,403 / (0.85 x 40.3) = 70.2 um, or 260 rows.
-- At 260 rows the first global route leaves no overflow once M4 keeps 5% in
-  hand rather than 10% (see Routing). A trial at 270 rows left as many
-  single tracks after the repairs as 260 did, so beyond 260 rows the spine's
-  height no longer decides the route.
+- At 260 rows, with 5% of M4 kept in hand (see Routing), the first global
+  route left 0 and 5 single tracks over in two runs with the same placement
+  and routing settings, and one after the repairs. A trial at 270 rows left
+  0 and then 4, so beyond 260 rows the spine's height no longer decides the
+  route.
 - The outline is then about 3.2:1 (3.3:1 in B0), not the requirements'
   "about 4:1". The requirements estimated the top at 19,000 cells, and it
   holds about 55,000 after synthesis, almost three times as many, all of
@@ -137,9 +138,10 @@ unit), and the ingress, credit and egress pins enter at the same place.
   rows, because a piece that narrow can take no tap.
 - Before the spine was widened, the reserve on M4 to M7 was cut from 25% to
   10% and the top was placed with routability driving, which left 19,000
-  tracks over at 50 um. Two other placements were tried there and dropped. Fencing each slice's link registers under
-  its slice left 31,800 tracks over in the middle, and a placement density
-  of 0.45 left 13,100 and cost 250 ps of setup.
+  tracks over at 50 um. Two other placements were tried there and dropped.
+  Fencing each slice's link registers under its slice left 31,800 tracks
+  over in the middle, and a placement density of 0.45 left 13,100 and cost
+  250 ps of setup.
 - B0 takes the same strip off the north edge of the top. The slices keep
   their south edges, so every south and west pin of the block stays put.
 
@@ -230,12 +232,29 @@ insertion in the slice view     165 to 202 ps early, 276 to 313 ps late
 At the top the slices' views carry their own insertion, so the tree builder
 balances the top's flops against the slices' flops. Before the tree, the
 placement stage takes the slice clock pins early by that insertion, as the
-tree will deliver them, or the slices' outputs read as 240 ps late. After
-the tree (estimated wires) the slice pins are reached at about 125 ps, so
-the slices' registers at about 360 to 430 ps. The top's registers arrive
-up to 534 ps, the latest at the egress merges, and spread by 155 ps with
-derates, over the block's 100 ps. The top's tree is not yet balanced
-to the budget.
+tree will deliver them, or the slices' outputs read as 240 ps late.
+
+The builder balances each slice pin by the view's late insertion (287 ps at
+SS), while the slice's registers arrive at 239 ps on average, midway between
+early and late. After the tree (estimated wires, SS, late arrival) the
+figures are:
+
+=============================== ============================
+Figure                          Value
+=============================== ============================
+slice clock pins                243 to 247 ps
+slices' registers, by the slice 467 to 499 ps
+top's own registers             516 to 540 ps, mean 526 ps
+=============================== ============================
+
+The trunk to the slices is thus about 15 ps later than the planned 230 ps,
+and the top's registers stand at the planned 540 ps, within the 595 ps
+insertion limit. The slices' registers stand about 40 ps ahead of the top's,
+so the flops of the block spread over about 73 ps before OCV. The timer
+counts 153 ps between the top's registers with the early and late derates
+at both corners, over the block's 100 ps. Balancing the slice pins to the
+registers' mean insertion rather than the view's late figure would close
+most of the 40 ps, and is not yet done.
 
 Routing
 -------
@@ -243,14 +262,29 @@ Routing
 The slice routes on M1 to M6 and the top on M1 to M7, signals from M2 and
 clock nets from M4 up. Global routing keeps 20% of every layer in hand in
 the slice. At 25% the slice's input buffers left one edge beside the link
-pins over by a track that was in fact free. The top keeps 25% on M2 and M3
-and 10% above. A stage
-that leaves overflow after global routing stops the flow, and its DEF is
-kept for the congestion map.
+pins over by a track that was in fact free. The top keeps 20% on M2 and M3
+and 5% above. In the top's spine the columns of the M5 straps bind, because
+the straps' vias down to the rails at every row take M4 tracks, and with
+10% kept on M4 a few of those columns stayed one track over.
+
+After the repairs on the global routes, the incremental route is followed
+by a full one, which spreads again the single tracks that the incremental
+route leaves. A stage that leaves overflow after global routing stops the
+flow, and its DEF is kept for the congestion map. The top alone may leave
+two gcell edges over by one track each, where the router still finds free
+tracks, because the repairs left one or two such edges at every spine we
+tried from 260 rows up. Its detailed route's DRC count judges them.
+
+The top's clock tree keeps the wider routing rule to the upper half of the
+tree. With the tree builder's default for a top with blocks, every net into
+a slice took it too, and at the clock pin of slice 4, which the slice's
+edge leaves a single M5 track, that net asked for three.
 
 A port that meets logic, rather than a register or a buffer, gets a BUFx3
 after the first placement, and later repairs may not remove it. These are
 214 ports in the slice, the scan outputs among them, and 550 at the top.
+The floorplan check fails on a placed port of either level that still meets
+other logic.
 scan_en gets its buffer tree from the placement repair (at most 64 loads a
 net in the slice).
 
@@ -282,14 +316,29 @@ every corner, from its own extraction. Its electrical, placement and routing
 checks pass on the same layout. DRC, LVS, IR drop and the rest were not run
 in this pass.
 
-The top stops at global routing. After the tree it met setup by 3 ps and
-hold by 10 ps. Global routing left 19,000 tracks of overflow in the middle
-of the spine (9% of the die over capacity, 134% beside the ingress pins),
-and on those routes setup failed by 101 ps. Repair on the global routes
-brought that to 58 ps (TNS 2.8 ns), but its own timing counts coupling on
-the nets into and over the slices, and it buffered about 3,000 of them. The
-worst path runs from an ingress port register to the clock gate of its
-buffer's beat slot. The top is not detail-routed in this pass.
+First pass of A0, top, with the 70.2 um spine, figures as for the slice
+(overflow in tracks):
+
+============== ====== ===== ====== ======== ===== ==================
+Stage          WNS    TNS   Hold   Overflow DRC   Cells and macros
+============== ====== ===== ====== ======== ===== ==================
+placement      +50.6  0                           169,563 (73%)
+clock tree     +33.1  0     +10.0                 170,493 (73%)
+global route   +25.1  0     +11.2  1              170,999 (74%)
+detailed route                              0
+finished       +47.4  0     +10.2           0     170,999 (74%)
+============== ====== ===== ====== ======== ===== ==================
+
+The first global route left 5 tracks over, the repairs on it 26, and the
+full route after them a single track at (368.2, 58.1) um. The detailed
+router's main pass ended with three end-of-line faults on M4 at
+(345.5, 54.4) um, where more nets met than tracks, and its repair rounds on
+extracted wires cleared them. Pin access, antennas and the final check are
+clean. The top was not put through sign-off in this pass.
+
+On the extracted top the slice clock pins are reached at 255 to 260 ps and
+the top's registers at 532 to 553 ps (mean 541 ps) at SS, so the slices'
+registers come at about 479 to 512 ps.
 
 Scan
 ----

@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $tree_skew]
+if {$clock_ndr ne ""} { lappend tree_options -apply_ndr $clock_ndr }
+clock_tree_synthesis {*}$tree_options
 
 # Nets of the tree below the given one, each with the place of its driver.
 proc tree_below {net} {

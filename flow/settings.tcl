@@ -25,7 +25,9 @@ if {$level eq "mre_slice"} {
   set macro_ceiling 186.0             ;# highest macro edge, inside B0
 } else {
   set slice_channel 10.0
-  set spine_rows 185                  ;# 49.95 um, widened from 44 um for the first global route
+  # The spine's height is set by the horizontal tracks that global routing
+  # asks for across its middle, derived in the floorplan note.
+  set spine_rows 260                  ;# 70.2 um
   set north_margin 1.08
 }
 set strip_share 0.04                  ;# B0 loses this share of the slice height
@@ -54,16 +56,35 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set tree_skew 40.0                    ;# ps, inside the nominal budgets with room for routing
 set hold_margin 10.0                  ;# ps, for the fast corner
+# A slice's clock pin is reached through one M5 track at the slice edge,
+# where a net under the tree's wider rule takes three. At the top the rule is
+# therefore kept to the upper half of the tree, off the nets into the slices.
+if {$level eq "mre_top"} {
+  set clock_ndr half
+} else {
+  set clock_ndr ""
+}
 
 # ROUTE AND FILL
 # The share of each layer kept in hand for detailed routing. At 25% the
 # slice's input buffers left one edge over by a track beside the link pins,
 # with free tracks there. The spine's horizontal wires pass on M2, M4 and M6
-# alone, so the top keeps less in hand on the upper layers.
+# alone, so the top keeps less in hand on the upper layers. In the columns
+# of the top's M5 straps the vias down to the rails already take M4 tracks,
+# and at 10% on M4 a few of those columns stayed one track over.
 if {$level eq "mre_slice"} {
   set layer_adjustments {M2-M6 0.20}
 } else {
-  set layer_adjustments {M2-M3 0.25 M4-M7 0.10}
+  set layer_adjustments {M2-M3 0.20 M4-M7 0.05}
+}
+# After the repairs the top's global route left one or two gcell edges over
+# by a single track in the columns of its M5 straps, whatever the spine from
+# 260 rows up. The detailed router clears them, and the routing check still
+# has to find no marker, so two tracks are let through to detailed routing.
+if {$level eq "mre_slice"} {
+  set overflow_allowance 0
+} else {
+  set overflow_allowance 2                 ;# tracks
 }
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

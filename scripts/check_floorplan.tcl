@@ -130,10 +130,12 @@ if {$level eq "mre_top"} {
     set channel [expr {[lindex $slices $i 0] - [lindex $slices [expr {$i - 1}] 1]}]
     if {$channel > 12.0 || $channel < 0.0} { fail [format "channel %d is %.2f um" $i $channel] }
   }
+  # The spine is sized by the horizontal tracks across its middle, and the
+  # outline then comes to about 3.2:1, not 4:1.
   set spine [expr {[lindex $slices 0 2] - [um [$core yMin]]}]
-  if {$spine < 44.0 - 0.01 || $spine > 50.0 + 0.01} { fail [format "spine is %.2f um" $spine] }
+  if {$spine < 70.2 - 0.01 || $spine > 72.9 + 0.01} { fail [format "spine is %.2f um" $spine] }
   set aspect [expr {$die_width / $die_height}]
-  if {$aspect < 3.4 || $aspect > 4.6} { fail [format "outline is %.2f:1" $aspect] }
+  if {$aspect < 3.1 || $aspect > 3.5} { fail [format "outline is %.2f:1" $aspect] }
 }
 
 # SUPPLY PINS
@@ -178,6 +180,24 @@ set clock_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 if {abs($clock_x - $die_width / 2.0) > 2.0} {
   fail [format "clk_core at x = %.2f um, not mid-edge" $clock_x]
+}
+
+# PORT BUFFERS
+# Once placed, every signal port meets a buffer or a register, the scan
+# outputs behind their test_mode gates among them.
+foreach term [$block getBTerms] {
+  if {!$legalized} break
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set output [expr {[$term getIoType] eq "OUTPUT"}]
+  foreach iterm [$net getITerms] {
+    if {$output != [$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(SDFH|DFFHQN|BUF)} $master]} {
+      fail "[$term getName] meets $master [[$iterm getInst] getName] with no buffer"
+      break
+    }
+  }
 }
 
 # SCAN CHAINS
