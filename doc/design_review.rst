@@ -179,8 +179,9 @@ from a reading of the changed plan.
        ingress pins, where the window registers fan out to four ingress
        units.
      - high
-     - The spine grows to what routes without overflow (67.5 um in a trial),
-       and the top's outline becomes about 3.3:1 instead of about 4:1.
+     - The spine grows to 70.2 um (260 rows), derived from the worst
+       column's track demand at 85% fill, and the top's outline becomes
+       3.22:1 instead of about 4:1.
      - top global route runs (runs/top_route.rst)
    * - C1
      - Lines dropped for a late beat, and lines with abort beats, take a
@@ -207,7 +208,7 @@ from a reading of the changed plan.
      - top global route run
    * - C4
      - At the fixed width of eight slices a 4:1 outline leaves a spine of
-       about 18 um; the routable 67.5 um spine gives 3.25:1.
+       about 18 um; the routable 70.2 um spine gives 3.22:1.
      - medium
      - Recorded as a departure from the requirements' "about 4:1", with its
        reason, for the block owner to accept before the outline is frozen.

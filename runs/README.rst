@@ -24,6 +24,8 @@ place-4  mre_top    2f87489   placement     +49.9    0         \-     \-       \
 route-1  mre_slice  db7eba0   routed, GDS   +42.4    0         +5.6   0        0     52.8%, 99.7x197.6    slice_signoff_1.rst
 route-2  mre_slice  655c6e4   routed, GDS   +56.7    0         +12.9  0        0     53%, 99.7x197.6      slice_signoff_1.rst
 route-2  mre_top    655c6e4   global route  -58      -2.8      +10.0  19,023   \-    50 um spine          top_route.rst
+route-3  mre_slice  655c6e4   sign-off      +68.0    0         +12.2  0        0     53.4%, 99.7x197.6    slice_signoff_2.rst
+route-3  mre_top    02923cc   routed, GDS   +47.4    0         +10.2  1        0     74%, 869.7x270.0     top_route.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

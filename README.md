@@ -8,32 +8,35 @@ eight hardened slices (`mre_slice`, 64 SRAM macros in all) under a top level
 (`mre_top`). Revision A0 is in progress; B0, the same design in an outline
 4% shorter, follows once A0 is signed off.
 
-![Placed mre_top, revision A0](doc/images/mre_top_a0.png)
+![Routed mre_top, revision A0: eight slices along the north, the spine below](doc/images/mre_top_a0.png)
 
 ## Targets and results
 
-Figures are from commit 2f87489 unless the row says otherwise. Timing
-is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty, with
-ideal clocks: no clock tree is built yet. Paths through the SRAMs rest on
-the kit's typical-only Liberty with a 10% derate, so those figures are
-estimates.
+Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup
+uncertainty. Paths through the SRAMs rest on the kit's typical-only Liberty
+with a 10% derate, so those figures, like the SRAM power behind the IR drop,
+are estimates. The run names are those of runs/README.rst; the figures of
+`route-3` come from commit 02923cc (top) and from the slice's second whole
+sign-off run (runs/slice_signoff_2.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench, `+test=workload` |
-| Latency, last contribution to first egress beat | at most 16 cycles | 15 | bench, `+test=latency` |
-| Testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; mutants and coverage pass, 6 survivors | sign-off command, e44d6cf |
-| Slice placed worst slack, SS | within 5% of 1,176 ps (-59 ps) | +54.9 ps | runs/ `place-4` |
-| Top placed worst slack, SS | within 5% of 1,176 ps (-59 ps) | +49.9 ps | runs/ `place-4` |
-| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 54,749 | runs/ `place-3` (e44d6cf) |
-| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,742 | runs/ `place-2` |
-| Slice utilization, A0 | 50% | 50.0% at the floorplan, 51% placed | runs/ `place-4` |
-| Channels between slices | at most 12 um | 10 um | doc/floorplan.rst |
-| Top outline | about 4:1 | 3.25:1 with the 67.5 um spine that routes (open) | runs/top_route.rst |
-| Insertion delay, skew | 595 / 350 ps, 100 / 80 ps | not built | |
-| SLVT share | at most 28% | not measured | |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, sign-off | SIGNOFF PASS at every level | not run | |
+| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench `+test=workload`, slice sign-off |
+| Latency, last contribution to first egress beat | at most 16 cycles | 15 | bench `+test=latency` |
+| Testbench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 99.5%; 90% and 95% | slice sign-off |
+| Slice setup and hold slack, routed | not negative | +68.0 ps, +12.2 ps | `route-3`, sign-off |
+| Top setup and hold slack, routed | not negative | +47.4 ps, +10.2 ps (flow's figures) | `route-3` |
+| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,742 | `place-2` |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 54,749 | `place-3` |
+| Slice utilization, A0 | 50% | 50.3% on the scan netlist, 53.4% routed | doc/checks.rst, `route-3` |
+| Channels between slices | at most 12 um | 10.04 um | doc/checks.rst |
+| Top outline | about 4:1 | 3.22:1 (869.67 x 270.00 um), open | `route-3` |
+| Slice insertion and skew | 350 ps, 80 ps | 237 ps, 29 ps (own flops, sign-off) | `route-3` |
+| Block insertion and skew | 595 ps, 100 ps | 553 ps, 153 ps with derates, open | `route-3` |
+| SLVT share | at most 28% | 0% | doc/checks.rst |
+| Static IR drop, slice | 2.0% (of the 3% per rail) | 1.66% | `route-3`, sign-off |
+| Slice DRC, LVS, routing | no marker | 0, pass, 0 | `route-3`, sign-off |
+| Sign-off | SIGNOFF PASS at every level | slice: every design check passes; top: run in progress | runs/ |
 
 ## Using the repository
 
@@ -64,38 +67,39 @@ placement and routing, simulation and equivalence. Build output goes to
 
 ## Status
 
-A0 is placed at both levels on the designed floorplan, with all 64 macros,
-and meets timing at SS with ideal clocks. The RTL, the testbench, the
-reference model and the protocol models are complete for A0 and pass; CI
-(`make ci`) passes in about 13 minutes. The design is not signed off.
+Revision A0 of both levels is routed to GDS with every hand-off view. The
+design is not signed off. Figures are from commit 4060bf2 and the runs it
+names.
 
 Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst, doc/slice.rst,
-  doc/floorplan.rst), the design review table (doc/design_review.rst) and the
-  Murphi models (doc/models.rst).
+  doc/floorplan.rst), the design review table with the findings of two
+  readings and of the layout (doc/design_review.rst), and the Murphi models
+  (doc/models.rst).
 - RTL of both levels with eight lanes; the testbench's twelve runs pass;
-  the sign-off command's bench, coverage and mutant checks pass on both
-  levels (three surviving mutants are listed in tb/README.rst).
-- Sustained throughput 54.41 GB/s and latency 15 cycles, against 54.0 and 16.
-- Synthesis, floorplan, grid, scan swap and stitching, placement, the early
-  sign-off of both levels and the floorplan check, all in CI.
+  throughput 54.41 GB/s and latency 15 cycles against 54.0 and 16.
+- The slice's second whole sign-off run passed every design check, gate
+  simulation, DRC, LVS and IR drop included; its only failures were two
+  bookkeeping items, settled in 4060bf2, which leaves signoff/pending empty
+  (runs/slice_signoff_2.rst). It has not been run again to show SIGNOFF PASS.
+- CI (`make ci`) passes from a clean checkout in about 14 minutes.
 
 Open:
 
-- The slice is routed to GDS, and its first whole sign-off run passed 25
-  checks (timing +42.4 ps setup and +5.6 ps hold, DRC, LVS, IR drop 1.66%
-  against 2.0%, power, coverage, mutants) and failed three: buffers at the
-  scan outputs, gate simulation from all ones (fixed since in the RTL's
-  assertion guard) and the record (runs/slice_signoff_1.rst, signoff/pending).
-- The top's clock tree is built, but its global route overflows in the
-  middle of the spine, so the top has no routed database, GDS or sign-off
-  run yet.
-- The project's own sign-off scripts (doc/checks.rst) run on the slice and on
-  the top's clock tree stage: scan shift through all chains, SLVT share and
-  channels pass; flat setup at SS misses by 25 ps on the APB crossing, flat
-  hold in shift mode by 25 ps on the reset input, and block skew reads
-  107.6 ps against 100 ps, all before the top is routed.
-- RTL freeze is not declared; revision B0 is not started.
+- The top's first whole sign-off run has not finished in this session; its
+  partial run showed a shift-mode capacitance miss on one scan output buffer
+  and router spacing markers that must be read at the next run.
+- Block clock skew reads 153 ps with derates against 100 ps: the top's tree
+  balances the slice pins against the timing view's late insertion, not the
+  slices' registers (runs/top_route.rst).
+- The top outline is 3.22:1 against "about 4:1", because the top's 55,000
+  cells need a 70.2 um spine to route; this needs the block owner's
+  acceptance before the outline is frozen.
+- The project's own checks (doc/checks.rst) last ran on the top's clock tree
+  stage: flat setup missed by 25 ps on the APB crossing and flat hold in
+  shift mode by 25 ps on the reset input; they must be run on the routed top.
 - Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
-  staggered workload is bound by the 54 GB/s goal (runs/throughput.rst).
+  staggered workload is bound by the goal (runs/throughput.rst).
+- Three surviving mutants are argued unobservable in tb/README.rst.
+- RTL freeze is not declared; revision B0 is not started.
