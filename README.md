@@ -101,5 +101,6 @@ Open:
   shift mode by 25 ps on the reset input; they must be run on the routed top.
 - Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
   staggered workload is bound by the goal (runs/throughput.rst).
-- Three surviving mutants are argued unobservable in tb/README.rst.
+- Three mutants survive: two change no pin in any reachable state, one only
+  the lockstep throughput (tb/README.rst).
 - RTL freeze is not declared; revision B0 is not started.
