@@ -60,3 +60,8 @@ reason = "four-phase APB handshake: the request enters clk_core, the acknowledge
 scheme = "qualified"
 from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata", "u_regs.response_data", "u_regs.response_error"]
 reason = "held stable from before the request rises until after the acknowledge is seen, so each is sampled only behind a synchronized handshake edge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "accesses are 32 bits wide and word aligned, so the interface ignores address bits 1:0"
