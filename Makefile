@@ -248,3 +248,13 @@ slice: slice-handoff doc/images/mre_slice_$(REV).png
 top: top-handoff doc/images/mre_top_$(REV).png
 
 include scripts/checks.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, then one whole sign-off run at a time,
+# slice first, then the project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice top
+	$(call signoff_run,mre_slice,$(SIGNOFF_OUT)/mre_slice,)
+	$(call signoff_run,mre_top,$(SIGNOFF_OUT)/mre_top,)
+	$(MAKE) --no-print-directory own-checks
