@@ -44,7 +44,10 @@ sign-off run (runs/slice_signoff_2.rst).
 command's lock, design and bench checks on both levels, the slice from
 synthesis through global placement with its checks and the equivalence proof
 of the placed netlist, both levels placed, the early sign-off of each level
-and the floorplan check. `make slice top` builds both levels, `make model`
+and the floorplan check. `make slice top` builds both levels to GDS with
+their hand-off views, `make signoff` does that and then runs the sign-off
+command on each level and the project's own checks (doc/checks.rst),
+`make model`
 runs the protocol models (it needs the Debian package rumur), and
 `make images` draws the pictures.
 
