@@ -26,6 +26,7 @@ route-2  mre_slice  655c6e4   routed, GDS   +56.7    0         +12.9  0        0
 route-2  mre_top    655c6e4   global route  -58      -2.8      +10.0  19,023   \-    50 um spine          top_route.rst
 route-3  mre_slice  655c6e4   sign-off      +68.0    0         +12.2  0        0     53.4%, 99.7x197.6    slice_signoff_2.rst
 route-3  mre_top    02923cc   routed, GDS   +47.4    0         +10.2  1        0     74%, 869.7x270.0     top_route.rst
+route-3  mre_top    02923cc   sign-off      \-       \-        \-     \-       \-    partial, 2 fails     top_signoff_1.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
