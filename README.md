@@ -36,7 +36,7 @@ sign-off run (runs/slice_signoff_2.rst).
 | SLVT share | at most 28% | 0% | doc/checks.rst |
 | Static IR drop, slice | 2.0% (of the 3% per rail) | 1.66% | `route-3`, sign-off |
 | Slice DRC, LVS, routing | no marker | 0, pass, 0 | `route-3`, sign-off |
-| Sign-off | SIGNOFF PASS at every level | slice: every design check passes; top: run in progress | runs/ |
+| Sign-off | SIGNOFF PASS at every level | slice: every design check passes; top: reset crossing fails, run not ended | runs/ |
 
 ## Using the repository
 
@@ -71,7 +71,7 @@ placement and routing, simulation and equivalence. Build output goes to
 ## Status
 
 Revision A0 of both levels is routed to GDS with every hand-off view. The
-design is not signed off. Figures are from commit 4060bf2 and the runs it
+design is not signed off. Figures are from commit 4dd65c5 and the runs it
 names.
 
 Closed:
@@ -90,9 +90,14 @@ Closed:
 
 Open:
 
-- The top's first whole sign-off run has not finished in this session; its
-  partial run showed a shift-mode capacitance miss on one scan output buffer
-  and router spacing markers that must be read at the next run.
+- The top's first whole sign-off run had not ended when this session
+  closed (runs/top_signoff_1.rst). Bench, gate simulation, equivalence, RTL
+  match, LVS, coverage, mutants and placement passed; the reset crossing
+  fails because synthesis merged the test-mode reset bypass into the
+  handshake registers' logic (signoff/pending), and slack, electrical,
+  routing, DRC and IR drop were not reported. An earlier partial run showed
+  a shift-mode capacitance miss on one scan output buffer and router spacing
+  markers, to be read at the next run.
 - Block clock skew reads 153 ps with derates against 100 ps: the top's tree
   balances the slice pins against the timing view's late insertion, not the
   slices' registers (runs/top_route.rst).
