@@ -28,5 +28,24 @@ What had been judged by then:
   tree. The fix is a kept mux cell for the bypass in the reset unit, an RTL
   change for the next pass; the item stands in signoff/pending.
 
-The remaining checks (slack, electrical, routing, DRC, power, IR drop,
-clocks, levels) were not reported in this session.
+Later in the same run:
+
+::
+
+  FAIL  electrical   8 of 13 items passed
+        fail slew/func/SS: 5 pins over; worst port_buffer1081/Y 0.4436 ns (at most 0.32)
+        fail capacitance/shift/SS: 3 pins over; worst port_buffer1081/Y 107.7 fF (at most 92.16)
+  PASS  parasitics, corners
+  FAIL  slack        33 of 36 items passed
+        fail hold/shift/SS: -0.067637 ns (at least 0), rst_core_n to
+        u_reset.u_core_sync.stage1$_DFF_P_/D; 1 of 38954 endpoints miss
+
+- Setup passed in every mode and corner, and hold in func mode. The one hold
+  miss is the reset pin into the first synchronizer stage in shift mode,
+  where the SDC keeps a hold check on it; func mode has a hold false path
+  there. Shift mode needs the same treatment, or a delay cell at the pin.
+- A few port buffers drive long wires to the south edge and exceed the
+  slew and capacitance limits; they need a larger buffer or a repeater.
+
+Routing, DRC, power, IR drop, clocks and levels were not reported before the
+session closed.

@@ -25,7 +25,7 @@ sign-off run (runs/slice_signoff_2.rst).
 | Latency, last contribution to first egress beat | at most 16 cycles | 15 | bench `+test=latency` |
 | Testbench, coverage, mutants | every run; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 100% and 99.5%; 90% and 95% | slice sign-off |
 | Slice setup and hold slack, routed | not negative | +68.0 ps, +12.2 ps | `route-3`, sign-off |
-| Top setup and hold slack, routed | not negative | +47.4 ps, +10.2 ps (flow's figures) | `route-3` |
+| Top setup and hold slack, routed | not negative | setup met in every mode; hold -67.6 ps in shift mode (sign-off) | `route-3` |
 | Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,742 | `place-2` |
 | Top synthesized cells | at most 57,000 (1.5 x 38,000) | 54,749 | `place-3` |
 | Slice utilization, A0 | 50% | 50.3% on the scan netlist, 53.4% routed | doc/checks.rst, `route-3` |
@@ -94,10 +94,11 @@ Open:
   closed (runs/top_signoff_1.rst). Bench, gate simulation, equivalence, RTL
   match, LVS, coverage, mutants and placement passed; the reset crossing
   fails because synthesis merged the test-mode reset bypass into the
-  handshake registers' logic (signoff/pending), and slack, electrical,
-  routing, DRC and IR drop were not reported. An earlier partial run showed
-  a shift-mode capacitance miss on one scan output buffer and router spacing
-  markers, to be read at the next run.
+  handshake registers' logic; setup passes everywhere, hold misses by
+  67.6 ps in shift mode on the reset pin into its synchronizer, and five
+  port buffers miss slew or capacitance limits (signoff/pending). Routing,
+  DRC and IR drop were not reported; an earlier partial run showed router
+  spacing markers, to be read at the next run.
 - Block clock skew reads 153 ps with derates against 100 ps: the top's tree
   balances the slice pins against the timing view's late insertion, not the
   slices' registers (runs/top_route.rst).
