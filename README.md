@@ -71,7 +71,7 @@ placement and routing, simulation and equivalence. Build output goes to
 ## Status
 
 Revision A0 of both levels is routed to GDS with every hand-off view. The
-design is not signed off. Figures are from commit 4dd65c5 and the runs it
+design is not signed off. Figures are from commit 8a07309 and the runs it
 names.
 
 Closed:
