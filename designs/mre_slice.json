@@ -34,6 +34,7 @@
     "top": "mre_tb",
     "files": [
       "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_bypass.sv",
       "rtl/top/mre_reset.sv",
       "rtl/top/mre_ingress.sv",
       "rtl/top/mre_arbiter.sv",

@@ -2,6 +2,7 @@
   "top": "mre_top",
   "files": [
     "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_bypass.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_tag.sv",
     "rtl/common/sram_sum.sv",

@@ -179,8 +179,12 @@ assertion and release alike, and the logic uses the result as a synchronous
 reset, because the kit's scan flops have no reset pin. The handshake outputs
 (ingress ready, credit valid, egress valid) are registers cleared by it, so
 they change only on a clock edge. The core reset reaches the slices through
-a register pipeline. In test_mode the synchronizers are bypassed. The reset
-lengths and what each reset alone does are in doc/interface.rst.
+a register pipeline. In test_mode the synchronizers are bypassed. Each bypass
+is a ``reset_bypass`` wrapper of two kit cells (an inverter and an AND-OR),
+so that synthesis cannot fold the select into the logic behind it; case
+analysis on test_mode then cuts the reset pin from everything but its
+synchronizer in func mode. The reset lengths and what each reset alone does
+are in doc/interface.rst.
 
 Clock gates (ICGx1, test enable from scan_en) sit behind the ``clock_gate``
 wrapper: adder lanes and operand registers by line valid, queue entries and

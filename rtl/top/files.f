@@ -1,4 +1,5 @@
 rtl/common/sync_2ff.sv
+rtl/common/reset_bypass.sv
 rtl/common/clock_gate.sv
 rtl/top/mre_reset.sv
 rtl/top/mre_ingress.sv

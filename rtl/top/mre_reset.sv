@@ -24,7 +24,12 @@ module mre_reset (
 
   // The handshake output registers clear from this stage, one ahead of the
   // logic, so that ready and valid are low from the third edge after the pin.
-  assign core_stop_n = test_mode ? rst_core_n : core_synced_n;
+  reset_bypass u_core_bypass (
+    .test_mode (test_mode),
+    .pin_n     (rst_core_n),
+    .synced_n  (core_synced_n),
+    .reset_n   (core_stop_n)
+  );
 
   // The pipeline registers carry the reset itself, so they have no reset.
   always_ff @(posedge clk_core) begin
@@ -44,6 +49,18 @@ module mre_reset (
     .q   (apb_synced_n)
   );
 
-  assign apb_reset_n = test_mode ? rst_apb_n : apb_synced_n;
+  reset_bypass u_apb_bypass (
+    .test_mode (test_mode),
+    .pin_n     (rst_apb_n),
+    .synced_n  (apb_synced_n),
+    .reset_n   (apb_reset_n)
+  );
+
+  // CHECKS
+  // In test mode each reset follows its pin, whatever its synchronizer holds,
+  // so nothing reads a synchronizer's first stage there. The shift-mode
+  // constraints rest on this (no hold check from a reset pin to that stage).
+  a_core_bypass: assert property (@(posedge clk_core) test_mode === 1'b1 |-> core_stop_n === rst_core_n);
+  a_apb_bypass: assert property (@(posedge clk_apb) test_mode === 1'b1 |-> apb_reset_n === rst_apb_n);
 
 endmodule
