@@ -3,7 +3,9 @@ set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work="$root/build/xcheck"
-cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+# the clock gate, and the inverter and AND-OR of the reset bypass
+cells="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_AO_RVT_TT_201020.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 mkdir -p "$work"
 cd "$root"
 
@@ -16,7 +18,7 @@ else
   echo sim/fakeram_256x128.v >> "$work/design.f"
 fi
 {
-  echo "-v $cells"
+  for file in $cells; do echo "-v $file"; done
   cat "$work/design.f" tb/files.f
 } > "$work/files.f"
 
