@@ -89,19 +89,21 @@ if {$sdc_mode eq "func"} {
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
   # No hold check on the asynchronous core reset, for the same reason.
   set_false_path -hold -from [get_ports rst_core_n]
-  # The test_mode bypass of the core reset synchronizer reaches the
-  # handshake output registers (ingress ready, credit valid, egress valid)
-  # and the reset pipeline. With test_mode low it carries nothing, but
-  # synthesis merges the bypass mux into their next-state gates, so case
-  # analysis alone does not cut it.
-  set_false_path -setup -from [get_ports rst_core_n] \
-    -to [get_cells {*u_ingress.ready_q* u_tracker.return_valid* u_egress?.out_valid* u_reset.core_reset_q*}]
   # rst_apb_n is asynchronous and reaches only its synchronizer while
   # test_mode is low; its bound is the 5 ns APB budget plus one clk_apb half
   # period for the wire.
   set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_apb_n]
   # No hold check on the asynchronous APB reset.
   set_false_path -hold -from [get_ports rst_apb_n]
+} else {
+  # In shift mode test_mode selects each reset pin past its synchronizer, and
+  # nothing reads the synchronizer (assertions a_core_bypass and a_apb_bypass
+  # in mre_reset). The pin still reaches the first stage, which samples it
+  # asynchronously as in func mode, so that stage keeps no hold check. The
+  # paths from the pins through the bypass stay timed.
+  set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_reset.u_core_sync.stage1*}]
+  # As above, for the APB reset and its synchronizer.
+  set_false_path -hold -from [get_ports rst_apb_n] -to [get_cells {u_reset.u_apb_sync.stage1*}]
 }
 
 # CLOCK CROSSINGS
