@@ -44,6 +44,11 @@ LIBS_mre_top = $(call kit_libs,SS) $(SLICE_VIEWS)/mre_slice_SS.lib
 FAST_LIBS_mre_slice = $(call kit_libs,FF) $(SRAM_LIBS)
 FAST_LIBS_mre_top = $(call kit_libs,FF) $(SLICE_VIEWS)/mre_slice_FF.lib
 
+# The views of the hardened blocks that a level's stages read, by content:
+# a stage reruns when a slice view changes, though its netlist may not.
+BLOCK_VIEWS_mre_top = $(SLICE_VIEWS)/mre_slice_SS.lib $(SLICE_VIEWS)/mre_slice_FF.lib $(SLICE_VIEWS)/mre_slice.lef \
+  $(SLICE_VIEWS)/mre_slice_SS.insertion
+
 flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_BUILD=$(B_$(1)) FLOW_PLATFORM=$(PLATFORM_DIR) \
   FLOW_SDC=$(SDC_$(1)) FLOW_THREADS=$(THREADS) FLOW_LEFS="$(LEFS_$(1))" FLOW_LIBS="$(or $(2),$(LIBS_$(1)))" \
   FLOW_FAST_LIBS="$(if $(2),,$(FAST_LIBS_$(1)))" \
@@ -76,8 +81,8 @@ endef
 # PLACEMENT STAGES
 # $(1) level, $(2) stage, $(3) script, $(4) previous stage
 define pnr_rule
-$$(B_$(1))/$(2).stamp: $(if $(4),$$(B_$(1))/$(4).odb,$$(call first_netlist,$(1))) FORCE
-	$$(call stamp,$$@,flow/$(3).tcl flow/settings.tcl $$(SDC_$(1)) $(if $(4),$$(B_$(1))/$(4).def,$$(call first_netlist,$(1))),$$(LEFS_$(1)) $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) $$(DONT_USE) $$(REV))
+$$(B_$(1))/$(2).stamp: $(if $(4),$$(B_$(1))/$(4).odb,$$(call first_netlist,$(1))) $$(BLOCK_VIEWS_$(1)) FORCE
+	$$(call stamp,$$@,flow/$(3).tcl flow/settings.tcl $$(SDC_$(1)) $(if $(4),$$(B_$(1))/$(4).def,$$(call first_netlist,$(1))) $$(BLOCK_VIEWS_$(1)),$$(LEFS_$(1)) $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) $$(DONT_USE) $$(REV))
 $$(B_$(1))/$(2).odb: $$(B_$(1))/$(2).stamp
 	$$(call timed,$$(call pnr,$(1),flow/$(3).tcl,$$(B_$(1))/$(2).log),$$(B_$(1))/$(2))
 	$$(call written,$$@ $$(B_$(1))/$(2).def)
@@ -145,6 +150,10 @@ $(2)-gds: $$(B_$(1))/final.gds
 $(2)-handoff: $(2)-views $(2)-gds
 	$$(call written,$$(addprefix $$(B_$(1))/final.,v spef sdc def))
 endef
+
+# The slice's clock insertion comes from the session that writes its SS view.
+$(SLICE_VIEWS)/mre_slice_SS.insertion: $(SLICE_VIEWS)/mre_slice_SS.lib
+	$(call written,$@)
 
 $(eval $(call view_rules,mre_slice,slice,,))
 $(eval $(call view_rules,mre_top,top,$(SLICE_VIEWS)/mre_slice_%.lib,$(SLICE_VIEWS)/final.gds))

@@ -25,16 +25,22 @@ if {$clock_ndr ne ""} { lappend tree_options -apply_ndr $clock_ndr }
 clock_tree_synthesis {*}$tree_options
 
 # Nets of the tree below the given one, each with the place of its driver.
+# Each item is {net x y inner}, where inner is 1 for a net that drives more
+# of the tree and 0 for a leaf.
 proc tree_below {net} {
   set nets {}
+  set place {}
+  set inner 0
   foreach term [$net getITerms] {
     set inst [$term getInst]
     if {[$term isOutputSignal]} {
-      lappend nets [list $net {*}[$inst getLocation]]
+      set place [$inst getLocation]
     } elseif {[string match clkbuf* [$inst getName]]} {
+      set inner 1
       lappend nets {*}[tree_below [[$inst findITerm Y] getNet]]
     }
   }
+  if {[llength $place]} { lappend nets [list $net {*}$place $inner] }
   return $nets
 }
 
@@ -66,6 +72,116 @@ foreach item $sram_clocks {
   puts [format "cts: %s joins %s, %.1f um from its driver" $sram [$best getName] $nearest]
 }
 
+# SRAM CLOCK BALANCE
+# The nearest net can stand at any level of the tree: so placed, the SRAM
+# clock pins of the routed slice arrived from 50 ps before to 25 ps after the
+# flops, and the slice's skew was 113 ps. Each SRAM's buffer now takes its
+# input from whichever of the nearest tree nets brings the SRAM's clock pin
+# closest to the mean arrival at the flops.
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Clock pins of the flops alone: no clock gate, SRAM or slice.
+proc flop_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate]} continue
+    if {[[[$::block findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [late_arrival $pin]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+if {[llength $sram_clocks]} {
+  estimate_parasitics -placement
+  set flop_pins [flop_clock_pins]
+  set target [mean_arrival $flop_pins]
+  puts [format "cts: flops' mean clock arrival %.1f ps over %d pins" $target [llength $flop_pins]]
+  foreach item $sram_clocks {
+    lassign $item term net_name
+    set sram [[$term getInst] getName]
+    set sram_pin [get_pins $sram/clk]
+    set buffer_input [[[[$term getNet] getFirstOutput] getInst] findITerm A]
+    lassign [$term getAvgXY] found x y
+    set leaves {}
+    set inner_nets {}
+    foreach candidate [tree_below [$block findNet $net_name]] {
+      lassign $candidate net net_x net_y inner
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$inner} {
+        if {$distance <= 150 * $dbu} { lappend inner_nets [list $net $distance] }
+      } else {
+        lappend leaves [list $net $distance]
+      }
+    }
+    # A leaf net and the buffer came 30 ps after the flops, so the nets one
+    # or more levels up, within 150 um, are tried beside the nearest leaves.
+    set best ""
+    foreach candidate [concat [lrange [lsort -integer -index 1 $leaves] 0 3] $inner_nets] {
+      set net [lindex $candidate 0]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      estimate_parasitics -placement
+      set miss [expr {abs([late_arrival $sram_pin] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
+    }
+    $buffer_input disconnect
+    $buffer_input connect [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "cts: %s takes %s, clock arrival %.1f ps against %.1f" \
+      $sram [[lindex $best 0] getName] [late_arrival $sram_pin] $target]
+  }
+}
+
+# SLICE CLOCK BALANCE
+# The tree builder balances each slice clock pin by the view's latest
+# insertion, which lies above the mean arrival at the slice's registers: the
+# routed top's slice flops came 25 ps before its own on the mean, and the
+# block's skew among flops was 114 ps. Where a slice pin arrives early by
+# more than a few ps against the mean that the slice hands off, a buffer
+# before the pin makes up the difference, in the size that comes nearest.
+if {$level eq "mre_top"} {
+  set view [lsearch -inline -glob $::env(FLOW_LIBS) *mre_slice_SS.lib]
+  set channel [open [file rootname $view].insertion r]
+  lassign [gets $channel] clock least slice_mean most
+  close $channel
+  if {$clock ne "clk_core" || ![string is double -strict $slice_mean]} {
+    error "cts: cannot read the slice's clock insertion next to $view"
+  }
+  estimate_parasitics -placement
+  set target [mean_arrival [flop_clock_pins]]
+  puts [format "cts: top flops' mean clock arrival %.1f ps, slice registers' mean insertion %.1f ps" $target $slice_mean]
+  foreach slice [lsort [lmap cell [get_cells u_slice*] { get_full_name $cell }]] {
+    set pin [get_pins $slice/clk_core]
+    set early [expr {$target - $slice_mean - [late_arrival $pin]}]
+    if {$early < 5.0} {
+      puts [format "cts: %s clock pin %.1f ps early, left as it is" $slice $early]
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $pin] \
+      -buffer_name slice_clock -net_name slice_clock]
+    set best ""
+    foreach cell $clock_buffers {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set miss [expr {abs($target - $slice_mean - [late_arrival $pin])}]
+      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $cell $miss] }
+    }
+    replace_cell $buffer [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "cts: %s clock pin %.1f ps early, buffered by %s, now %.1f ps off" \
+      $slice $early [lindex $best 0] [expr {$target - $slice_mean - [late_arrival $pin]}]]
+  }
+}
+
 # PORT BUDGETS
 # The budgets now count from the mean register arrival of the built tree.
 set ::clock_tree_built 1
@@ -78,7 +194,7 @@ foreach item $sram_clocks {
 }
 
 # REPAIR
-repair_design
+repair_design_and_ports
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,7 +18,7 @@ report_worst_slack -min
 # REPAIR
 # Repairs on routed wires move few cells, and the routes are updated in place.
 global_route -start_incremental
-repair_design
+repair_design_and_ports
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

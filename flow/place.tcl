@@ -58,7 +58,7 @@ if {$level eq "mre_top"} {
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design_and_ports
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

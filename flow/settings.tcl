@@ -122,6 +122,17 @@ proc open_stage {stage {building ""}} {
   read_timing
 }
 
+# Port buffers are kept from timing repair, which would take them out where
+# they cost time. Design repair may still size them and buffer the wire from
+# them to the pin: kept whole, a few drove up to 108 fF of wire to the south
+# edge, over the slew and capacitance limits.
+proc repair_design_and_ports {} {
+  set buffers [get_cells -quiet port_buffer*]
+  if {[llength $buffers]} { unset_dont_touch $buffers }
+  repair_design
+  if {[llength $buffers]} { set_dont_touch $buffers }
+}
+
 # B0 starts from A0's stitched netlist, so it has no swap or stitch.
 if {$rev eq "a0"} {
   set stages {2_floorplan 3_macros 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_place
