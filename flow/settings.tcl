@@ -77,14 +77,18 @@ if {$level eq "mre_slice"} {
 } else {
   set layer_adjustments {M2-M3 0.20 M4-M7 0.05}
 }
-# After the repairs the top's global route left one or two gcell edges over
-# by a single track in the columns of its M5 straps, whatever the spine from
-# 260 rows up. The detailed router clears them, and the routing check still
-# has to find no marker, so two tracks are let through to detailed routing.
+# After the repairs the top's global route leaves a few gcell edges in the
+# spine over by a single track, whatever the spine from 260 rows up, and the
+# router reports free tracks at each (GRT-9010). With the port buffers open
+# to design repair and the slice clock buffers it came to four such edges,
+# on M4; with M4's reserve taken away, to three on M2 in another column, so
+# the reserve stays. The detailed router clears them, and the routing check
+# still has to find no marker, so four single tracks are let through to
+# detailed routing.
 if {$level eq "mre_slice"} {
   set overflow_allowance 0
 } else {
-  set overflow_allowance 2                 ;# tracks
+  set overflow_allowance 4                 ;# tracks, each one on its own edge
 }
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
