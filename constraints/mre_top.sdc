@@ -1,5 +1,8 @@
 # MODE
-# The sign-off run names the mode; a flow step may set sdc_mode instead.
+# The sign-off run names the mode, func or shift; a flow step may set
+# sdc_mode instead. The flow's own mode, flow, is func with test_mode left
+# free, so that the paths that test_mode opens in shift get hold repair in
+# the same session as func (see RESET INPUTS and TEST MODE below).
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {![info exists sdc_mode]} {
@@ -24,11 +27,15 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   # Test mode stays high through shift and bypasses both reset synchronizers.
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$sdc_mode eq "func"} {
   # Functional mode holds the scan enable low.
   set_case_analysis 0 [get_ports scan_en]
   # Test mode is low in functional mode, so the synchronizers drive the resets.
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # The flow holds the scan enable low as in func; the paths through the
+  # scan inputs are met in shift without repair.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DERATES
@@ -95,6 +102,21 @@ if {$sdc_mode eq "func"} {
   set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_apb_n]
   # No hold check on the asynchronous APB reset.
   set_false_path -hold -from [get_ports rst_apb_n]
+} elseif {$sdc_mode eq "flow"} {
+  # With test_mode free both ways from each reset pin are timed. The way to
+  # the first synchronizer stage is the func one, as above.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_reset.u_core_sync.stage1*}]
+  # As above, no hold check on the way into the synchronizer.
+  set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_reset.u_core_sync.stage1*}]
+  # The way through the bypass exists in shift alone, where its setup has the
+  # 10 ns period and is met without repair; only its hold is kept here.
+  set_false_path -setup -from [get_ports rst_core_n] -through [get_pins {u_reset.u_core_bypass.u_select/A2}]
+  # The APB reset's way into its synchronizer, as in func.
+  set_max_delay 10000.0 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_cells {u_reset.u_apb_sync.stage1*}]
+  # As above, no hold check on the way into the synchronizer.
+  set_false_path -hold -from [get_ports rst_apb_n] -to [get_cells {u_reset.u_apb_sync.stage1*}]
+  # The APB reset's way through its bypass, as for the core reset.
+  set_false_path -setup -from [get_ports rst_apb_n] -through [get_pins {u_reset.u_apb_bypass.u_select/A2}]
 } else {
   # In shift mode test_mode selects each reset pin past its synchronizer, and
   # nothing reads the synchronizer (assertions a_core_bypass and a_apb_bypass
@@ -104,6 +126,17 @@ if {$sdc_mode eq "func"} {
   set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_reset.u_core_sync.stage1*}]
   # As above, for the APB reset and its synchronizer.
   set_false_path -hold -from [get_ports rst_apb_n] -to [get_cells {u_reset.u_apb_sync.stage1*}]
+}
+
+# TEST MODE
+if {$sdc_mode eq "flow"} {
+  # test_mode is held by case analysis in every sign-off mode; left free in
+  # the flow, its own paths carry no timing.
+  set_false_path -from [get_ports test_mode]
+  # With test_mode free, the slices' chains reach the scan outputs through
+  # their AND gates; those paths are timed in shift, at 10 ns, and keep
+  # only their hold here.
+  set_false_path -setup -to [concat $core_scan_outputs $apb_scan_output]
 }
 
 # CLOCK CROSSINGS

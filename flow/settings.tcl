@@ -4,7 +4,7 @@ set rev $::env(FLOW_REV)
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_PLATFORM)
 set sdc_file $::env(FLOW_SDC)
-set sdc_mode func
+set sdc_mode flow                  ;# func with test_mode free at the top (constraints/mre_top.sdc)
 set_thread_count $::env(FLOW_THREADS)
 set dont_use_cells $::env(FLOW_DONT_USE)
 
