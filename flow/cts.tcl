@@ -105,6 +105,8 @@ if {[llength $sram_clocks]} {
   set flop_pins [flop_clock_pins]
   set target [mean_arrival $flop_pins]
   puts [format "cts: flops' mean clock arrival %.1f ps over %d pins" $target [llength $flop_pins]]
+  set flop_names [lsort [lmap pin $flop_pins { get_full_name $pin }]]
+  set latest [tcl::mathfunc::max {*}[lmap pin $flop_pins { late_arrival $pin }]]
   foreach item $sram_clocks {
     lassign $item term net_name
     set sram [[$term getInst] getName]
@@ -124,14 +126,21 @@ if {[llength $sram_clocks]} {
     }
     # A leaf net and the buffer came 30 ps after the flops, so the nets one
     # or more levels up, within 150 um, are tried beside the nearest leaves.
+    # Each buffer loads its net: five on one leaf made that leaf's flops the
+    # latest of the slice by 20 ps. A candidate therefore also pays for every
+    # ps by which it makes a flop on the net later than the latest flop was.
     set best ""
     foreach candidate [concat [lrange [lsort -integer -index 1 $leaves] 0 3] $inner_nets] {
       set net [lindex $candidate 0]
       $buffer_input disconnect
       $buffer_input connect $net
       estimate_parasitics -placement
-      set miss [expr {abs([late_arrival $sram_pin] - $target)}]
-      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
+      set cost [expr {abs([late_arrival $sram_pin] - $target)}]
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        if {[lsearch -sorted -exact $flop_names [get_full_name $pin]] < 0} continue
+        set cost [expr {$cost + max(0.0, [late_arrival $pin] - $latest)}]
+      }
+      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost] }
     }
     $buffer_input disconnect
     $buffer_input connect [lindex $best 0]
@@ -139,6 +148,77 @@ if {[llength $sram_clocks]} {
     puts [format "cts: %s takes %s, clock arrival %.1f ps against %.1f" \
       $sram [[lindex $best 0] getName] [late_arrival $sram_pin] $target]
   }
+}
+
+# GATED BRANCH BALANCE
+# The tree builder balances a gated branch against the free ones coarsely:
+# in the routed slice the flops behind two lane gates came 25 and 30 ps after
+# the latest of the other flops and set the slice's skew. A gate whose flops
+# come more than 10 ps after the flops' mean takes its clock from its own net
+# or the net one or two levels up the tree, whichever brings its flops' mean
+# nearest the flops' mean.
+proc branch_flop_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend pins {*}[branch_flop_pins [[$inst findITerm Y] getNet]]
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![string match clkbuf* [$inst getName]]} { return "" }
+  return [[$inst findITerm A] getNet]
+}
+
+estimate_parasitics -placement
+set target [mean_arrival [flop_clock_pins]]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set pins [branch_flop_pins [[$gate findITerm GCLK] getNet]]
+  if {![llength $pins]} continue
+  set late [expr {[mean_arrival $pins] - $target}]
+  if {$late <= 10.0} continue
+  set clock_term [$gate findITerm CLK]
+  set ancestors [list [$clock_term getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set above [parent_net [lindex $ancestors end]]
+    if {$above eq ""} break
+    lappend ancestors $above
+  }
+  # Beside its own net and those above it, the nearest eight nets of the
+  # subtree two levels up, among them leaves that come earlier than its own.
+  lassign [$gate getLocation] x y
+  set nearby {}
+  foreach candidate [tree_below [lindex $ancestors end]] {
+    lassign $candidate net net_x net_y
+    lappend nearby [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+  }
+  set candidates $ancestors
+  foreach item [lrange [lsort -integer -index 1 $nearby] 0 7] {
+    if {[lindex $item 0] ni $candidates} { lappend candidates [lindex $item 0] }
+  }
+  set best ""
+  foreach net $candidates {
+    $clock_term disconnect
+    $clock_term connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([mean_arrival $pins] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
+  }
+  $clock_term disconnect
+  $clock_term connect [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "cts: gate %s, %d flops %.1f ps late, takes %s, now %.1f ps off" [$gate getName] [llength $pins] \
+    $late [[lindex $best 0] getName] [expr {[mean_arrival $pins] - $target}]]
 }
 
 # SLICE CLOCK BALANCE
