@@ -2,8 +2,9 @@ Own sign-off checks
 ===================
 
 The sign-off command judges each level on its own. We check the rest
-ourselves with six short scripts in ``scripts/``, each run by a target of
-``scripts/checks.mk``, and ``make own-checks`` runs all of them. Every
+ourselves with six short scripts in ``scripts/`` and the four-state script
+in ``tools/``, each run by a target of ``scripts/checks.mk``, and
+``make own-checks`` runs all of them. Every
 script ends on a line ``NAME: pass``, and its target fails without that
 line, so a check that could not run (a missing file, an unread report, a
 crash) fails.
@@ -26,6 +27,8 @@ Target                    Script                         Fails where
                                                          differs between A0 and B0 in name, layer or shape
 ``scan-shift``            ``scan_chains.tcl``,           a chain is open, or a pattern does not come out
                           ``scan_shift_tb.sv``           after exactly the chain's length with its polarity
+``four-state``            ``tools/xcheck.sh``            a control output is unknown after a reset in the
+                                                         four-state run of ``+test=xcheck`` (two seeds)
 ========================= ============================== ===================================================
 
 Flat timing
@@ -155,4 +158,7 @@ pin freeze        A copy of the slice DEF with so_valid moved: ``FAIL so_valid m
 scan shift        A chain file with chain 2 one flop longer and chain 4 of the other polarity:
                   ``FAIL chain 2 shows 1 after 773 edges``, ``FAIL chain 4 bit 0 is 0,
                   expected 1``, exit 1.
+four-state        A copy of mre_top.sv with ``ig0_ready`` ORed with an unknown:
+                  ``ERROR 50.345 ns: port 0: ready or credit valid unknown after reset``,
+                  ``xcheck: FAIL``, exit 1.
 ================= ===========================================================================

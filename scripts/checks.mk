@@ -139,7 +139,14 @@ scan-shift-top: scan-shift-slice $(TOP_NETLIST)
 
 # ALL
 # Every check runs, so that one miss does not hide the others.
-OWN_CHECKS := flat-timing clock-tree slvt-share utilization pin-freeze scan-shift
+# FOUR-STATE RESET CHECK
+# The script in tools/ runs the bench's reset sequence in a four-state
+# simulator and fails on any unknown control output (tb/README.rst).
+.PHONY: four-state
+four-state:
+	sh tools/xcheck.sh
+
+OWN_CHECKS := flat-timing clock-tree slvt-share utilization pin-freeze scan-shift four-state
 .PHONY: own-checks
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

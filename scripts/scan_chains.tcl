@@ -32,7 +32,7 @@ if {$level eq "mre_top"} {
 # on the way.
 proc stops {net inverted depth} {
   set found {}
-  if {$depth > 8} { return $found }
+  if {$depth > 64} { return $found }
   foreach term [$net getBTerms] {
     if {[string match scan_out* [$term getName]]} { lappend found [list port [$term getName] $inverted] }
   }
