@@ -27,6 +27,11 @@ route-2  mre_top    655c6e4   global route  -58      -2.8      +10.0  19,023   \
 route-3  mre_slice  655c6e4   sign-off      +68.0    0         +12.2  0        0     53.4%, 99.7x197.6    slice_signoff_2.rst
 route-3  mre_top    02923cc   routed, GDS   +47.4    0         +10.2  1        0     74%, 869.7x270.0     top_route.rst
 route-3  mre_top    02923cc   sign-off      \-       \-        \-     \-       \-    partial, 2 fails     top_signoff_1.rst
+route-4  mre_slice  a382352   sign-off      +50.3    0         +12.1  0        0     SIGNOFF PASS         clock_balance.rst
+route-4  mre_top    8e0f8f4   routed, GDS   +30.8    0         +10.9  4        0     block skew 107.5     clock_balance.rst
+route-5  mre_slice  becc295   sign-off      +55.2    0         +12.4  0        0     SIGNOFF PASS         slice_signoff_3.rst
+route-5  mre_top    becc295   routed, GDS   +57.3    0         +12.8  4        0     block skew 105.7     top_signoff_2.rst
+route-6  mre_top    becc295+  routed        \-       \-        \-     4        1     dropped              top_signoff_2.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

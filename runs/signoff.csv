@@ -4,15 +4,15 @@ mre_slice-a0,bench_latency_cycles,15
 mre_slice-a0,bench_lockstep_gbps,47.85
 mre_slice-a0,bench_one_per_port_gbps,54.42
 mre_slice-a0,bench_two_member_gbps,54.36
-mre_slice-a0,cell_area_um2,4223.02
+mre_slice-a0,cell_area_um2,4220.27
 mre_slice-a0,core_area_um2,19064
 mre_slice-a0,die_area_um2,19701.5
 mre_slice-a0,excepted_endpoints,0
 mre_slice-a0,exceptions,4
-mre_slice-a0,hold_slack_ns,0.012226
+mre_slice-a0,hold_slack_ns,0.012409
 mre_slice-a0,period_ns,1.176
-mre_slice-a0,power_mw,37.3594
-mre_slice-a0,setup_slack_ns,0.067998
+mre_slice-a0,power_mw,37.369
+mre_slice-a0,setup_slack_ns,0.055212
 mre_slice-a0,synth_cells,19751
 mre_slice-a0,timed_endpoints,26800
-mre_slice-a0,wire_length_um,192885
+mre_slice-a0,wire_length_um,192762
