@@ -255,6 +255,33 @@ which the slice meets by far and the top meets within the 1.5 times that the
 size check allows. We build eight lanes, the planned figure, because four
 lanes cannot reach the throughput goal.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``cb6dce9``, which made the last
+change that a sign-off report called for: the test-mode reset bypass as kept
+cells (runs/top_signoff_2.rst). From here an RTL change needs a reason from
+a report, a review or a failing test, and each is recorded in runs/.
+
+Outline of revision A0
+----------------------
+
+Measured on the placed A0 databases (stage 9_place of ``becc295``), at the
+planned slice utilization of 50% (50.29% on the scan netlist by the own
+utilization check):
+
+=========== =========== =========== ================= ==========================
+Level       Die width   Die height  Die area          Core
+=========== =========== =========== ================= ==========================
+mre_slice   99.684 um   197.640 um  19,701.5 um2      97.524 x 195.480 um
+mre_top     869.670 um  270.000 um  234,810.9 um2     867.510 x 267.840 um
+=========== =========== =========== ================= ==========================
+
+The top's outline is 3.22:1; the requirements ask for about 4:1, and the
+reason for the departure is in doc/floorplan.rst. B0 takes 29 rows
+(7.83 um) off the north edge of both: 99.684 x 189.810 um for the slice and
+869.670 x 262.170 um for the top.
+
 Revision B0
 -----------
 
