@@ -1314,10 +1314,12 @@ module mre_tb;
       fail($sformatf("register %h reads %h, expected %h", addr, data & mask, expected & mask));
   endtask
 
-  // APB pready stays low in an APB reset.
+  // APB pready stays low in an APB reset, from the first clk_apb edge in test
+  // mode, where the pin bypasses the synchronizer.
   always @(negedge clk_apb)
-    if (checks_on && !rst_apb_n && apb_cycle - apb_fall_cycle >= 3 && apb_pready)
-      fail("apb_pready high in an APB reset");
+    if (checks_on && !rst_apb_n && apb_cycle - apb_fall_cycle >= (test_mode ? 1 : 3) && apb_pready)
+      fail($sformatf("apb_pready high %0d clk_apb edges into an APB reset%s", apb_cycle - apb_fall_cycle,
+                     test_mode ? " in test mode" : ""));
 
   // REGISTER MAP
 
@@ -2499,6 +2501,7 @@ module mre_tb;
     int waits;
     bit ended;
     int freed;
+    int span;
     start_resets();
     egress_mode = 1;
     egress_ready_percent = 85;
@@ -2528,6 +2531,33 @@ module mre_tb;
     for (int w = 0; w < 4; w++)
       window_close(w, freed);
     check_counters();
+
+    // APB reset in test mode, in each clk_apb cycle of a register write
+    // The pin falls a quarter period before a rising edge, so that the edge
+    // from which pready must stay low is known exactly.
+    test_mode = 1'b1;
+    apb_access(1'b1, reg_addr(6, R_MASK), old_value, data, slverr, waits, ended);
+    span = waits + 3;
+    for (int delay = 0; delay <= span; delay++) begin
+      new_value = {16'd0, 16'($urandom())};
+      fork
+        apb_access(1'b1, reg_addr(6, R_MASK), new_value, data, slverr, waits, ended);
+        begin
+          @(posedge apb_psel);
+          #(delay * apb_period + apb_period / 4.0);
+          rst_apb_n = 1'b0;
+          #(4.0 * apb_period);
+          rst_apb_n = 1'b1;
+        end
+      join
+      reg_read(reg_addr(6, R_MASK), data, 1'b0);
+      if (data != old_value && data != new_value)
+        fail($sformatf("APB reset in test mode %0d cycles into a write left MASK %h, neither %h nor %h",
+                       delay, data, old_value, new_value));
+      old_value = data;
+    end
+    test_mode = 1'b0;
+    reg_write(reg_addr(6, R_MASK), 32'h0, 1'b0);
   endtask
 
   // MINIMUM RESETS
@@ -2653,12 +2683,13 @@ module mre_tb;
     return gbps;
   endfunction
 
-  task automatic run_rate(input int kind, input string name);
+  task automatic run_rate(input int kind, input string name, input real floor);
     job_rec job = null;
     int first = jobs.size();
     int order_of [16];
     int freed;
     int j;
+    real rate;
     absorbed_beats.delete();
     record_beats = 1'b1;
     egress_mode = 0;
@@ -2697,7 +2728,10 @@ module mre_tb;
     traffic_on = 1'b1;
     drain(20000);
     record_beats = 1'b0;
-    $display("FIGURE %s %0.2f", name, measure_gbps(first, name));
+    rate = measure_gbps(first, name);
+    $display("FIGURE %s %0.2f", name, rate);
+    if (rate < floor)
+      fail($sformatf("%s %0.2f GB/s, below %0.2f", name, rate, floor));
     for (int w = 0; w < 8; w++)
       if (win_now[w].enable)
         window_close(w, freed);
@@ -2705,25 +2739,53 @@ module mre_tb;
 
   task automatic test_workload();
     start_resets();
-    run_rate(0, "ingress_gbps");
+    run_rate(0, "ingress_gbps", 54.0);
     check_counters();
   endtask
 
   task automatic test_rates();
     start_resets();
-    run_rate(1, "lockstep_gbps");
-    run_rate(2, "two_member_gbps");
-    run_rate(3, "one_per_port_gbps");
+    // The other figures have no goal. Each fails when it falls more than 2%
+    // below its recorded value (47.85, 54.36 and 54.42 GB/s), the record
+    // check's own tolerance.
+    run_rate(1, "lockstep_gbps", 46.89);
+    run_rate(2, "two_member_gbps", 53.27);
+    run_rate(3, "one_per_port_gbps", 53.33);
     check_counters();
   endtask
 
   // LATENCY
+  // Cycles from beat 0 of the first of 8 first contributions on port 1 to
+  // the last status, with an optional line sent on port 0 two cycles earlier.
+  task automatic link_stream(input logic [57:0] base, input int round, input line_tx other, output longint span);
+    line_tx stream [$];
+    line_tx tx = null;
+    if (other != null)
+      tx_queue[0].push_back(other);
+    for (int i = 0; i < 8; i++) begin
+      tx = directed(0, 1, line_in(base, 2, 8 + i, 40 + round), exact_line(0), STATUS_ABSORBED);
+      if (i == 0)
+        tx.gap[0] = 2;
+      stream.push_back(tx);
+      tx_queue[1].push_back(tx);
+    end
+    foreach (stream[i])
+      wait_status(stream[i]);
+    if (other != null)
+      wait_status(other);
+    wait_egress_left(200);
+    span = stream[7].status_cycle - stream[0].beat_cycle[0];
+    core_cycles(40);
+  endtask
+
   task automatic test_latency();
     logic [57:0] base = 58'h0000_4000_0000;
     logic [57:0] addr;
     line_tx clean = null;
     line_tx gapped = null;
     longint worst = 0;
+    longint alone;
+    longint beside;
     longint sample;
     int freed;
     start_resets();
@@ -2768,9 +2830,29 @@ module mre_tb;
       worst = sample;
     note($sformatf("slice 1 line after a squash: %0d cycles", sample));
 
+    // The figure covers the lines above, each sent without contention.
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > 16)
       fail($sformatf("latency of %0d cycles without contention, above 16", worst));
+
+    // stream into slice 2, alone and beside a gapped line
+    // The gapped line is squashed once and then waits for its last beat, so
+    // the stream may lose that squash and the line's own four beats (8
+    // cycles), and 2 more because it rides one link while the gapped line
+    // holds the other. A slice that issues the gapped line again before its
+    // last beat is queued slows the stream on every attempt.
+    window_open(2, base + 58'h20_0000, 34'h10_0000, 16'h0008);
+    link_stream(base, 0, null, alone);
+    gapped = directed(3, 0, line_in(base + 58'h20_0000, 2, 30, 7), exact_line(0), STATUS_ABSORBED);
+    for (int b = 1; b < 4; b++)
+      gapped.gap[b] = 8;
+    link_stream(base, 1, gapped, beside);
+    note($sformatf("stream of 8 lines into slice 2: %0d cycles alone, %0d beside a gapped line", alone, beside));
+    if (beside > alone + 10)
+      fail($sformatf("stream beside a gapped line took %0d cycles, %0d alone: the gapped line held up the other link",
+                     beside, alone));
+    window_close(2, freed);
+
     window_close(0, freed);
     window_close(1, freed);
     check_counters();
