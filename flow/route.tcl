@@ -13,6 +13,15 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_ro
 # extracted wires before the last repair.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_timing
+
+# The timer computes no slew behind a constant, so with scan_en held at 0 the
+# repairs never saw the top's routed scan-enable tree, where one BUFx2 drove
+# 20 SE pins at 381 ps against the 320 ps limit (the sign-off run's
+# electrical check). The last repair runs with the enable free. The slice's
+# tree meets the limit as it is.
+if {$level eq "mre_top"} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_routed_timing -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
   -route_args [list -bottom_routing_layer M1 -top_routing_layer $top_layer]
