@@ -67,3 +67,18 @@ arrived at 512 to 533 ps and the slices' at 508 to 560 ps (mean 524 and
 slices' late gated branches. Less than half of that figure is the spread
 of late arrivals (52 ps); the rest is the 5% derates on the paths below the
 root, which the two sinks of any pair share only at the root.
+
+With the slice of ``becc295``, whose registers' mean insertion is 249.3 ps,
+the eight pins came 8.1 to 19.8 ps early, and the smallest buffer (about
+23 ps) turned the six pins that were 8 to 13 ps early into pins 9 to 15 ps
+late. The top's flops arrived at 523 to 542 ps and the slices' at 520 to
+567 ps, and the block's skew with derates was 105.7 ps (limit 100 ps).
+
+A working copy that left a pin unbuffered where no buffer size came nearer
+(``route-6``) buffered five pins and left three. Its global route had the
+same four single-track edges, but its detailed route ended with one short on
+M6 in the spine (406.7, 42.8 um, "more nets than tracks"), and a further
+call of the router did not clear it, so that copy was dropped and the block
+skew stays open (signoff/pending). The spine's horizontal tracks are the
+limit here: any change to the clock tree moves the route, and at 260 rows
+some routes close and some do not.
