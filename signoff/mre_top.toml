@@ -24,6 +24,7 @@ name = "mre_slice"
 lef = "$build/mre_slice/$rev/mre_slice.lef"
 gds = "$build/mre_slice/$rev/final.gds"
 lib = { slow = "$build/mre_slice/$rev/mre_slice_SS.lib", typical = "$build/mre_slice/$rev/mre_slice_TT.lib", fast = "$build/mre_slice/$rev/mre_slice_FF.lib" }
+report = "$build/signoff/mre_slice/report.json"   # the slice's own whole run, as make signoff writes it
 
 [[macro]]
 name = "fakeram_256x128"
