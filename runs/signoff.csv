@@ -16,3 +16,21 @@ mre_slice-a0,setup_slack_ns,0.055212
 mre_slice-a0,synth_cells,19751
 mre_slice-a0,timed_endpoints,26800
 mre_slice-a0,wire_length_um,192762
+mre_top-a0,bench_ingress_gbps,54.41
+mre_top-a0,bench_latency_cycles,15
+mre_top-a0,bench_lockstep_gbps,47.85
+mre_top-a0,bench_one_per_port_gbps,54.42
+mre_top-a0,bench_two_member_gbps,54.36
+mre_top-a0,cell_area_um2,13766.2
+mre_top-a0,core_area_um2,59025.4
+mre_top-a0,die_area_um2,234811
+mre_top-a0,excepted_endpoints,3022
+mre_top-a0,exceptions,14
+mre_top-a0,hold_slack_ns,0.012144
+mre_top-a0,max_delays_ns,13.176
+mre_top-a0,period_ns,1.176
+mre_top-a0,power_mw,23.2312
+mre_top-a0,setup_slack_ns,0.050225
+mre_top-a0,synth_cells,55105
+mre_top-a0,timed_endpoints,78860
+mre_top-a0,wire_length_um,1.42763e+06
