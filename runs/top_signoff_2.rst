@@ -76,9 +76,16 @@ GDS that the top places. Both runs had been made on a copy of the build
 outside the project, and a run records only the inputs that lie inside it,
 so the slice's run did not name its GDS. The top's configuration now points
 at the slice's report where ``make signoff`` writes it, and both levels were
-judged again from a copy of the build inside the project. The slice's run
-on that copy passed the checks it had reached when this was written; the
-top's whole run on it had not ended.
+judged again from a copy of the build inside the project. The slice's whole run
+on that copy ended in SIGNOFF PASS, and the top's levels check then passed
+in a run of its own:
+
+::
+
+  PASS  levels       1 of 1 items passed, 34 s
+  SIGNOFF PARTIAL mre_top-a0 (not signed off): 1 passed
+
+A whole run of the top on that copy had not ended when this was written.
 
 The mutation check left two survivors (3 and 100), which tb/README.rst argues
 change no pin. The DRC deck ran on a sample of windows; the rest of the die

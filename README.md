@@ -96,8 +96,10 @@ Closed:
   LVS, IR drop and the bench among them. Its levels check failed because
   the slice had been judged from a copy of its build outside the project,
   whose GDS that run does not record; the slice was judged again from
-  inside the project; the top's whole run on that copy had not ended when
-  this was written.
+  inside the project (SIGNOFF PASS), and the levels check then passed in
+  a run of its own (`--only levels`). A whole run of the top on that copy
+  had not ended when this was written, so the top has no single run with
+  SIGNOFF PASS yet.
 - The own checks (doc/checks.rst, `make own-checks`) pass on the routed top
   for flat timing at SS and FF in both modes, scan shift through every
   chain, the four-state reset run, utilization, channels and SLVT share.
