@@ -85,7 +85,21 @@ in a run of its own:
   PASS  levels       1 of 1 items passed, 34 s
   SIGNOFF PARTIAL mre_top-a0 (not signed off): 1 passed
 
-A whole run of the top on that copy had not ended when this was written.
+The whole run of the top on that copy then gave:
+
+::
+
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 1.0076 % (at most 1), 6.35 mV at u_slice1 (160.578, 165.057)
+        fail drop/VSS: 1.0086 % (at most 1), 6.35 mV at u_slice7 (818.676, 164.673)
+  PASS  levels       1 of 1 items passed
+  SIGNOFF FAIL mre_top-a0 (not signed off): 28 passed; failed: ir
+
+With the slice's own run found, each slice counts at that run's power, and
+the drop rises from 0.31% to 1.008%, just over the top's 1.0% share. The
+worst points lie at the north ends of the slices, farthest from the
+supply pins. The top's grid, or the split of the 3% between the levels, has
+to change. The item stands in signoff/pending.
 
 The mutation check left two survivors (3 and 100), which tb/README.rst argues
 change no pin. The DRC deck ran on a sample of windows; the rest of the die

@@ -37,7 +37,7 @@ on that routed top.
 | Slice insertion and skew | 350 ps, 80 ps | 276.4 ps, 55.9 ps with derates | own check, `route-5` |
 | Block insertion and skew | 595 ps, 100 ps | 567.4 ps, 105.7 ps with derates, open | own check, `route-7` |
 | SLVT share | at most 28% | 0% | own check |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | 1.66%, 0.31% | sign-off |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | 1.66%; top 1.008% with the slices' own power, open | sign-off |
 | DRC, LVS, routing | no marker | slice and top: 0, pass, 0 | sign-off |
 | Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | own check |
 | Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: 28 checks pass; levels failed on where the slice run was kept, then passed (runs/top_signoff_2.rst) | runs/ |
@@ -97,9 +97,10 @@ Closed:
   the slice had been judged from a copy of its build outside the project,
   whose GDS that run does not record; the slice was judged again from
   inside the project (SIGNOFF PASS), and the levels check then passed in
-  a run of its own (`--only levels`). A whole run of the top on that copy
-  had not ended when this was written, so the top has no single run with
-  SIGNOFF PASS yet.
+  a run of its own (`--only levels`). The whole run of the top on that
+  copy then passed levels and every other check but IR drop. Once each
+  slice counts at its own run's power, the drop reads 1.008% against the
+  top's 1.0% share, so the top is not signed off (signoff/pending).
 - The own checks (doc/checks.rst, `make own-checks`) pass on the routed top
   for flat timing at SS and FF in both modes, scan shift through every
   chain, the four-state reset run, utilization, channels and SLVT share.
