@@ -93,7 +93,8 @@ Closed:
   (runs/slice_signoff_3.rst).
 - The top's whole sign-off run (runs/top_signoff_2.rst) passed 28 checks,
   the crossings, slack in both modes at every corner, electrical, DRC,
-  LVS, IR drop and the bench among them. Its levels check failed because
+  LVS and the bench among them, and IR drop at 0.31% with the slices
+  counted from their views alone. Its levels check failed because
   the slice had been judged from a copy of its build outside the project,
   whose GDS that run does not record; the slice was judged again from
   inside the project (SIGNOFF PASS), and the levels check then passed in
