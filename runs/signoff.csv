@@ -29,7 +29,7 @@ mre_top-a0,exceptions,14
 mre_top-a0,hold_slack_ns,0.012144
 mre_top-a0,max_delays_ns,13.176
 mre_top-a0,period_ns,1.176
-mre_top-a0,power_mw,23.2312
+mre_top-a0,power_mw,322.183
 mre_top-a0,setup_slack_ns,0.050225
 mre_top-a0,synth_cells,55105
 mre_top-a0,timed_endpoints,78860
