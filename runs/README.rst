@@ -33,6 +33,8 @@ route-5  mre_slice  becc295   sign-off      +55.2    0         +12.4  0        0
 route-5  mre_top    becc295   routed, GDS   +57.3    0         +12.8  4        0     block skew 105.7     top_signoff_2.rst
 route-6  mre_top    becc295+  routed        \-       \-        \-     4        1     dropped              top_signoff_2.rst
 route-7  mre_top    2034956   sign-off      +50.2    0         +12.1  4        0     28 pass, levels      top_signoff_2.rst
+route-8  mre_slice  becc295   sign-off      +55.2    0         +12.4  0        0     SIGNOFF PASS, inside top_signoff_2.rst
+route-8  mre_top    2034956   sign-off      +50.2    0         +12.1  4        0     28 pass, IR 1.008%   top_signoff_2.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

@@ -17,30 +17,31 @@ uncertainty. Paths through the SRAMs rest on the kit's typical-only Liberty
 with a 10% derate, so those figures, like the SRAM power behind the IR drop,
 are estimates. The run names are those of runs/README.rst. The slice's
 figures come from its whole sign-off run on commit becc295
-(runs/slice_signoff_3.rst), the top's from its whole sign-off run on commit
-2034956 (runs/top_signoff_2.rst), and the own checks from `make own-checks`
+(runs/slice_signoff_3.rst), the top's from its whole sign-off runs on commit
+2034956 (`route-7`, and `route-8` on the same layout with the slice's own run
+found; runs/top_signoff_2.rst), and the own checks from `make own-checks`
 on that routed top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off |
 | Latency, last contribution to first egress beat | at most 16 cycles | 15 | bench `+test=latency` |
-| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; 100% and 99.76%; passed, survivors answered in tb/README.rst | top sign-off |
+| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; 100% and 99.76%; passed, survivors answered in tb/README.rst | `route-7`, sign-off |
 | Slice setup and hold slack, routed | not negative | +55.2 ps, +12.4 ps | `route-5`, sign-off |
 | Top setup and hold slack, routed | not negative | +50.2 ps, +12.1 ps (hold at FF), both modes | `route-7`, sign-off |
 | Flat setup and hold, SS and FF, both modes | not negative | setup +39.0 ps, hold +12.8 ps (FF) | own check, `route-7` |
-| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,751 | sign-off size |
-| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 55,105 | sign-off size |
-| Slice utilization, A0 | 50% | 50.29% on the scan netlist | own check |
-| Channels between slices | at most 12 um | 10.04 um | own check |
-| Top outline | about 4:1 | 3.22:1 (869.67 x 270.00 um), open | doc/plan.rst |
+| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,751 | `route-5`, sign-off size |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 55,105 | `route-7`, sign-off size |
+| Slice utilization, A0 | 50% | 50.29% on the scan netlist | own check, `route-5` |
+| Channels between slices | at most 12 um | 10.04 um | own check, `route-7` |
+| Top outline | about 4:1 | 3.22:1 (869.67 x 270.00 um), open | `route-7`, doc/plan.rst |
 | Slice insertion and skew | 350 ps, 80 ps | 276.4 ps, 55.9 ps with derates | own check, `route-5` |
 | Block insertion and skew | 595 ps, 100 ps | 567.4 ps, 105.7 ps with derates, open | own check, `route-7` |
-| SLVT share | at most 28% | 0% | own check |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | 1.66%; top 1.008% with the slices' own power, open | sign-off |
-| DRC, LVS, routing | no marker | slice and top: 0, pass, 0 | sign-off |
-| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | own check |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: 28 checks pass; levels failed on where the slice run was kept, then passed (runs/top_signoff_2.rst) | runs/ |
+| SLVT share | at most 28% | 0% | own check, `route-7` |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%; top 1.008% with the slices' own power, open | `route-5`, `route-8`, sign-off |
+| DRC, LVS, routing | no marker | slice and top: 0, pass, 0 | `route-5`, `route-8`, sign-off |
+| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | own check, `route-7` |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: 28 checks pass, IR drop fails (1.008%), open | `route-5`, `route-8` |
 
 ## Using the repository
 
