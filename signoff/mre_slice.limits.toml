@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the slice at 50% utilization (A0, 19,701.5 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 19800.0

@@ -61,3 +61,14 @@ min = 54.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: the A0 slice row, 869.67 um wide, at 3.8:1, the
+# near end of "about 4:1", is 228.9 um tall.
+[[goal]]
+figure = "die_area_um2"
+max = 199100.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.8
