@@ -69,13 +69,19 @@ slvt-share:
 	$(call passed,$(CHECKS_mre_top)/slvt_share.log,slvt_share)
 
 # UTILIZATION AND CHANNELS
+# The slice is judged on its scan netlist with taps, as the floorplan sizes
+# it: in A0 after the flop swap, in B0, which starts from A0's stitched
+# netlist, after the grid stage's taps.
+UTIL_STAGE := $(if $(filter a0,$(REV)),6_scan_swap,5_grid)
+UTIL_TARGET := $(if $(filter a0,$(REV)),50.0,52.0)
 .PHONY: utilization
 utilization:
 	@mkdir -p $(CHECKS_mre_slice) $(CHECKS_mre_top)
-	CHECK_DEF=$(B_mre_slice)/6_scan_swap.def $(call pnr,mre_slice,scripts/utilization.tcl,$(CHECKS_mre_slice)/utilization.log)
+	CHECK_DEF=$(B_mre_slice)/$(UTIL_STAGE).def CHECK_TARGET_UTIL=$(UTIL_TARGET) \
+	  $(call pnr,mre_slice,scripts/utilization.tcl,$(CHECKS_mre_slice)/utilization.log)
 	@grep '^utilization:' $(CHECKS_mre_slice)/utilization.log
 	$(call passed,$(CHECKS_mre_slice)/utilization.log,utilization)
-	CHECK_DEF=$(TOP_DEF) $(call pnr,mre_top,scripts/utilization.tcl,$(CHECKS_mre_top)/utilization.log)
+	CHECK_DEF=$(TOP_DEF) CHECK_TARGET_UTIL=$(UTIL_TARGET) $(call pnr,mre_top,scripts/utilization.tcl,$(CHECKS_mre_top)/utilization.log)
 	@grep '^utilization:' $(CHECKS_mre_top)/utilization.log
 	$(call passed,$(CHECKS_mre_top)/utilization.log,utilization)
 
@@ -94,6 +100,17 @@ pin-freeze:
 	  tail -2 $(CHECKS_$(level))/pin_freeze.log;)
 	$(call passed,$(CHECKS_mre_slice)/pin_freeze.log,pin_freeze)
 	$(call passed,$(CHECKS_mre_top)/pin_freeze.log,pin_freeze)
+
+# The check must fail on a pin moved by one track or taken to another layer.
+.PHONY: pin-freeze-test
+pin-freeze-test:
+	@mkdir -p $(CHECKS_mre_slice) $(CHECKS_mre_top)
+	bash scripts/pin_freeze_test.sh $(PIN_A0_mre_slice) > $(CHECKS_mre_slice)/pin_freeze_test.log 2>&1 \
+	  || { cat $(CHECKS_mre_slice)/pin_freeze_test.log; exit 1; }
+	bash scripts/pin_freeze_test.sh $(PIN_A0_mre_top) > $(CHECKS_mre_top)/pin_freeze_test.log 2>&1 \
+	  || { cat $(CHECKS_mre_top)/pin_freeze_test.log; exit 1; }
+	$(call passed,$(CHECKS_mre_slice)/pin_freeze_test.log,pin_freeze_test)
+	$(call passed,$(CHECKS_mre_top)/pin_freeze_test.log,pin_freeze_test)
 
 # SCAN SHIFT
 # The chains are traced in each level's layout, then shifted in its netlist
@@ -146,7 +163,9 @@ scan-shift-top: scan-shift-slice $(TOP_NETLIST)
 four-state:
 	sh tools/xcheck.sh
 
-OWN_CHECKS := flat-timing clock-tree slvt-share utilization pin-freeze scan-shift four-state
+# The pin freeze compares B0 with A0, so it runs with B0's checks.
+OWN_CHECKS := flat-timing clock-tree slvt-share utilization scan-shift four-state \
+  $(if $(filter a0,$(REV)),,pin-freeze pin-freeze-test)
 .PHONY: own-checks
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -97,9 +97,18 @@ foreach name $names {
   if {![dict exists $a0_pins $name] || ![dict exists $b0_pins $name]} {
     set text "$name is in one revision only"
   } elseif {[dict get $a0_pins $name] ne [dict get $b0_pins $name]} {
-    set a0_shape [lindex [dict get $a0_pins $name] 0]
-    set b0_shape [lindex [dict get $b0_pins $name] 0]
-    set text "$name moved: {$a0_shape} in A0, {$b0_shape} in B0"
+    # Name the first shape that differs, since a supply pin has many.
+    set a0_shapes [dict get $a0_pins $name]
+    set b0_shapes [dict get $b0_pins $name]
+    set a0_shape none
+    set b0_shape none
+    foreach shape $a0_shapes {
+      if {$shape ni $b0_shapes} { set a0_shape "{$shape}"; break }
+    }
+    foreach shape $b0_shapes {
+      if {$shape ni $a0_shapes} { set b0_shape "{$shape}"; break }
+    }
+    set text "$name moved: $a0_shape in A0, $b0_shape in B0"
   } else {
     continue
   }

@@ -20,7 +20,8 @@ proc um {value} {
 }
 
 # LIMITS
-set target_util 50.0
+# A0 is planned at 50%, B0 at about 52% with the same cells in a shorter core.
+set target_util $::env(CHECK_TARGET_UTIL)
 set util_tolerance 0.5
 set channel_limit 12.0
 
@@ -48,7 +49,7 @@ if {$design eq "mre_slice"} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
   puts [format "utilization: %s %d instances, %.1f of %.1f um2, %.2f%%" $design $cells $cell_area $core_area $utilization]
   if {abs($utilization - $target_util) > $util_tolerance} {
-    fail [format "utilization %.2f%% is not %.0f%%" $utilization $target_util]
+    fail [format "utilization %.2f%% is not %.1f%%" $utilization $target_util]
   }
 }
 
