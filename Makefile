@@ -259,11 +259,17 @@ top: top-handoff doc/images/mre_top_$(REV).png
 include scripts/checks.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, then one whole sign-off run at a time,
-# slice first, then the project's own checks.
-.PHONY: signoff
+# Every level from its sources to GDS with its hand-off views, then one whole
+# sign-off run at a time, slice first, then the project's own checks. A0
+# comes first, since B0 starts from its stitched netlists and pins.
+signoff_config = $(if $(filter a0,$(REV)),$(1),$(1)-$(REV))
+.PHONY: signoff signoff-rev
 signoff:
-	$(MAKE) --no-print-directory slice top
-	$(call signoff_run,mre_slice,$(SIGNOFF_OUT)/mre_slice,)
-	$(call signoff_run,mre_top,$(SIGNOFF_OUT)/mre_top,)
+	$(MAKE) --no-print-directory REV=a0 signoff-rev
+	$(MAKE) --no-print-directory REV=b0 signoff-rev
+signoff-rev:
+	$(MAKE) --no-print-directory slice top handoff
+	$(call signoff_run,$(call signoff_config,mre_slice),$(SIGNOFF_OUT)/$(call signoff_config,mre_slice),)
+	$(call signoff_run,$(call signoff_config,mre_top),$(SIGNOFF_OUT)/$(call signoff_config,mre_top),)
 	$(MAKE) --no-print-directory own-checks
+include scripts/handoff.mk
