@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 open_previous 10_cts
 
 set block [ord::get_db_block]
-set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set_routing_layers -signal $bottom_layer-$signal_top_layer -clock M4-$signal_top_layer
 set_dont_use $dont_use_cells
 
 # SRAM CLOCK PINS
@@ -100,6 +100,23 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Connects a clock input to each candidate net in turn and keeps the one for
+# which the cost script gives the least. Returns that net and its cost.
+proc keep_cheapest {term candidates cost_script} {
+  set best ""
+  foreach net $candidates {
+    $term disconnect
+    $term connect $net
+    estimate_parasitics -placement
+    set cost [uplevel 1 $cost_script]
+    if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost] }
+  }
+  $term disconnect
+  $term connect [lindex $best 0]
+  estimate_parasitics -placement
+  return $best
+}
+
 if {[llength $sram_clocks]} {
   estimate_parasitics -placement
   set flop_pins [flop_clock_pins]
@@ -129,22 +146,15 @@ if {[llength $sram_clocks]} {
     # Each buffer loads its net: five on one leaf made that leaf's flops the
     # latest of the slice by 20 ps. A candidate therefore also pays for every
     # ps by which it makes a flop on the net later than the latest flop was.
-    set best ""
-    foreach candidate [concat [lrange [lsort -integer -index 1 $leaves] 0 3] $inner_nets] {
-      set net [lindex $candidate 0]
-      $buffer_input disconnect
-      $buffer_input connect $net
-      estimate_parasitics -placement
+    set candidates [lmap item [concat [lrange [lsort -integer -index 1 $leaves] 0 3] $inner_nets] { lindex $item 0 }]
+    set best [keep_cheapest $buffer_input $candidates {
       set cost [expr {abs([late_arrival $sram_pin] - $target)}]
-      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      foreach pin [get_pins -quiet -of_objects [get_nets [[$buffer_input getNet] getName]] -filter "direction == input"] {
         if {[lsearch -sorted -exact $flop_names [get_full_name $pin]] < 0} continue
         set cost [expr {$cost + max(0.0, [late_arrival $pin] - $latest)}]
       }
-      if {$best eq "" || $cost < [lindex $best 1]} { set best [list $net $cost] }
-    }
-    $buffer_input disconnect
-    $buffer_input connect [lindex $best 0]
-    estimate_parasitics -placement
+      set cost
+    }]
     puts [format "cts: %s takes %s, clock arrival %.1f ps against %.1f" \
       $sram [[lindex $best 0] getName] [late_arrival $sram_pin] $target]
   }
@@ -206,28 +216,36 @@ foreach gate [$block getInsts] {
   foreach item [lrange [lsort -integer -index 1 $nearby] 0 7] {
     if {[lindex $item 0] ni $candidates} { lappend candidates [lindex $item 0] }
   }
-  set best ""
-  foreach net $candidates {
-    $clock_term disconnect
-    $clock_term connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([mean_arrival $pins] - $target)}]
-    if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
-  }
-  $clock_term disconnect
-  $clock_term connect [lindex $best 0]
-  estimate_parasitics -placement
+  set best [keep_cheapest $clock_term $candidates { expr {abs([mean_arrival $pins] - $target)} }]
   puts [format "cts: gate %s, %d flops %.1f ps late, takes %s, now %.1f ps off" [$gate getName] [llength $pins] \
     $late [[lindex $best 0] getName] [expr {[mean_arrival $pins] - $target}]]
+}
+
+# A tree buffer left with no load once its only sink moved is taken out,
+# and so on up the tree.
+proc drop_unloaded {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![string match clkbuf* [$inst getName]]} return
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
 }
 
 # SLICE CLOCK BALANCE
 # The tree builder balances each slice clock pin by the view's latest
 # insertion, which lies above the mean arrival at the slice's registers: the
 # routed top's slice flops came 25 ps before its own on the mean, and the
-# block's skew among flops was 114 ps. Where a slice pin arrives early by
-# more than a few ps against the mean that the slice hands off, a buffer
-# before the pin makes up the difference, in the size that comes nearest.
+# block's skew among flops was 114 ps. Each slice pin first takes whichever
+# nearby tree net brings it nearest the top's mean less the slice's mean
+# insertion. A pin still early by more than a few ps then gets a buffer, in
+# the size and from the net (its own or the one above) that come nearest.
+# The fastest buffer alone adds about 23 ps. A buffer straight on the root
+# net slowed the whole tree by 25 ps, so the root is never a candidate.
 if {$level eq "mre_top"} {
   set view [lsearch -inline -glob $::env(FLOW_LIBS) *mre_slice_SS.lib]
   set channel [open [file rootname $view].insertion r]
@@ -239,26 +257,66 @@ if {$level eq "mre_top"} {
   estimate_parasitics -placement
   set target [mean_arrival [flop_clock_pins]]
   puts [format "cts: top flops' mean clock arrival %.1f ps, slice registers' mean insertion %.1f ps" $target $slice_mean]
+  set root_net [[[$block findBTerm clk_core] getNet] getName]
+  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   foreach slice [lsort [lmap cell [get_cells u_slice*] { get_full_name $cell }]] {
     set pin [get_pins $slice/clk_core]
+    set term [[$block findInst $slice] findITerm clk_core]
     set early [expr {$target - $slice_mean - [late_arrival $pin]}]
-    if {$early < 5.0} {
-      puts [format "cts: %s clock pin %.1f ps early, left as it is" $slice $early]
-      continue
+    set old_net [$term getNet]
+    lassign [$term getAvgXY] found x y
+    set nearby {}
+    foreach item [tree_below [$block findNet $root_net]] {
+      lassign $item net net_x net_y
+      lappend nearby [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
     }
-    set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $pin] \
-      -buffer_name slice_clock -net_name slice_clock]
-    set best ""
-    foreach cell $clock_buffers {
-      replace_cell $buffer $cell
+    set candidates [list $old_net]
+    foreach item [lrange [lsort -integer -index 1 $nearby] 0 7] {
+      set net [lindex $item 0]
+      if {$net ni $candidates && [$net getName] ne $root_net} { lappend candidates $net }
+    }
+    set best [keep_cheapest $term $candidates { expr {abs($target - $slice_mean - [late_arrival $pin])} }]
+    drop_unloaded $old_net
+    set miss [expr {$target - $slice_mean - [late_arrival $pin]}]
+    if {$miss >= 5.0} {
+      set net [$term getNet]
+      set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] \
+        -buffer_name slice_clock -net_name slice_clock]
+      set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
+      set sources [list $net]
+      set above [parent_net $net]
+      if {$above ne "" && [$above getName] ne $root_net} { lappend sources $above }
+      set choice [list "" $net [lindex $best 1]]
+      foreach source $sources {
+        $buffer_input disconnect
+        $buffer_input connect $source
+        foreach cell $sizes {
+          replace_cell $buffer $cell
+          estimate_parasitics -placement
+          set cost [expr {abs($target - $slice_mean - [late_arrival $pin])}]
+          if {$cost < [lindex $choice 2]} { set choice [list $cell $source $cost] }
+        }
+      }
+      lassign $choice cell source cost
+      if {$cell eq ""} {
+        set inst [$block findInst [get_full_name $buffer]]
+        set buffer_net [[$inst findITerm Y] getNet]
+        $buffer_input disconnect
+        $term disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $buffer_net
+        $term connect $net
+      } else {
+        $buffer_input disconnect
+        $buffer_input connect $source
+        replace_cell $buffer $cell
+      }
       estimate_parasitics -placement
-      set miss [expr {abs($target - $slice_mean - [late_arrival $pin])}]
-      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $cell $miss] }
     }
-    replace_cell $buffer [lindex $best 0]
-    estimate_parasitics -placement
-    puts [format "cts: %s clock pin %.1f ps early, buffered by %s, now %.1f ps off" \
-      $slice $early [lindex $best 0] [expr {$target - $slice_mean - [late_arrival $pin]}]]
+    puts [format "cts: %s clock pin %.1f ps early, takes %s, now %.1f ps off" $slice $early \
+      [[$term getNet] getName] [expr {$target - $slice_mean - [late_arrival $pin]}]]
   }
 }
 

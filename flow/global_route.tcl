@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 open_previous 11_global_route
 
-set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set_routing_layers -signal $bottom_layer-$signal_top_layer -clock M4-$signal_top_layer
 foreach {layers share} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }

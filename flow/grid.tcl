@@ -58,7 +58,7 @@ if {$level eq "mre_slice"} {
   add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
   add_pdn_connect -grid top -layers {M1 M2}
   add_pdn_connect -grid top -layers {M2 M5}
   add_pdn_connect -grid top -layers {M5 M6}
@@ -67,9 +67,24 @@ if {$level eq "mre_slice"} {
   # SLICE GRIDS
   define_pdn_grid -name slices -macro -cells mre_slice -voltage_domains CORE
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+  # The slice's abstract leaves M6 open between its own straps, so the top's
+  # M6 straps would run across the slices and onto their pins. Obstructions
+  # over the slices hold them back while the grid is drawn and are removed
+  # after, so that signal wires may still pass there.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "mre_slice"} continue
+    set box [$inst getBBox]
+    lappend held [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 pdngen
+if {$level eq "mre_top"} {
+  foreach obstruction $held { odb::dbObstruction_destroy $obstruction }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 open_previous 9_place
 
-set_routing_layers -signal $bottom_layer-$top_layer
+set_routing_layers -signal $bottom_layer-$signal_top_layer
 set_dont_use $dont_use_cells
 
 # PORT BUFFERS

@@ -33,10 +33,15 @@ if {$level eq "mre_slice"} {
 set strip_share 0.04                  ;# B0 loses this share of the slice height
 
 # ROUTING
+# The slice routes its signals on M5 and below and keeps M6 for its supply
+# straps, so that the top can run long horizontal wires on M6 over the
+# slices as well as in the spine.
 if {$level eq "mre_slice"} {
   set top_layer M6
+  set signal_top_layer M5
 } else {
   set top_layer M7
+  set signal_top_layer M7
 }
 set bottom_layer M2
 
@@ -54,7 +59,14 @@ set place_density 0.62
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set tree_skew 40.0                    ;# ps, inside the nominal budgets with room for routing
+# The slice's own spread of register arrivals goes whole into the block's
+# skew, where the derates below the branch point add about 45 ps to it, so
+# the slice's tree is held tighter than the top's.
+if {$level eq "mre_slice"} {
+  set tree_skew 20.0                  ;# ps
+} else {
+  set tree_skew 40.0                  ;# ps, inside the nominal budgets with room for routing
+}
 set hold_margin 10.0                  ;# ps, for the fast corner
 # A slice's clock pin is reached through one M5 track at the slice edge,
 # where a net under the tree's wider rule takes three. At the top the rule is
@@ -71,9 +83,12 @@ if {$level eq "mre_top"} {
 # with free tracks there. The spine's horizontal wires pass on M2, M4 and M6
 # alone, so the top keeps less in hand on the upper layers. In the columns
 # of the top's M5 straps the vias down to the rails already take M4 tracks,
-# and at 10% on M4 a few of those columns stayed one track over.
+# and at 10% on M4 a few of those columns stayed one track over. With M6
+# left to the top, the slice's horizontal wires pass on M2 and M4 alone, and
+# at 20% one edge in the south band stayed a track over, so M4 and M5 keep
+# less in hand.
 if {$level eq "mre_slice"} {
-  set layer_adjustments {M2-M6 0.20}
+  set layer_adjustments {M2-M3 0.20 M4-M5 0.12}
 } else {
   set layer_adjustments {M2-M3 0.20 M4-M7 0.05}
 }
