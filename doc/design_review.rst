@@ -6,8 +6,9 @@ at limits, errors and mode changes, and against its budgets, by readers who
 had no part in it. Each row gives a failing case that was shown, its
 severity, the fix now in the plan, and the test or run that covers it. Rows
 R1 to R15 come from the first reading, rows S1 to S5 from a second reading of
-the plan, row L1 from the layout, which changed the plan, and rows C1 to C6
-from a reading of the changed plan.
+the plan, row L1 from the layout, which changed the plan, rows C1 to C6
+from a reading of the changed plan, and rows L2 to L5 from the closure of
+A0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,42 @@ from a reading of the changed plan.
      - low
      - The limit is stored in 59 bits; the interface now states it.
      - not yet in the bench (listed in tb/README.rst)
+   * - L2
+     - The locked outline of 3.8:1 leaves a spine of 107 rows, where the
+       top's cells stand at 71% of the free area, the window match path
+       misses by 343 ps after placement and the global route overflows by
+       534,706 tracks.
+     - high
+     - None in A0. The slices now leave M6 to the top, and trials from 107
+       to 235 rows still overflow in the middle of the spine on M2 and M4.
+       The 260-row spine stays, and both outline goals are pending.
+     - runs/top_outline.rst
+   * - L3
+     - The top's drop analysis takes each slice's power into one node at
+       the slice's centre. With M7 at a 10.8 um pitch that node was fed
+       through the V6 cuts of the nearest crossings alone, and the drop
+       there was 1.008% against the top's 1.0%.
+     - medium
+     - The M7 straps are at a 5.4 um pitch, which doubles the cuts onto
+       every slice pin.
+     - sign-off ir check of the top
+   * - L4
+     - With M6 open over the slices, the top's own M6 straps ran across
+       them onto the slices' pins, and the finished top had 154,364 V6
+       cut-spacing markers on the supply nets.
+     - high
+     - Obstructions over the slices hold the top's M6 straps back while
+       the grid is drawn and are removed after it.
+     - the finishing stage's DRC report (0 markers since)
+   * - L5
+     - The slice's view gives its insertion for an ideal edge at the clock
+       pin. Behind a shared tree net (48 ps edge) the slice's registers
+       came 15 ps later in the flat timing than the view says, and the
+       estimated arrival at a slice pin was 10 to 16 ps under the routed
+       one, so the block's skew stayed over 100 ps.
+     - medium
+     - Open. Balancing each pin against the view by candidate tree nets
+       and buffer sizes brought the estimate within 13 ps, but the routed
+       block still measured 106 ps. The fix needs balancing on the routed
+       database.
+     - own check clock-tree (block_skew pending)

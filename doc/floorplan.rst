@@ -142,6 +142,13 @@ unit), and the ingress, credit and egress pins enter at the same place.
   Fencing each slice's link registers under its slice left 31,800 tracks
   over in the middle, and a placement density of 0.45 left 13,100 and cost
   250 ps of setup.
+- The locked limits now ask for 3.8:1 and at most 199,100 um2, a spine of
+  107 rows. With the slices' M6 open to the top, trials at 107, 170, 200,
+  220 and 235 rows left 534,706, 139,787, 122, 42 and 11 tracks over after
+  the repairs (runs/top_outline.rst). M6 over the slices is used at 11 to
+  15%. The edges left over are single tracks on M2 and M4 in the middle of
+  the spine, where the ingress pins enter, so the spine's own short wires
+  set its height and 260 rows stay. Both outline goals are pending.
 - B0 takes the same strip off the north edge of the top. The slices keep
   their south edges, so every south and west pin of the block stays put.
 
@@ -169,7 +176,7 @@ Layer      Slice                                   Top
 M1, M2     rails on the rows                       rails on the spine's rows
 M5         0.12 um straps, 5.4 um pitch            0.12 um straps, 5.4 um pitch, spine only
 M6         0.288 um straps, 5.4 um pitch, pins     0.288 um straps, 5.4 um pitch, spine only
-M7                                                 0.544 um straps, 10.8 um pitch, pins
+M7                                                 0.544 um straps, 5.4 um pitch, pins
 ========== ======================================= =========================
 
 - The slice's M5 straps cross the macros and drop onto their M4 rails.
@@ -179,8 +186,17 @@ M7                                                 0.544 um straps, 10.8 um pitc
 - The top's M7 straps cross every slice and join its M6 pins. Their V6 cuts
   stand 0.08 um apart, because the kit's tighter default breaks the V6
   spacing rule.
-- The static drop limit is 2.0% in the slice and 1.0% at the top. The grid
-  is not yet analysed for drop.
+- The static drop limit is 2.0% in the slice and 1.0% at the top. The
+  sign-off's drop analysis feeds the top from its M7 straps and takes each
+  slice's power into one node at the slice's centre, on its M6 pins. With
+  M7 at a 10.8 um pitch the current reached that node through the V6 cuts
+  of the straps' crossings within about 5 um, and the drop there was 6.35 mV
+  (1.008%) in route-8. The M7 pitch is now 5.4 um, which doubles the V6
+  cuts onto every slice pin and halves the M6 run to the nearest strap.
+- The slice routes no signal on M6, so its abstract opens M6 between its
+  straps. The top's own M6 straps are held off the slices by obstructions
+  while the grid is drawn, so they stop at the slice edges as before, and
+  the top's signal wires may then run on M6 over the slices.
 
 Clock
 -----
