@@ -31,6 +31,9 @@ if {$locked_layer ne $top_layer} {
   fail "flow routes up to $top_layer, the limits allow $locked_layer"
 }
 set highest [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+if {[[[ord::get_db_tech] findLayer $signal_top_layer] getRoutingLevel] > $highest} {
+  fail "signals are routed up to $signal_top_layer, above $top_layer"
+}
 foreach term [$block getBTerms] {
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
