@@ -24,6 +24,11 @@ pnr = $(call flow_env,$(1),$(4)) $(LAYPNR) -threads $(THREADS) -no_splash -log $
 check_constraint_log = ! grep -E "STA-(0138|0349|0363|0366|0367|0368|0471|0472|0473)|not found\." $(1)
 
 
+# B0's final netlist of a level against A0's, register by register.
+# $(call prove_revisions,LEVEL,A0 NETLIST,B0 NETLIST,WORK,CLOCKS)
+prove_revisions = tools/eqcheck_revisions.sh $(1) $(2) $(3) $(4) "$(call kit_libs,SS) $(SRAM_LIBS) \
+  $(if $(BLACKBOXES_$(1)),$(SLICE_VIEWS)/mre_slice_SS.lib)" "$(5)" || { tail -20 $(4)/run.log; exit 1; }
+
 # $(call prove_placed,LEVEL,NETLIST,WORK)
 prove_placed = tools/eqcheck.sh $(1) $(2) $(B_$(1))/stages $(3) "$(call kit_libs,SS) $(SRAM_LIBS)" "$(FILE_LISTS_$(1))" \
   || { tail -20 $(3)/run.log; exit 1; }
