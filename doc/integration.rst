@@ -43,7 +43,10 @@ File                              Contents                                      
 The slice's folder holds the same files under ``mre_slice`` and its clock
 insertion at each corner (``mre_slice_SS.insertion`` and TT, FF). The block's
 views already contain the slices, so the slice's views are needed only for
-a hierarchical check or a GDS merge of the slices on their own.
+a hierarchical check or a GDS merge of the slices on their own. The slice's
+abstract closes M1 to M5 over its outline and leaves M6 open between its
+supply straps, because the slice routes no signal on M6 and the top runs
+wires there.
 
 Each Liberty view is written in a session of its own from the finished
 layout, its SPEF and the level's constraints without the driving cells. In
@@ -109,7 +112,7 @@ Power
 -----
 
 The supply pins are the top's M7 straps, 0.544 um wide, at a pitch of
-10.8 um for each net, with VDD 0.64 um east of VSS. They run the height of
+5.4 um for each net, with VDD 0.64 um east of VSS. They run the height of
 the block (y 1.071 to 268.929 um in A0) and cross every slice, where they
 join the slice's M6 straps. The chip connects to them from M8.
 

@@ -35,8 +35,42 @@ if {$level eq "mre_top"} {
 if {$rev ne "a0"} {
 
   # FROZEN PINS
-  # Every south and west pin of B0 stands where A0 put it.
-  source $build/../a0/pins.tcl
+  # Every pin of B0 takes A0's shapes exactly, read from A0's pin stage. The
+  # south and west edges stay put, so the shapes keep their coordinates.
+  # Placed again by name, the pins came out 1 nm deeper than A0's.
+  set tech [ord::get_db_tech]
+  set channel [open $build/../a0/4_pins.def r]
+  set inside 0
+  set copied 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != [$tech getDbUnitsPerMicron]} {
+      error "pins: A0's pins are in $units units a micron"
+    }
+    if {[regexp {^PINS } $line]} { set inside 1; continue }
+    if {[regexp {^END PINS} $line]} break
+    if {!$inside} continue
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set boxes {} }
+    if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      lappend boxes [list $layer $x0 $y0 $x1 $y1]
+    }
+    if {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$orient ne "N"} { error "pins: $name stands in orientation $orient in A0" }
+      set term [$block findBTerm $name]
+      if {$term eq "NULL"} { error "pins: A0's pin $name is not in B0" }
+      foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+      set pin [odb::dbBPin_create $term]
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+      }
+      $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+      incr copied
+    }
+  }
+  close $channel
+  if {$copied != [llength [$block getBTerms]]} {
+    error "pins: $copied of [llength [$block getBTerms]] pins found in A0's pin stage"
+  }
 
 } elseif {$level eq "mre_slice"} {
 

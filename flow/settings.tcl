@@ -139,6 +139,10 @@ proc open_stage {stage {building ""}} {
   read_db $::build/$stage.odb
   set ::clock_tree_built [expr {[lsearch -exact $::stages $stage] >= $tree}]
   read_timing
+
+  # B0 keeps A0's scan netlist, so its repairs may size, buffer and clone
+  # but rebuild no logic.
+  if {$::rev ne "a0"} { set_opt_config -keep_logic 1 }
 }
 
 # Port buffers are kept from timing repair, which would take them out where

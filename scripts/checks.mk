@@ -156,6 +156,13 @@ scan-shift-top: scan-shift-slice $(TOP_NETLIST)
 
 # ALL
 # Every check runs, so that one miss does not hide the others.
+# EQUIVALENCE
+# B0's final netlists against A0's, with scan_en low.
+.PHONY: equivalence
+equivalence:
+	$(call prove_revisions,mre_slice,$(BUILD)/mre_slice/a0/final.v,$(B_mre_slice)/final.v,$(CHECKS_mre_slice)/equivalence,clk_core)
+	$(call prove_revisions,mre_top,$(BUILD)/mre_top/a0/final.v,$(B_mre_top)/final.v,$(CHECKS_mre_top)/equivalence,clk_core clk_apb)
+
 # FOUR-STATE RESET CHECK
 # The script in tools/ runs the bench's reset sequence in a four-state
 # simulator and fails on any unknown control output (tb/README.rst).
@@ -163,9 +170,10 @@ scan-shift-top: scan-shift-slice $(TOP_NETLIST)
 four-state:
 	sh tools/xcheck.sh
 
-# The pin freeze compares B0 with A0, so it runs with B0's checks.
+# The pin freeze and the equivalence compare B0 with A0, so they run with
+# B0's checks.
 OWN_CHECKS := flat-timing clock-tree slvt-share utilization scan-shift four-state \
-  $(if $(filter a0,$(REV)),,pin-freeze pin-freeze-test)
+  $(if $(filter a0,$(REV)),,pin-freeze pin-freeze-test equivalence)
 .PHONY: own-checks
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

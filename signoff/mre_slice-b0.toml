@@ -64,7 +64,7 @@ reason = "the scan flops and the eight chains are already in A0's stitched netli
 
 # FROZEN
 [frozen]
-start = "$build/mre_slice/a0/final.def"
+start = "$build/mre_slice/a0/8_scan_stitch.def"
 keep = ["ports", "logic", "pins"]
 reason = "B0 keeps A0's scan netlist (no flop swap, stitch or chain reordering) and every slice pin at A0's position and layer, so the top can place either revision. Only sizes and buffers may change"
 
