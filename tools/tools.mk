@@ -26,7 +26,7 @@ check_constraint_log = ! grep -E "STA-(0138|0349|0363|0366|0367|0368|0471|0472|0
 
 # B0's final netlist of a level against A0's, register by register.
 # $(call prove_revisions,LEVEL,A0 NETLIST,B0 NETLIST,WORK,CLOCKS)
-prove_revisions = tools/eqcheck_revisions.sh $(1) $(2) $(3) $(4) "$(call kit_libs,SS) $(SRAM_LIBS) \
+prove_revisions = tools/prove_revisions.sh $(1) $(2) $(3) $(4) "$(call kit_libs,SS) $(SRAM_LIBS) \
   $(if $(BLACKBOXES_$(1)),$(SLICE_VIEWS)/mre_slice_SS.lib)" "$(5)" || { tail -20 $(4)/run.log; exit 1; }
 
 # $(call prove_placed,LEVEL,NETLIST,WORK)
