@@ -2,9 +2,11 @@ Own sign-off checks
 ===================
 
 The sign-off command judges each level on its own. We check the rest
-ourselves with six short scripts in ``scripts/`` and the four-state script
-in ``tools/``, each run by a target of ``scripts/checks.mk``, and
-``make own-checks`` runs all of them. Every
+ourselves with seven short scripts in ``scripts/`` and two scripts in
+``tools/``, each run by a target of ``scripts/checks.mk``, and
+``make own-checks`` runs all of them for the revision in ``REV``. The pin
+freeze, its self-test and the equivalence compare B0 with A0, so they run
+with B0's checks. Every
 script ends on a line ``NAME: pass``, and its target fails without that
 line, so a check that could not run (a missing file, an unread report, a
 crash) fails.
@@ -21,10 +23,15 @@ Target                    Script                         Fails where
                                                          clock pin is over the SDC's clock-path slew limit
 ``slvt-share``            ``slvt_share.tcl``             SLVT cells are over 28% of the cells of a level or
                                                          of the block
-``utilization``           ``utilization.tcl``            the slice is not at 50% (rounded to a whole percent),
-                                                         or a channel between slices is over 12 um
+``utilization``           ``utilization.tcl``            the slice is not within 0.5 points of 50% (A0) or
+                                                         52% (B0), or a channel between slices is over 12 um
 ``pin-freeze``            ``pin_freeze.tcl``             a slice pin or a south- or west-edge block pin
                                                          differs between A0 and B0 in name, layer or shape
+``pin-freeze-test``       ``pin_freeze_test.sh``         the pin freeze check passes a copy of A0's DEF with
+                                                         one pin moved a track or taken to another layer, or
+                                                         fails A0 against itself
+``equivalence``           ``tools/prove_revisions.sh``   B0's final netlist of a level is not proved equal
+                                                         to A0's, register by register, with scan_en low
 ``scan-shift``            ``scan_chains.tcl``,           a chain is open, or a pattern does not come out
                           ``scan_shift_tb.sv``           after exactly the chain's length with its polarity
 ``four-state``            ``tools/xcheck.sh``            a control output is unknown after a reset in the

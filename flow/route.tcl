@@ -5,7 +5,7 @@ set_routing_layers -signal $bottom_layer-$signal_top_layer -clock M4-$signal_top
 set_dont_use $dont_use_cells
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $signal_top_layer -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
 # The port budgets count from the register nearest the mean arrival, which
@@ -24,7 +24,7 @@ if {$level eq "mre_top"} {
 }
 repair_routed_timing -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
-  -route_args [list -bottom_routing_layer M1 -top_routing_layer $signal_top_layer]
+  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $signal_top_layer]
 check_antennas
 detailed_route -check_only -output_drc $build/route_drc.rpt
 
