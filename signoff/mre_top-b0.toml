@@ -75,8 +75,7 @@ reason = "accesses are 32 bits wide and word aligned, so the interface ignores a
 [frozen]
 start = "$build/mre_top/a0/8_scan_stitch.def"
 keep = ["ports", "logic", "pins"]
-except = ["VDD", "VSS"]
-reason = "B0 keeps A0's scan netlist (no flop swap, stitch or chain reordering) and every south- and west-edge pin at A0's position and layer. Only sizes and buffers may change. VDD and VSS are left out because their pins are the M7 straps over the whole block, which end 7.83 um lower in B0"
+reason = "B0 keeps A0's scan netlist (no flop swap, stitch or chain reordering) and every south- and west-edge pin at A0's position and layer. Only sizes and buffers may change"
 
 # OUTLINE
 # 29 rows come off the north edge, the south edge stays.
