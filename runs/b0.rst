@@ -1,0 +1,56 @@
+Revision B0
+===========
+
+B0 takes 29 rows (7.83 um) off the north edge of the block and of every
+slice. It starts from A0's stitched scan netlists at both levels and
+repeats placement onward, with A0's pins. The RTL and every A0 script path
+are unchanged, so ``make`` with ``REV=a0`` still rebuilds A0 exactly (the
+slice's finished layout came out byte for byte the same at 4, 6 and 8
+threads).
+
+First build and its faults
+--------------------------
+
+- Pins. B0 first placed its pins by name from A0's pin file. Every slice
+  pin came out 1 nm deeper than A0's (0.038 against 0.037 um), and the
+  sign-off's frozen check failed on 552 of them. The pin stage now copies
+  A0's shapes from A0's pin stage, and both the frozen check and our pin
+  freeze check pass (603 slice pins, 1,333 block pins).
+- Logic. B0's timing repair rebuilt cones of logic (1,196 registers whose
+  fan-in differed from A0's), which the frozen logic check refuses. B0's
+  sessions now set ``set_opt_config -keep_logic 1``, so the repairs only
+  size, buffer and clone. The frozen start is A0's stitched, placed layout
+  (``8_scan_stitch.def``).
+- Record. The first whole run of the B0 slice passed 29 checks and failed
+  record, because runs/signoff.csv had no row for mre_slice-b0. The second
+  run, with ``--record``, ended in SIGNOFF PASS and wrote the rows.
+- The top's frozen table first left VDD and VSS out of the pin check. The
+  check then failed because nothing matched the exception, so it was
+  removed.
+- At the top, B0's global route left 8 single tracks over at first; with
+  the pins copied exactly it left 3, within the allowance of 4.
+
+Results
+-------
+
+========================== ======================= =======================
+Figure                     mre_slice-b0            mre_top-b0
+========================== ======================= =======================
+setup, hold (sign-off)     +49.1 ps, +12.4 ps      TOP_B0_SLACK
+setup, hold (flow, SS/FF)  +42.4 ps, +13.7 ps      +8.2 ps, +13.2 ps
+flat timing (own check)    \-                      setup +8.2 ps, hold +10.5 ps
+utilization                52.37% (scan netlist)   \-
+insertion, skew            293.1 ps, 51.3 ps       552.4 ps, 100.7 ps
+IR drop                    1.66%                   TOP_B0_IR
+DRC                        pass, 38 of 190 windows TOP_B0_DRC
+pins against A0            603 equal               1,333 equal
+netlist against A0         proved equal            proved equal
+verdict                    SIGNOFF PASS            TOP_B0_VERDICT
+========================== ======================= =======================
+
+B0's top meets setup by 8 ps in the flow. Its repairs may not rebuild
+logic, and A0's remapped cones are not in the stitched netlist that B0
+starts from, so it has 68 ps less margin than A0's top (+76.6 ps). The
+netlists were proved equal register by register with the equivalence tool
+(``make REV=b0 equivalence``), and a copy of B0's slice netlist with one
+AND gate turned into an OR failed the proof.

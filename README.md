@@ -5,8 +5,8 @@ lines of a reduce window as 16-byte beats of eight BF16 elements; the engine
 adds every member's contribution in FP32 and sends each reduced line, rounded
 to BF16, once on one of two egress ports. It is built in ASAP7 at 850 MHz as
 eight hardened slices (`mre_slice`, 64 SRAM macros in all) under a top level
-(`mre_top`). Revision A0 is routed and judged at both levels, with its RTL
-frozen; B0, the same design in an outline 4% shorter, follows.
+(`mre_top`). Two revisions ship: A0, and B0, the same RTL and netlists in an
+outline 7.83 um (29 rows) shorter at the north edge.
 
 ![Routed mre_top, revision A0: eight slices along the north, the spine below](doc/images/mre_top_a0.png)
 
@@ -15,33 +15,34 @@ frozen; B0, the same design in an outline 4% shorter, follows.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup
 uncertainty. Paths through the SRAMs rest on the kit's typical-only Liberty
 with a 10% derate, so those figures, like the SRAM power behind the IR drop,
-are estimates. The run names are those of runs/README.rst. The slice's
-figures come from its whole sign-off run on commit becc295
-(runs/slice_signoff_3.rst), the top's from its whole sign-off runs on commit
-2034956 (`route-7`, and `route-8` on the same layout with the slice's own run
-found; runs/top_signoff_2.rst), and the own checks from `make own-checks`
-on that routed top.
+are estimates. Run names are those of runs/README.rst. A0's slice comes
+from commit 7683687 (`route-9`; later commits rebuild it to the same
+layout), A0's top and both B0 levels from commit fe84cae (`route-10`,
+`b0-1`). Sign-off figures are from each configuration's whole run, the rest
+from `make own-checks` on the same layouts.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off |
-| Latency, last contribution to first egress beat | at most 16 cycles | 15 | bench `+test=latency` |
-| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; 100% and 99.76%; passed, survivors answered in tb/README.rst | `route-7`, sign-off |
-| Slice setup and hold slack, routed | not negative | +55.2 ps, +12.4 ps | `route-5`, sign-off |
-| Top setup and hold slack, routed | not negative | +50.2 ps, +12.1 ps (hold at FF), both modes | `route-7`, sign-off |
-| Flat setup and hold, SS and FF, both modes | not negative | setup +39.0 ps, hold +12.8 ps (FF) | own check, `route-7` |
-| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,751 | `route-5`, sign-off size |
-| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 55,105 | `route-7`, sign-off size |
-| Slice utilization, A0 | 50% | 50.29% on the scan netlist | own check, `route-5` |
-| Channels between slices | at most 12 um | 10.04 um | own check, `route-7` |
-| Top outline | about 4:1 | 3.22:1 (869.67 x 270.00 um), open | `route-7`, doc/plan.rst |
-| Slice insertion and skew | 350 ps, 80 ps | 276.4 ps, 55.9 ps with derates | own check, `route-5` |
-| Block insertion and skew | 595 ps, 100 ps | 567.4 ps, 105.7 ps with derates, open | own check, `route-7` |
-| SLVT share | at most 28% | 0% | own check, `route-7` |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%; top 1.008% with the slices' own power, open | `route-5`, `route-8`, sign-off |
-| DRC, LVS, routing | no marker | slice and top: 0, pass, 0 | `route-5`, `route-8`, sign-off |
-| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | own check, `route-7` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: 28 checks pass, IR drop fails (1.008%), open | `route-5`, `route-8` |
+| Target | Limit | A0 | B0 | Run |
+|---|---|---|---|---|
+| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off |
+| Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency` |
+| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12, passed | 12 of 12, passed | sign-off of each level |
+| Slice setup and hold, routed | not negative | +59.9 ps, +10.9 ps | +49.1 ps, +12.4 ps | `route-9`, `b0-1`, sign-off |
+| Top setup and hold, routed | not negative | TOP_A0_SLACK | TOP_B0_SLACK | `route-10`, `b0-1`, sign-off |
+| Flat setup and hold, SS and FF, both modes | not negative | setup +48.9 ps, hold +12.3 ps (FF) | setup +8.2 ps, hold +10.5 ps (FF) | own check |
+| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,751 | 19,750 (A0's netlist) | sign-off size |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 55,105 | 55,015 (A0's netlist, taps left out) | sign-off size |
+| Slice utilization | 50% A0, about 52% B0 | 50.29% on the scan netlist | 52.37% on the scan netlist | own check |
+| Channels between slices | at most 12 um | 10.04 um | 10.04 um | own check |
+| Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 3.22:1, 234,811 um2, pending | 3.32:1, 228,001 um2, pending | sign-off goals, runs/top_outline.rst |
+| Slice insertion and skew | 350 ps, 80 ps | 324.8 ps, 60.4 ps with derates | 293.1 ps, 51.3 ps with derates | own check |
+| Block insertion and skew | 595 ps, 100 ps | 569.6 ps, 105.9 ps, pending | 552.4 ps, 100.7 ps, pending | own check |
+| SLVT share | at most 28% | 0% | 0% | own check |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top TOP_A0_IR | slice 1.66%, top TOP_B0_IR | sign-off |
+| DRC, LVS, routing | no marker | slice pass; top TOP_A0_DRC | slice pass; top TOP_B0_DRC | sign-off |
+| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check |
+| B0 pins and netlists against A0 | equal | | 603 slice and 1,333 block pins equal; both netlists proved equal | own checks pin-freeze, equivalence; sign-off frozen |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: TOP_A0_VERDICT | slice: SIGNOFF PASS; top: TOP_B0_VERDICT | `route-9`, `route-10`, `b0-1` |
 
 ## Using the repository
 
@@ -49,10 +50,14 @@ on that routed top.
 command's lock, design and bench checks on both levels, the slice from
 synthesis through global placement with its checks and the equivalence proof
 of the placed netlist, both levels placed, the early sign-off of each level
-and the floorplan check. `make slice top` builds both levels to GDS with
-their hand-off views, `make signoff` does that and then runs the sign-off
-command on each level and the project's own checks (doc/checks.rst),
-`make model`
+and the floorplan check. `make slice top` builds both levels of the
+revision in `REV` (a0 by default, or b0) to GDS with their views, and
+`make handoff` gathers the hand-off views into `build/handoff/REV`
+(doc/integration.rst). `make signoff` builds A0 and then B0, each with its
+hand-off views, runs the sign-off command on the slice and then the top of
+each revision (signoff/mre_slice.toml, mre_top.toml, mre_slice-b0.toml,
+mre_top-b0.toml) and the project's own checks (doc/checks.rst). B0 starts
+from A0's stitched netlists and pins, so A0 must be built first. `make model`
 runs the protocol models (it needs the Debian package rumur), and
 `make images` draws the pictures.
 
@@ -75,52 +80,42 @@ placement and routing, simulation and equivalence. Build output goes to
 
 ## Status
 
-Revision A0 of both levels is routed to GDS with every hand-off view, and
-the RTL is frozen at commit cb6dce9 (doc/plan.rst, with the measured
-outline of both levels). Figures are from commit 2034956 and the runs it
-names; the slice inside it is the one of becc295.
+Both revisions of both levels are routed to GDS with every hand-off view,
+and the RTL is frozen at commit cb6dce9 (doc/plan.rst). The figures above
+come from the commits and runs named there. RELEASE_LINE
 
 Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst, doc/slice.rst,
-  doc/floorplan.rst), the design review table with the findings of two
-  readings and of the layout (doc/design_review.rst), and the Murphi models
-  (doc/models.rst).
+  doc/floorplan.rst, doc/integration.rst), the design review table with the
+  findings of two readings and of the layout (doc/design_review.rst, rows
+  R1 to L5), and the Murphi models (doc/models.rst).
 - RTL of both levels with eight lanes; the testbench's twelve runs pass;
   throughput 54.41 GB/s and latency 15 cycles against 54.0 and 16. The
-  surviving mutants of both mutation checks are answered by tests or
-  argued in tb/README.rst.
-- The slice's whole sign-off run ends in SIGNOFF PASS
-  (runs/slice_signoff_3.rst).
-- The top's whole sign-off run (runs/top_signoff_2.rst) passed 28 checks,
-  the crossings, slack in both modes at every corner, electrical, DRC,
-  LVS and the bench among them, and IR drop at 0.31% with the slices
-  counted from their views alone. Its levels check failed because
-  the slice had been judged from a copy of its build outside the project,
-  whose GDS that run does not record; the slice was judged again from
-  inside the project (SIGNOFF PASS), and the levels check then passed in
-  a run of its own (`--only levels`). The whole run of the top on that
-  copy then passed levels and every other check but IR drop. Once each
-  slice counts at its own run's power, the drop reads 1.008% against the
-  top's 1.0% share, so the top is not signed off (signoff/pending).
-- The own checks (doc/checks.rst, `make own-checks`) pass on the routed top
-  for flat timing at SS and FF in both modes, scan shift through every
-  chain, the four-state reset run, utilization, channels and SLVT share.
-- CI (`make ci`) passes from a clean checkout with an empty HOME in about
-  15 minutes.
+  surviving mutants are answered by tests or argued in tb/README.rst.
+- Both slices end in SIGNOFF PASS (A0 `route-9`, B0 `b0-1`).
+- The top's drop at the slices' centres: the M7 straps moved to a 5.4 um
+  pitch (runs/a0_closure.rst). TOP_IR_LINE
+- The top's router no longer routes on M1, whose jogs broke V0.M1.AUX.3
+  twice in route-9's DRC sample (runs/a0_closure.rst).
+- B0: A0's pins and scan netlists at both levels, proved equal by the
+  equivalence tool and held by the sign-off's frozen check (runs/b0.rst).
+- The own checks pass on both revisions for flat timing, scan shift,
+  four-state reset, utilization, channels, SLVT share, and for B0 the pin
+  freeze, its self-test and the equivalence. CI (`make ci`) passed from a
+  clean clone with an empty HOME at bd104c3 (28 minutes, beside two
+  sign-off runs).
 
-Open:
+Open (signoff/pending):
 
-- Block clock skew reads 105.7 ps with derates against 100 ps. The late
-  arrivals span 48 ps, and the slices' clock pins can only be delayed in
-  steps of the smallest buffer, about 23 ps (runs/clock_balance.rst,
-  signoff/pending).
-- The top outline is 3.22:1 against "about 4:1", because the top's 55,000
-  cells need a 70.2 um spine to route; this needs the block owner's
-  acceptance before the outline is frozen. At 260 rows the spine's global
-  route leaves up to four single-track edges, which detailed routing has
-  cleared in every kept run but not in every trial.
-- The pin freeze check compares A0 with B0, which is not built yet.
+- The top's outline: 3.22:1 and 234,811 um2 in A0 (3.32:1, 228,001 um2 in
+  B0) against at least 3.8:1 and at most 199,100 um2. Spines of 107 to 235
+  rows with M6 open over the slices all overflowed in the spine's middle
+  (runs/top_outline.rst).
+- Block clock skew: 105.9 ps in A0 and 100.7 ps in B0 against 100 ps. The
+  slice pins need balancing on the routed database (runs/a0_closure.rst).
+TOP_OPEN_LINES
+- Not run: `signoff run --release` on the four configurations, for lack of
+  time after the whole runs; it would fail on the open items above anyway.
 - Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
   staggered workload is bound by the goal (runs/throughput.rst).
-- Revision B0 is not started.
