@@ -219,8 +219,8 @@ below the last buffer they share. In a slice the branches below the common
 trunk are about 250 ps deep, across the block about 500 ps.
 
 Both trees are built from LVT buffers (BUFx4 to BUFx12f, a BUFx16f at the
-root) with a skew bound of 40 ps, and their wires are estimated at M5's
-resistance. The tree builder would put the SRAMs on a macro tree of their
+root) with a skew bound of 40 ps at the top and 20 ps in the slice, and
+their wires are estimated at M5's resistance. The tree builder would put the SRAMs on a macro tree of their
 own, clocked apart from the flops, so their clock pins are taken off the net
 for the build. Each then gets a BUFx12f beside its pin, driven from the
 nearest net of the register tree below its old net. A gated clock therefore
@@ -265,12 +265,13 @@ top's own registers             516 to 540 ps, mean 526 ps
 
 The trunk to the slices is thus about 15 ps later than the planned 230 ps,
 and the top's registers stand at the planned 540 ps, within the 595 ps
-insertion limit. The slices' registers stand about 40 ps ahead of the top's,
-so the flops of the block spread over about 73 ps before OCV. The timer
-counts 153 ps between the top's registers with the early and late derates
-at both corners, over the block's 100 ps. Balancing the slice pins to the
-registers' mean insertion rather than the view's late figure would close
-most of the 40 ps, and is not yet done.
+insertion limit. The slices' registers stood about 40 ps ahead of the top's
+in that first build. Each slice pin is now balanced against the top's mean
+register arrival less the slice's mean insertion, by the nearby tree net it
+takes and, where it is still early, by a buffer of the size that comes
+nearest. In route-10 the block's registers spread over 44 ps late, and the
+block's skew with derates is 105.9 ps (100.7 ps in B0) against 100 ps
+(runs/a0_closure.rst).
 
 Routing
 -------
