@@ -119,9 +119,9 @@ join the slice's M6 straps. The chip connects to them from M8.
 The static drop limit is 3% of a rail, split 2.0% in the slice and 1.0% at
 the top. Both are measured from the block's supply pins, so the chip's own
 drop down to the straps adds to them. The slice reads 1.66%. The top reads
-1.008% with every slice at its own run's power, which is over its share
-(see Not signed off). On the workload test at SS the block draws 322.2 mW,
-8 x 37.37 mW in the slices and the rest in the spine (``route-8``).
+0.53% with every slice at its own run's power (route-10 and b0-1). On the
+workload test at SS the block draws 323.8 mW in A0 and 323.6 mW in B0,
+about 37.5 mW in each slice and the rest in the spine.
 
 Clocks
 ------
@@ -271,21 +271,18 @@ Estimates
 Not signed off
 --------------
 
-The slice ends in SIGNOFF PASS. The top passes 28 checks and fails IR drop,
-so it is not signed off. The figures below are those of README.md and
-signoff/pending, and the last column is to be replaced by the final
-verdicts.
+Both slices end in SIGNOFF PASS. B0's top ends in SIGNOFF OPEN with only the
+outline goals open. A0's top passed 27 checks and failed two that concern
+the project's records, not the layout (runs/a0_closure.rst). The figures
+are those of README.md and signoff/pending.
 
-========================= ======================= ================================== ========
-Item                      Limit                   Figure                             Verdict
-========================= ======================= ================================== ========
-Top static IR drop        1.0% of the rail        1.008% with the slices' own        open
-                                                  power, 6.35 mV at the north ends
-                                                  of u_slice1 and u_slice7
-Block clock skew          100 ps                  105.7 ps with derates              open
-Top outline               about 4:1               3.22:1 (869.67 x 270.00 um),       open
-                                                  needs the block owner's
-                                                  acceptance
-Pin freeze, A0 to B0      no pin differs          no B0 layout to compare            open
-Revision B0               SIGNOFF PASS            not started                        open
-========================= ======================= ================================== ========
+========================= ======================= ================================== ================
+Item                      Limit                   Figure                             State
+========================= ======================= ================================== ================
+Top outline               at least 3.8:1,         3.22:1, 234,811 um2 (A0);          open
+                          at most 199,100 um2     3.32:1, 228,001 um2 (B0)
+Block clock skew          100 ps                  105.9 ps (A0), 100.7 ps (B0)       open
+A0 top's record           figures within 2%       recorded from route-8              not renewed
+Top static IR drop        1.0% of the rail        0.53% on both revisions            met
+Pin freeze, A0 to B0      no pin differs          603 and 1,333 pins equal           met
+========================= ======================= ================================== ================

@@ -37,9 +37,9 @@ route-8  mre_slice  becc295   sign-off      +55.2    0         +12.4  0        0
 route-8  mre_top    2034956   sign-off      +50.2    0         +12.1  4        0     28 pass, IR 1.008%   top_signoff_2.rst
 route-9  mre_slice  7683687   sign-off      +59.9    0         +10.9  0        0     SIGNOFF PASS         a0_closure.rst
 route-9  mre_top    7683687   routed, GDS   +72.4    0         +10.6  4        2     sign-off drc fails   a0_closure.rst
-route-10 mre_top    fe84cae   sign-off      +76.6    0         +12.3  2        0     running                      a0_closure.rst
+route-10 mre_top    fe84cae   sign-off      +95.7    0         +11.7  2        0     27 pass, ir, record  a0_closure.rst
 b0-1     mre_slice  a3b76ca   sign-off      +49.1    0         +12.4  0        0     SIGNOFF PASS         b0.rst
-b0-1     mre_top    fe84cae   sign-off      +8.2     0         +13.2  3        0     running                      b0.rst
+b0-1     mre_top    fe84cae   sign-off      +23.6    0         +12.2  3        0     SIGNOFF OPEN, goals  b0.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

@@ -78,3 +78,20 @@ spine. At each a router M1 wire (nets ``_017149_`` and ``net12515``) lies on
 a cell pin over the cell's own V0, at another width. The top's router now
 starts on M2 (route-10), and the routed top has no M1 wire. The slices keep
 M1, and the samples of both slices' runs had no such marker.
+
+Sign-off of route-10
+--------------------
+
+The whole run of A0's top on fe84cae passed 27 checks: slack at every
+corner in both modes (setup +95.7 ps, hold +11.7 ps), DRC on the sample of
+470 windows, LVS, levels, and the drop at 0.53% (VDD) against 1.0%. It
+ended SIGNOFF FAIL on two items:
+
+- ir: "nothing fails under the pending row mre_top:ir:drop/\*: remove the
+  row". The row is removed.
+- record: "setup_slack_ns: 0.095735, recorded as 0.050225" and "die_aspect
+  not in runs/signoff.csv". The A0 top's recorded figures date from
+  route-8. A whole run with ``--record`` renews them; it was not made.
+
+The outline goals are open in signoff/pending. B0's top, run beside it with
+``--record``, ends SIGNOFF OPEN with the goals alone open.

@@ -36,16 +36,16 @@ Results
 ========================== ======================= =======================
 Figure                     mre_slice-b0            mre_top-b0
 ========================== ======================= =======================
-setup, hold (sign-off)     +49.1 ps, +12.4 ps      running
+setup, hold (sign-off)     +49.1 ps, +12.4 ps      +23.6 ps, +12.2 ps
 setup, hold (flow, SS/FF)  +42.4 ps, +13.7 ps      +8.2 ps, +13.2 ps
 flat timing (own check)    \-                      setup +8.2 ps, hold +10.5 ps
 utilization                52.37% (scan netlist)   \-
 insertion, skew            293.1 ps, 51.3 ps       552.4 ps, 100.7 ps
-IR drop                    1.66%                   running
-DRC                        pass, 38 of 190 windows running
+IR drop                    1.66%                   0.53%
+DRC                        pass, 38 of 190 windows pass, sampled windows
 pins against A0            603 equal               1,333 equal
 netlist against A0         proved equal            proved equal
-verdict                    SIGNOFF PASS            running
+verdict                    SIGNOFF PASS            SIGNOFF OPEN (goals)
 ========================== ======================= =======================
 
 B0's top meets setup by 8 ps in the flow. Its repairs may not rebuild

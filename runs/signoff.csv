@@ -51,3 +51,22 @@ mre_top-a0,setup_slack_ns,0.050225
 mre_top-a0,synth_cells,55105
 mre_top-a0,timed_endpoints,78860
 mre_top-a0,wire_length_um,1.42763e+06
+mre_top-b0,bench_ingress_gbps,54.41
+mre_top-b0,bench_latency_cycles,15
+mre_top-b0,bench_lockstep_gbps,47.85
+mre_top-b0,bench_one_per_port_gbps,54.42
+mre_top-b0,bench_two_member_gbps,54.36
+mre_top-b0,cell_area_um2,13722.9
+mre_top-b0,core_area_um2,59025.4
+mre_top-b0,die_area_um2,228001
+mre_top-b0,die_aspect,3.3172
+mre_top-b0,excepted_endpoints,3022
+mre_top-b0,exceptions,14
+mre_top-b0,hold_slack_ns,0.012163
+mre_top-b0,max_delays_ns,13.176
+mre_top-b0,period_ns,1.176
+mre_top-b0,power_mw,323.583
+mre_top-b0,setup_slack_ns,0.02364
+mre_top-b0,synth_cells,55206
+mre_top-b0,timed_endpoints,78860
+mre_top-b0,wire_length_um,1.43548e+06

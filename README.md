@@ -27,7 +27,7 @@ from `make own-checks` on the same layouts.
 | Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency` |
 | Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12, passed | 12 of 12, passed | sign-off of each level |
 | Slice setup and hold, routed | not negative | +59.9 ps, +10.9 ps | +49.1 ps, +12.4 ps | `route-9`, `b0-1`, sign-off |
-| Top setup and hold, routed | not negative | running | running | `route-10`, `b0-1`, sign-off |
+| Top setup and hold, routed | not negative | +95.7 ps, +11.7 ps | +23.6 ps, +12.2 ps | `route-10`, `b0-1`, sign-off |
 | Flat setup and hold, SS and FF, both modes | not negative | setup +48.9 ps, hold +12.3 ps (FF) | setup +8.2 ps, hold +10.5 ps (FF) | own check |
 | Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,751 | 19,750 (A0's netlist) | sign-off size |
 | Top synthesized cells | at most 57,000 (1.5 x 38,000) | 55,105 | 55,015 (A0's netlist, taps left out) | sign-off size |
@@ -38,11 +38,11 @@ from `make own-checks` on the same layouts.
 | Slice insertion and skew | 350 ps, 80 ps | 324.8 ps, 60.4 ps with derates | 293.1 ps, 51.3 ps with derates | own check |
 | Block insertion and skew | 595 ps, 100 ps | 569.6 ps, 105.9 ps, pending | 552.4 ps, 100.7 ps, pending | own check |
 | SLVT share | at most 28% | 0% | 0% | own check |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top running | slice 1.66%, top running | sign-off |
-| DRC, LVS, routing | no marker | slice pass; top running | slice pass; top running | sign-off |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.53% | slice 1.66%, top 0.53% | sign-off |
+| DRC, LVS, routing | no marker | slice pass; top pass (470 of 2,349 windows) | slice pass; top pass | sign-off |
 | Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check |
 | B0 pins and netlists against A0 | equal | | 603 slice and 1,333 block pins equal; both netlists proved equal | own checks pin-freeze, equivalence; sign-off frozen |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: running | slice: SIGNOFF PASS; top: running | `route-9`, `route-10`, `b0-1` |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: 27 pass, FAIL on ir (a stale pending row) and record | slice: SIGNOFF PASS; top: SIGNOFF OPEN (29 pass, goals open) | `route-9`, `route-10`, `b0-1` |
 
 ## Using the repository
 
@@ -82,7 +82,7 @@ placement and routing, simulation and equivalence. Build output goes to
 
 Both revisions of both levels are routed to GDS with every hand-off view,
 and the RTL is frozen at commit cb6dce9 (doc/plan.rst). The figures above
-come from the commits and runs named there. The whole sign-off runs of both tops were still running at this commit.
+come from the commits and runs named there. Both tops were judged on layouts of commit fe84cae (`route-10`, `b0-1`). No commit is release 1.0, because the release runs were not made and items stay open.
 
 Closed:
 
@@ -95,7 +95,7 @@ Closed:
   surviving mutants are answered by tests or argued in tb/README.rst.
 - Both slices end in SIGNOFF PASS (A0 `route-9`, B0 `b0-1`).
 - The top's drop at the slices' centres: the M7 straps moved to a 5.4 um
-  pitch (runs/a0_closure.rst). Its effect is judged by the top runs still in progress.
+  pitch (runs/a0_closure.rst). The worst drop is now 0.53% on both revisions (1.008% before).
 - The top's router no longer routes on M1, whose jogs broke V0.M1.AUX.3
   twice in route-9's DRC sample (runs/a0_closure.rst).
 - B0: A0's pins and scan netlists at both levels, proved equal by the
@@ -114,7 +114,16 @@ Open (signoff/pending):
   (runs/top_outline.rst).
 - Block clock skew: 105.9 ps in A0 and 100.7 ps in B0 against 100 ps. The
   slice pins need balancing on the routed database (runs/a0_closure.rst).
-- The whole sign-off runs of A0's and B0's tops, still in progress.
+- A0's top run ended SIGNOFF FAIL on two items that are not the design's:
+  the ir check passed at 0.53% but failed because signoff/pending still
+  held the drop row (now removed), and record failed because the A0 top's
+  figures in runs/signoff.csv date from route-8 (setup +50.2 ps, now
+  +95.7 ps) and lack die_aspect. A whole run with `--record` is the next
+  step; it was not run for lack of time. B0's top, with the same checks,
+  ends SIGNOFF OPEN on the outline goals alone.
+- DRC on the final tops ran on the default sample only (470 of 2,349
+  windows on A0); the two extra `--seed` draws were not run (one was
+  started and stopped to keep memory for the whole runs).
 - Not run: `signoff run --release` on the four configurations, for lack of
   time after the whole runs; it would fail on the open items above anyway.
 - Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
