@@ -154,8 +154,6 @@ scan-shift-top: scan-shift-slice $(TOP_NETLIST)
 	@grep '^scan_shift:' $(CHECKS_mre_top)/scan_shift.log
 	$(call passed,$(CHECKS_mre_top)/scan_shift.log,scan_shift)
 
-# ALL
-# Every check runs, so that one miss does not hide the others.
 # EQUIVALENCE
 # B0's final netlists against A0's, with scan_en low.
 .PHONY: equivalence
@@ -170,8 +168,10 @@ equivalence:
 four-state:
 	sh tools/xcheck.sh
 
-# The pin freeze and the equivalence compare B0 with A0, so they run with
-# B0's checks.
+# ALL
+# Every check runs, so that one miss does not hide the others. The pin
+# freeze and the equivalence compare B0 with A0, so they run with B0's
+# checks.
 OWN_CHECKS := flat-timing clock-tree slvt-share utilization scan-shift four-state \
   $(if $(filter a0,$(REV)),,pin-freeze pin-freeze-test equivalence)
 .PHONY: own-checks
