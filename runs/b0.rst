@@ -54,3 +54,27 @@ starts from, so it has 68 ps less margin than A0's top (+76.6 ps). The
 netlists were proved equal register by register with the equivalence tool
 (``make REV=b0 equivalence``), and a copy of B0's slice netlist with one
 AND gate turned into an OR failed the proof.
+
+Report lines
+------------
+
+The last line of each whole run (``build/signoff/NAME.log``)::
+
+    SIGNOFF PASS mre_slice-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mre_slice-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL mre_top-a0 (not signed off): 27 passed; failed: ir, record; open: goals; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN mre_top-b0 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+From the B0 top's run::
+
+    PASS  frozen       3 of 3 items passed, 351 s
+    PASS  drc          3 of 3 items passed, 4106 s
+            note: the deck ran on 470 of the die's 2349 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 6339 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        6 of 8 items passed, 0 s
+            fail die_area_um2: 2.28e+05 (at most 1.991e+05)
+            fail die_aspect: 3.3172 (at least 3.8)
+
+The DRC of both tops covered the default sample of 470 windows only. The
+two further ``--seed`` draws were not run.

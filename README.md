@@ -23,25 +23,25 @@ from `make own-checks` on the same layouts.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off |
-| Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency` |
-| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12, passed | 12 of 12, passed | sign-off of each level |
+| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off of `route-10`, `b0-1` |
+| Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off of `route-10`, `b0-1` |
+| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; mutants 90% slice, 96.7% top | 12 of 12; mutants 90% slice, 96.7% top | `route-9`, `route-10`, `b0-1`, sign-off |
 | Slice setup and hold, routed | not negative | +59.9 ps, +10.9 ps | +49.1 ps, +12.4 ps | `route-9`, `b0-1`, sign-off |
 | Top setup and hold, routed | not negative | +95.7 ps, +11.7 ps | +23.6 ps, +12.2 ps | `route-10`, `b0-1`, sign-off |
-| Flat setup and hold, SS and FF, both modes | not negative | setup +48.9 ps, hold +12.3 ps (FF) | setup +8.2 ps, hold +10.5 ps (FF) | own check |
-| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,751 | 19,750 (A0's netlist) | sign-off size |
-| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 55,105 | 55,015 (A0's netlist, taps left out) | sign-off size |
-| Slice utilization | 50% A0, about 52% B0 | 50.29% on the scan netlist | 52.37% on the scan netlist | own check |
-| Channels between slices | at most 12 um | 10.04 um | 10.04 um | own check |
-| Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals |
-| Top outline | at least 3.8:1, at most 199,100 um2 | 3.22:1, 234,811 um2, pending | 3.32:1, 228,001 um2, pending | sign-off goals, runs/top_outline.rst |
-| Slice insertion and skew | 350 ps, 80 ps | 324.8 ps, 60.4 ps with derates | 293.1 ps, 51.3 ps with derates | own check |
-| Block insertion and skew | 595 ps, 100 ps | 569.6 ps, 105.9 ps, pending | 552.4 ps, 100.7 ps, pending | own check |
-| SLVT share | at most 28% | 0% | 0% | own check |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.53% | slice 1.66%, top 0.53% | sign-off |
-| DRC, LVS, routing | no marker | slice pass; top pass (470 of 2,349 windows) | slice pass; top pass | sign-off |
-| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check |
-| B0 pins and netlists against A0 | equal | | 603 slice and 1,333 block pins equal; both netlists proved equal | own checks pin-freeze, equivalence; sign-off frozen |
+| Flat setup and hold, SS and FF, both modes | not negative | setup +48.9 ps, hold +12.3 ps (FF) | setup +8.2 ps, hold +10.5 ps (FF) | own check, `route-10`, `b0-1` |
+| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,751 | 19,750 (A0's netlist) | `route-9`, `b0-1`, sign-off size |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 55,207 | 55,206 (A0's netlist) | `route-10`, `b0-1`, sign-off size |
+| Slice utilization | 50% A0, about 52% B0 | 50.29% on the scan netlist | 52.37% on the scan netlist | own check, `route-9`, `b0-1` |
+| Channels between slices | at most 12 um | 10.04 um | 10.04 um | own check, `route-10`, `b0-1` |
+| Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | `route-9`, `b0-1`, sign-off goals |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 3.22:1, 234,811 um2, pending | 3.32:1, 228,001 um2, pending | `route-10`, `b0-1`, sign-off goals, runs/top_outline.rst |
+| Slice insertion and skew | 350 ps, 80 ps | 324.8 ps, 60.4 ps with derates | 293.1 ps, 51.3 ps with derates | own check, `route-10`, `b0-1` |
+| Block insertion and skew | 595 ps, 100 ps | 569.6 ps, 105.9 ps, pending | 552.4 ps, 100.7 ps, pending | own check, `route-10`, `b0-1` |
+| SLVT share | at most 28% | 0% | 0% | own check, `route-10`, `b0-1` |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.53% | slice 1.66%, top 0.53% | `route-9`, `route-10`, `b0-1`, sign-off |
+| DRC, LVS, routing | no marker | slice pass; top pass (470 of 2,349 windows) | slice pass; top pass (470 windows) | `route-9`, `route-10`, `b0-1`, sign-off |
+| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check, `route-10`, `b0-1` |
+| B0 pins and netlists against A0 | equal | | 603 slice and 1,333 block pins equal; both netlists proved equal | `b0-1`, own checks pin-freeze, equivalence; sign-off frozen |
 | Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: 27 pass, FAIL on ir (a stale pending row) and record | slice: SIGNOFF PASS; top: SIGNOFF OPEN (29 pass, goals open) | `route-9`, `route-10`, `b0-1` |
 
 ## Using the repository
@@ -118,8 +118,8 @@ Open (signoff/pending):
   the ir check passed at 0.53% but failed because signoff/pending still
   held the drop row (now removed), and record failed because the A0 top's
   figures in runs/signoff.csv date from route-8 (setup +50.2 ps, now
-  +95.7 ps) and lack die_aspect. A whole run with `--record` is the next
-  step; it was not run for lack of time. B0's top, with the same checks,
+  +95.7 ps) and lack die_aspect (pending as mre_top-a0:record). A whole
+  run with `--record` is the next step; it was not run for lack of time. B0's top, with the same checks,
   ends SIGNOFF OPEN on the outline goals alone.
 - DRC on the final tops ran on the default sample only (470 of 2,349
   windows on A0); the two extra `--seed` draws were not run (one was
