@@ -209,7 +209,7 @@ ci-equivalence: $(CI_B)/8_scan_stitch.odb
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 # The top's RTL holds the slice's, so mutants are drawn over both levels there.
 CI_SIGNOFF_CHECKS_TOP ?= $(CI_SIGNOFF_CHECKS),mutants,coverage
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # $(call signoff_run,LEVEL,OUT,ARGS)
@@ -259,17 +259,33 @@ top: top-handoff doc/images/mre_top_$(REV).png
 include scripts/checks.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS with its hand-off views, then one whole
-# sign-off run at a time, slice first, then the project's own checks. A0
-# comes first, since B0 starts from its stitched netlists and pins.
-signoff_config = $(if $(filter a0,$(REV)),$(1),$(1)-$(REV))
-.PHONY: signoff signoff-rev
-signoff:
-	$(MAKE) --no-print-directory REV=a0 signoff-rev
-	$(MAKE) --no-print-directory REV=b0 signoff-rev
-signoff-rev:
-	$(MAKE) --no-print-directory slice top handoff
-	$(call signoff_run,$(call signoff_config,mre_slice),$(SIGNOFF_OUT)/$(call signoff_config,mre_slice),)
-	$(call signoff_run,$(call signoff_config,mre_top),$(SIGNOFF_OUT)/$(call signoff_config,mre_top),)
-	$(MAKE) --no-print-directory own-checks
+# Every level of A0 and then of B0 from its sources to GDS with its hand-off
+# views (B0 starts from A0's stitched netlists and pins), then the sign-off
+# runs: both slices side by side, then both tops, whose levels checks read
+# the slices' reports, beside the project's own checks of each revision.
+# SIGNOFF_FLAGS goes to every run: --release for the release, --record to
+# renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff_config = $(if $(filter a0,$(1)),$(2),$(2)-$(1))
+.PHONY: signoff signoff-build signoff-slices signoff-tops
+signoff: signoff-build
+	$(MAKE) --no-print-directory -j 2 signoff-slices
+	@status=0; $(MAKE) --no-print-directory -k -j 4 signoff-tops own-checks-a0 own-checks-b0 || status=1; \
+	  for run in $(foreach rev,a0 b0,$(foreach level,mre_slice mre_top,$(call signoff_config,$(rev),$(level)))); do \
+	    tail -1 $(SIGNOFF_OUT)/$$run.log; done; exit $$status
+signoff-build:
+	$(MAKE) --no-print-directory REV=a0 slice top handoff
+	$(MAKE) --no-print-directory REV=b0 slice top handoff
+signoff-slices: signoff-a0-mre_slice signoff-b0-mre_slice
+signoff-tops: signoff-a0-mre_top signoff-b0-mre_top
+define signoff_rule
+.PHONY: signoff-$(1)-$(2)
+signoff-$(1)-$(2): REV := $(1)
+signoff-$(1)-$(2):
+	$$(call signoff_run,$(call signoff_config,$(1),$(2)),$(SIGNOFF_OUT)/$(call signoff_config,$(1),$(2)),$(SIGNOFF_FLAGS))
+endef
+$(foreach rev,a0 b0,$(foreach level,mre_slice mre_top,$(eval $(call signoff_rule,$(rev),$(level)))))
+.PHONY: own-checks-a0 own-checks-b0
+own-checks-a0 own-checks-b0:
+	$(MAKE) --no-print-directory REV=$(subst own-checks-,,$@) own-checks
 include scripts/handoff.mk
