@@ -66,7 +66,61 @@ b0-1 (fe84cae)               100.7 ps  \-          \-          552.4 ps
 - The estimate at the tree stage puts the slice pins within 13 ps of their
   targets, but the routed pins arrive 3 to 16 ps later than estimated,
   while the top's registers move 7.5 ps. Closing the last 5 ps needs the
-  pins balanced on the routed database, which was not done. block_skew
+  pins balanced on the routed database: tried below, and not closed.
+  block_skew stays pending.
+
+Clock balance on the routed wires (trials, not kept)
+----------------------------------------------------
+
+Three trials on route-10's routed top (12_route of fe84cae), each from a
+script of its own in a scratch build, none of them committed. Each session
+held the slow corner alone, read the extracted wires, and estimated each
+slice's latest and earliest register arrival as the arrival at its clock
+pin plus the slice view's clock-tree path at the pin's slew, derated by 5%.
+The worst pair across groups, less the early-late difference at
+``clkbuf_0_port_buffer160/Y``, gave 105.9 ps, the own check's figure, and
+each slice's latest arrival came within 0.2 ps of the flat timing of both
+netlists.
+
+The estimate shows the limit. Each slice spans about 105.5 ps from its
+latest late to its earliest early arrival. Across two slices the branch
+point gives 13.4 ps back, so two slices with equal arrivals give about
+92 ps, and every ps between the latest and the earliest slice adds one. In
+route-10 the slices' latest arrivals run from 555.9 ps (u_slice6) to
+569.6 ps (u_slice0), 13.7 ps apart. The top's own registers span 93 ps and
+end 453.9 ps early, so a slice whose latest arrival passes about 567 ps
+sets the skew against them.
+
+============================================= ============ ================
+Trial                                         Chosen       After routing
+============================================= ============ ================
+route-10 as it is                             105.9 ps     \-
+Size and Vt of the ten buffers that drive the 98.5 ps      103.0 ps
+slice pins or their nets (three changed)
+Same search again on that result              102.2 ps     122.2 ps
+LVT to RVT swaps only, same footprints, 996   102.1 ps     not routed
+tree buffers (best of the slice buffers'
+1,024 combinations, with 679 top leaves)
+============================================= ============ ================
+
+- Sizing on the extracted wires chose BUFx3 RVT for the driver of
+  u_slice1, BUFx2 RVT for u_slice6 and BUFx24 RVT for the leaf of u_slice4
+  and u_slice5. Their pins move with the new master, so the five nets on
+  them were routed again. The tree net ``clknet_3_0__f_port_buffer160`` and
+  its neighbours took other routes, and every slice came 2 to 8 ps later
+  than estimated: 103.0 ps. A second pass on that layout chose the level-3
+  buffers, and its routes moved the arrivals by more than they gained.
+  The pass does not converge, so it was stopped.
+- A swap between LVT and RVT keeps the footprint and the pins, so it needs
+  no new route, and the estimate holds. But all tree buffers are LVT, so a
+  swap can only slow a branch. The slices' drivers slow by about 16 ps,
+  far more than the 13.7 ps spread to close, and no combination gave less
+  than 102.1 ps.
+- What would close it: u_slice0 and u_slice7 are driven from leaf buffers
+  100 and 113 um from their pins (slew 48 and 53 ps at the pin), so they
+  are the latest. Moving those two buffers to their pins, and routing the
+  two level-3 nets under a fixed topology, was not tried, since each
+  reroute of a tree net here moved every slice by several ps. block_skew
   stays pending.
 
 DRC

@@ -53,11 +53,13 @@ of the placed netlist, both levels placed, the early sign-off of each level
 and the floorplan check. `make slice top` builds both levels of the
 revision in `REV` (a0 by default, or b0) to GDS with their views, and
 `make handoff` gathers the hand-off views into `build/handoff/REV`
-(doc/integration.rst). `make signoff` builds A0 and then B0, each with its
-hand-off views, runs the sign-off command on the slice and then the top of
-each revision (signoff/mre_slice.toml, mre_top.toml, mre_slice-b0.toml,
-mre_top-b0.toml) and the project's own checks (doc/checks.rst). B0 starts
-from A0's stitched netlists and pins, so A0 must be built first. `make model`
+(doc/integration.rst). `make signoff` builds A0 and then B0 to GDS, each
+with its hand-off views (B0 starts from A0's stitched netlists and pins),
+then runs the sign-off command on both slices side by side and on both tops
+beside the project's own checks of each revision (signoff/mre_slice.toml,
+mre_top.toml, mre_slice-b0.toml, mre_top-b0.toml; doc/checks.rst).
+`SIGNOFF_FLAGS=--release` makes every run a release run, and
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make model`
 runs the protocol models (it needs the Debian package rumur), and
 `make images` draws the pictures.
 
