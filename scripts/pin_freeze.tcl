@@ -16,7 +16,9 @@ proc place_box {orient x y box} {
   list [expr {$x + min($a, $c)}] [expr {$y + min($b, $d)}] [expr {$x + max($a, $c)}] [expr {$y + max($b, $d)}]
 }
 
-# {design die pins}, where pins maps each name to its sorted shapes.
+# {design die pins}, where pins maps each name to its sorted shapes. The
+# reader is kept apart from the one in flow/pins.tcl that copies A0's pins
+# into B0, so that a fault in that copy is not repeated here.
 proc read_pins {def_file} {
   if {![file readable $def_file]} {
     puts "pin_freeze: FAIL cannot read '$def_file'"
