@@ -7,8 +7,8 @@ had no part in it. Each row gives a failing case that was shown, its
 severity, the fix now in the plan, and the test or run that covers it. Rows
 R1 to R15 come from the first reading, rows S1 to S5 from a second reading of
 the plan, row L1 from the layout, which changed the plan, rows C1 to C6
-from a reading of the changed plan, and rows L2 to L5 from the closure of
-A0's layout.
+from a reading of the changed plan, rows L2 to L5 from the closure of
+A0's layout, and rows B1 and B2 from the first build of B0.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +262,27 @@ A0's layout.
      - medium
      - Open. Balancing each pin against the view by candidate tree nets
        and buffer sizes brought the estimate within 13 ps, but the routed
-       block still measured 106 ps. The fix needs balancing on the routed
-       database.
+       block still measured 106 ps. Sizing on the routed wires came to
+       103.0 ps once the touched tree nets were routed again, and swaps
+       between LVT and RVT to 102.1 ps (runs/a0_closure.rst). The slices
+       driven from far leaf buffers (u_slice0, u_slice7) set the latest
+       arrival.
      - own check clock-tree (block_skew pending)
+   * - B1
+     - B0 placed its pins by name from A0's pin file, and every slice pin
+       came out 1 nm deeper than A0's, so the slice pins of B0 no longer
+       matched A0's views at the top.
+     - high
+     - B0's pin stage copies A0's pin shapes from A0's pin stage
+       (flow/pins.tcl).
+     - sign-off frozen check (pins) of mre_slice-b0 and mre_top-b0; own
+       check pin-freeze and its self-test on a moved pin
+   * - B2
+     - B0's timing repair rebuilt cones of logic (1,196 registers whose
+       fan-in differed from A0's), so B0's netlist was no longer A0's
+       frozen scan netlist.
+     - high
+     - B0's sessions let the repairs size, buffer and clone only
+       (``set_opt_config -keep_logic 1``).
+     - sign-off frozen check (logic); own check equivalence (eqcheck, B0
+       against A0 at both levels)
