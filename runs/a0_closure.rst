@@ -123,6 +123,61 @@ tree buffers (best of the slice buffers'
   reroute of a tree net here moved every slice by several ps. block_skew
   stays pending.
 
+Slice clock tree by construction (trials, not kept)
+---------------------------------------------------
+
+Five trials of the tree stage (flow/cts.tcl) on commit 34556b1, A0 only,
+each rebuilt from placement in a scratch build and judged by the own
+clock-tree check (SS, func) where it routed. None is committed; the diff of
+the last is not kept either.
+
+First, the data. In route-10 the slices' latest registers in flat timing
+came 14.3 to 15.0 ps after the pin's late arrival in the top's own timing
+plus the slice view's ``max_clock_tree_path`` at the pin's slew (12.4 to
+52.9 ps). The view thus predicts the slices' relative arrivals to within
+0.7 ps once the slew is counted, but the balance step counts a fixed
+insertion, which misses by up to 9 ps between slices. The tree builder
+hangs the eight slice pins on a subtree of their own below
+``clkbuf_0_port_buffer160`` (four levels, fan-outs of 1 to 4), with leaf
+wires of 100 and 113 um to u_slice0 and u_slice7.
+
++-------------------------------------------+-------------------+-----------------+
+| Trial                                     | Tree stage        | After routing   |
++===========================================+===================+=================+
+| Balance cost counts the view's arc at     | 9.6 ps late to    | 110.0 ps        |
+| the pin's slew                            | 5.2 ps early      |                 |
++-------------------------------------------+-------------------+-----------------+
+| The same, and a late pin may also take    | 13.1 ps late to   | 109.2 ps        |
+| a buffer at the pin from the net above    | 4.1 ps early      |                 |
++-------------------------------------------+-------------------+-----------------+
+| A symmetric tree from the shared net: a   | 57.6 to 60.1 ps   | not routed: 6   |
+| buffer at the row's middle, one a half,   | late, within      | tracks of       |
+| one a pair (hops of 220, 110, 55 um)      | 2.5 ps            | overflow        |
++-------------------------------------------+-------------------+-----------------+
+| The same with a repeater on each hop      | 55.5 to 58.0 ps   | not routed      |
+| over 120 um                               | late              |                 |
++-------------------------------------------+-------------------+-----------------+
+| The symmetric tree hung one net higher,   | 24.6 to 28.7 ps   | not routed      |
+| a root buffer for each half               | late              |                 |
++-------------------------------------------+-------------------+-----------------+
+
+- Counting the slew moved three slices earlier, but u_slice0 and u_slice7
+  stayed late: no nearby net, and no buffer from the net above, brings a
+  pin that lies 100 um from its leaf any earlier.
+- The symmetric tree balances the eight slices within 2.5 to 4.1 ps at the
+  tree stage, but arrives 25 to 60 ps after the top's flops. A 220 um hop
+  on the clock layer took 36 ps of wire and left a 113 ps edge at the next
+  buffer; each stage took 33 to 48 ps. The tree builder's own path reaches
+  the farthest slice with three buffers below the shared net. The
+  symmetric tree needs three or four, and hung one net higher it moves the
+  branch point up, which costs about 3.5 ps of credit.
+- What the block's skew needs: the slices' earliest early arrivals within a
+  window of about 8 ps (453.9 to 461.8 ps in route-10, between the top's
+  earliest flop and the 100 ps bar), so the slices must be balanced and
+  placed in time within a few ps. Reaching it with a symmetric tree needs
+  the top's own flops later by about 25 ps, which the 595 ps insertion
+  bar (569.6 ps now) leaves no room for. block_skew stays pending.
+
 DRC
 ---
 
