@@ -40,6 +40,21 @@ route-9  mre_top    7683687   routed, GDS   +72.4    0         +10.6  4        2
 route-10 mre_top    fe84cae   sign-off      +95.7    0         +11.7  2        0     27 pass, ir, record  a0_closure.rst
 b0-1     mre_slice  a3b76ca   sign-off      +49.1    0         +12.4  0        0     SIGNOFF PASS         b0.rst
 b0-1     mre_top    fe84cae   sign-off      +23.6    0         +12.2  3        0     SIGNOFF OPEN, goals  b0.rst
+route-10 mre_top    fe84cae   sign-off      +95.7    0         +11.7  2        0     --record, goals open release.rst
+rel-0    mre_slice  7683687   release       +59.9    0         +10.9  0        0     A0, SIGNOFF PASS     release.rst
+rel-0    mre_slice  a3b76ca   release       +49.1    0         +12.4  0        0     B0, SIGNOFF PASS     release.rst
+rel-0    mre_top    fe84cae   release       +23.6    0         +12.2  3        0     B0, FAIL: goals      release.rst
+cts-1    mre_top    34556b1+  routed        \-       \-        \-     \-       \-    block skew 110.0     a0_closure.rst
+cts-2    mre_top    34556b1+  routed        \-       \-        \-     \-       \-    block skew 109.2     a0_closure.rst
+cts-3    mre_top    34556b1+  global route  \-       \-        \-     6        \-    slices 58 ps late    a0_closure.rst
+cts-4    mre_top    34556b1+  clock tree    \-       \-        \-     \-       \-    slices 57 ps late    a0_closure.rst
+cts-5    mre_top    34556b1+  clock tree    \-       \-        \-     \-       \-    slices 27 ps late    a0_closure.rst
+rel-1    mre_slice  34556b1   release       +59.9    0         +10.9  0        0     A0, SIGNOFF PASS     release.rst
+rel-1    mre_slice  34556b1   release       +49.1    0         +12.4  0        0     B0, SIGNOFF PASS     release.rst
+rel-1    mre_top    34556b1   release       +95.7    0         +11.7  2        0     A0, FAIL: goals      release.rst
+rel-1    mre_top    34556b1   release       +23.6    0         +12.2  3        0     B0, FAIL: goals      release.rst
+drc-2    mre_top    34556b1   drc, seed 2   \-       \-        \-     \-       0     A0, 470 windows      release.rst
+drc-3    mre_top    34556b1   drc, seed 3   \-       \-        \-     \-       0     A0, 470 windows      release.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

@@ -1,13 +1,14 @@
 Release runs
 ============
 
-Two sets of runs judge the layouts that ship. The first ran in the working
-checkout on the layouts of route-10 and b0-1: the A0 top's whole run with
-``--record`` and ``signoff run --release`` on the other three
-configurations. The second is ``make signoff SIGNOFF_FLAGS=--release`` from
-a clean clone with an empty build/, which builds both revisions at both
-levels from the committed files and runs the four configurations as
-release runs beside the own checks.
+Two sets of runs judge the layouts that ship. The first (``rel-0``) ran
+in the working checkout on the layouts of route-10 and b0-1: the A0 top's
+whole run with ``--record`` and ``signoff run --release`` on the other
+three configurations. The second, ``rel-1``, is ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 34556b1 with an
+empty build/, which builds both revisions at both levels from the committed
+files and runs the four configurations as release runs beside the own
+checks. Commit 34556b1 is release 1.0.
 
 A release run applies the release bars: an item that the pending list
 holds open fails. The tops' outline goals are open, so no top can pass a
@@ -40,16 +41,103 @@ mre_top-a0       ``--record``   SIGNOFF FAIL, 28 passed, failed: record,
   settled the row that called for it. The row was removed with the record
   (commit c893e8e).
 - DRC judged the default sample of 470 of the top's 2,349 windows in both
-  top runs and passed. The two extra ``--seed`` draws were not run: a
-  third sign-off process beside two whole top runs would pass the memory
-  that two of them already take (40.5 GB of 47 at the peak).
+  top runs and passed. The two extra ``--seed`` draws were not run beside
+  them: a third sign-off process beside two whole top runs would pass the
+  memory that two of them already take (40.5 GB of 47 at the peak). They
+  ran after rel-1 (DRC draws, below).
+
+make signoff from a clean clone (rel-1)
+---------------------------------------
+
+Commit 34556b1 was cloned into a new folder, with build/ linked to an
+empty folder on a machine whose build caches held nothing, and judged
+with::
+
+  make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=7
+
+It built A0 and then B0 at both levels from the committed files with every
+hand-off view (10 minutes), ran the two slices' release runs side by side
+(25 minutes), then the two tops' release runs beside the own checks of
+both revisions (100 minutes; 2 hours 14 minutes in all). The hand-off
+views of both revisions stood in build/handoff afterwards. The sign-off
+command compared the lock here, and its lock check passed in all four
+runs.
+
+================ ============== ============================================
+Configuration    Run            Verdict
+================ ============== ============================================
+mre_slice-a0     ``--release``  SIGNOFF PASS, 29 passed
+mre_slice-b0     ``--release``  SIGNOFF PASS, 30 passed
+mre_top-a0       ``--release``  SIGNOFF FAIL, 29 passed, failed: goals
+mre_top-b0       ``--release``  SIGNOFF FAIL, 30 passed, failed: goals
+own checks A0    make           all pass but clock-tree (block skew 105.9 ps)
+own checks B0    make           all pass but clock-tree (block skew 100.7 ps)
+================ ============== ============================================
+
+- Each release run's record check found the figures of runs/signoff.csv
+  again (slices: 19 of 19 items; tops: 21 of 21, among them A0's setup
+  +95.7 ps, hold +11.7 ps and die_aspect 3.221, B0's setup +23.6 ps and
+  hold +12.2 ps). The layouts are those of route-9 (A0 slice), route-10
+  (A0 top) and b0-1 (B0), built again: slice setup +59.9 and +49.1 ps,
+  hold +10.9 and +12.4 ps, as recorded.
+- Both tops failed the two outline goals alone, each under its pending
+  row: die_area_um2 2.3481e+05 (A0) and 2.28e+05 (B0) against at most
+  1.991e+05, die_aspect 3.221 and 3.3172 against at least 3.8. Every other
+  check passed, among them slack at every corner in both modes, DRC on the
+  sample of 470 of 2,349 windows, LVS, IR drop 0.53%, levels (each top
+  found its slice's release run) and, for B0, the frozen check against
+  A0's views.
+- The own checks gave the figures of the targets table: flat timing
+  (A0 setup +48.9 ps, hold +12.3 ps at FF; B0 +8.2 ps, +10.5 ps), scan shift
+  through all 12 top and 8 slice chains on both revisions, the four-state
+  reset run, utilization 50.29% and 52.37%, channels of 10.04 um, no SLVT
+  cell, B0's pins equal to A0's (603 slice and 1,333 block pins) with the
+  pin check's self-test, and both B0 netlists proved EQUIVALENT to A0's by
+  the equivalence tool. The clock-tree check failed on block skew alone:
+  105.9 ps (A0) and 100.7 ps (B0) against 100 ps, the pending row.
+- CI (``.ci/run``) passed from another clone of 34556b1 with an empty HOME
+  on the same machine, beside the build (20 minutes).
+
+An earlier clean-clone run, of commit c893e8e, ended both slices in SIGNOFF
+PASS and the own checks as above, but its two top runs were cut off when
+its machine was shut down, and gave no verdict.
+
+DRC draws on the A0 top
+------------------------
+
+After rel-1, the drc check ran twice more on rel-1's A0 top, each in a run
+of its own, beside the other and nothing else::
+
+  signoff run signoff/mre_top.toml -j 6 -D build=build -D rev=a0 --only drc --seed N --out build/signoff/drc_seedN
+
+=========== ================= ========= ===========================
+Draw        Windows           Time      Result
+=========== ================= ========= ===========================
+default     470 of 2,349      61 min    pass, 0 markers (rel-1)
+seed 2      470 of 2,349      52 min    pass, 0 markers
+seed 3      470 of 2,349      53 min    pass, 0 markers
+=========== ================= ========= ===========================
+
+Each draw also passed the GDS checks against the database (no wire, via,
+pin or cell missing or different). The 258,132 and 258,733 markers in the
+15 rules that stock blocks break too are not judged. The command reports
+how many windows a draw judged, not which, so the overlap of the three
+draws is not known: together they judged at most 1,410 of the 2,349
+windows (60%). B0's top was judged on the default draw alone.
 
 Report lines
 ------------
 
-::
+In the working checkout::
 
   SIGNOFF PASS mre_slice-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mre_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF FAIL mre_top-b0 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
   SIGNOFF FAIL mre_top-a0 (not signed off): 28 passed; failed: record; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Rel-1::
+
+  SIGNOFF PASS mre_slice-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mre_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF FAIL mre_top-b0 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+  SIGNOFF FAIL mre_top-a0 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults

@@ -19,7 +19,10 @@ are estimates. Run names are those of runs/README.rst. A0's slice comes
 from commit 7683687 (`route-9`; later commits rebuild it to the same
 layout), A0's top and both B0 levels from commit fe84cae (`route-10`,
 `b0-1`). Sign-off figures are from each configuration's whole run, the rest
-from `make own-checks` on the same layouts.
+from `make own-checks` on the same layouts. The release run `rel-1`
+(`make signoff SIGNOFF_FLAGS=--release` from a clean clone of release 1.0,
+commit 34556b1, with build/ empty) rebuilt these layouts and gave every
+figure in the table again (runs/release.rst).
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -39,10 +42,10 @@ from `make own-checks` on the same layouts.
 | Block insertion and skew | 595 ps, 100 ps | 569.6 ps, 105.9 ps, pending | 552.4 ps, 100.7 ps, pending | own check, `route-10`, `b0-1` |
 | SLVT share | at most 28% | 0% | 0% | own check, `route-10`, `b0-1` |
 | Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.53% | slice 1.66%, top 0.53% | `route-9`, `route-10`, `b0-1`, sign-off |
-| DRC, LVS, routing | no marker | slice pass; top pass (470 of 2,349 windows) | slice pass; top pass (470 windows) | `route-9`, `route-10`, `b0-1`, sign-off |
+| DRC, LVS, routing | no marker | slice pass; top pass (three draws of 470 of 2,349 windows: default, seeds 2 and 3) | slice pass; top pass (default draw of 470 windows) | `route-9`, `rel-1`, sign-off; seeds runs/release.rst |
 | Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check, `route-10`, `b0-1` |
 | B0 pins and netlists against A0 | equal | | 603 slice and 1,333 block pins equal; both netlists proved equal | `b0-1`, own checks pin-freeze, equivalence; sign-off frozen |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: 27 pass, FAIL on ir (a stale pending row) and record | slice: SIGNOFF PASS; top: SIGNOFF OPEN (29 pass, goals open) | `route-9`, `route-10`, `b0-1` |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: SIGNOFF FAIL on the outline goals alone (29 pass) | slice: SIGNOFF PASS; top: SIGNOFF FAIL on the outline goals alone (30 pass) | `rel-1`, `--release` |
 
 ## Using the repository
 
@@ -82,31 +85,48 @@ placement and routing, simulation and equivalence. Build output goes to
 
 ## Status
 
-Both revisions of both levels are routed to GDS with every hand-off view,
-and the RTL is frozen at commit cb6dce9 (doc/plan.rst). The figures above
-come from the commits and runs named there. Both tops were judged on layouts of commit fe84cae (`route-10`, `b0-1`). No commit is release 1.0, because the release runs were not made and items stay open.
+Release 1.0 is commit 34556b1. Later commits change only records and
+documents. Both revisions of both levels are routed to GDS with every
+hand-off view, and the RTL is frozen at commit cb6dce9 (doc/plan.rst).
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of 34556b1 with
+build/ empty (`rel-1`, runs/release.rst) gave:
+
+| Configuration | Release run |
+|---|---|
+| mre_slice-a0 | SIGNOFF PASS, 29 passed |
+| mre_slice-b0 | SIGNOFF PASS, 30 passed |
+| mre_top-a0 | SIGNOFF FAIL, 29 passed; failed: goals (die_area_um2, die_aspect, both pending) |
+| mre_top-b0 | SIGNOFF FAIL, 30 passed; failed: goals (die_area_um2, die_aspect, both pending) |
+| own checks, A0 and B0 | all pass except clock-tree: block skew 105.9 ps and 100.7 ps (pending) |
+
+The slices are signed off. The tops are not: they fail the outline goals,
+and the block's clock skew misses its bar. Both are on the pending list.
 
 Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst, doc/slice.rst,
   doc/floorplan.rst, doc/integration.rst), the design review table with the
   findings of two readings and of the layout (doc/design_review.rst, rows
-  R1 to L5), and the Murphi models (doc/models.rst).
+  R1 to L5, B1, B2), and the Murphi models (doc/models.rst).
 - RTL of both levels with eight lanes; the testbench's twelve runs pass;
   throughput 54.41 GB/s and latency 15 cycles against 54.0 and 16. The
   surviving mutants are answered by tests or argued in tb/README.rst.
-- Both slices end in SIGNOFF PASS (A0 `route-9`, B0 `b0-1`).
+- Both slices end in SIGNOFF PASS in release runs (`rel-1`).
 - The top's drop at the slices' centres: the M7 straps moved to a 5.4 um
-  pitch (runs/a0_closure.rst). The worst drop is now 0.53% on both revisions (1.008% before).
+  pitch (runs/a0_closure.rst). The worst drop is now 0.53% on both
+  revisions (1.008% before).
 - The top's router no longer routes on M1, whose jogs broke V0.M1.AUX.3
   twice in route-9's DRC sample (runs/a0_closure.rst).
 - B0: A0's pins and scan netlists at both levels, proved equal by the
   equivalence tool and held by the sign-off's frozen check (runs/b0.rst).
 - The own checks pass on both revisions for flat timing, scan shift,
   four-state reset, utilization, channels, SLVT share, and for B0 the pin
-  freeze, its self-test and the equivalence. CI (`make ci`) passed from a
-  clean clone with an empty HOME at bd104c3 (28 minutes, beside two
-  sign-off runs).
+  freeze, its self-test and the equivalence (`rel-1`).
+- CI (`make ci`) passed from a clean clone of 34556b1 with an empty HOME
+  (20 minutes).
+- DRC on the A0 top: the default draw and two more (`--seed 2`, `--seed 3`),
+  470 of 2,349 windows each, no marker (runs/release.rst). The command does
+  not say which windows a draw took, so the overlap is not known.
 
 Open (signoff/pending):
 
@@ -114,19 +134,12 @@ Open (signoff/pending):
   B0) against at least 3.8:1 and at most 199,100 um2. Spines of 107 to 235
   rows with M6 open over the slices all overflowed in the spine's middle
   (runs/top_outline.rst).
-- Block clock skew: 105.9 ps in A0 and 100.7 ps in B0 against 100 ps. The
-  slice pins need balancing on the routed database (runs/a0_closure.rst).
-- A0's top run ended SIGNOFF FAIL on two items that are not the design's:
-  the ir check passed at 0.53% but failed because signoff/pending still
-  held the drop row (now removed), and record failed because the A0 top's
-  figures in runs/signoff.csv date from route-8 (setup +50.2 ps, now
-  +95.7 ps) and lack die_aspect (pending as mre_top-a0:record). A whole
-  run with `--record` is the next step; it was not run for lack of time. B0's top, with the same checks,
-  ends SIGNOFF OPEN on the outline goals alone.
-- DRC on the final tops ran on the default sample only (470 of 2,349
-  windows on A0); the two extra `--seed` draws were not run (one was
-  started and stopped to keep memory for the whole runs).
-- Not run: `signoff run --release` on the four configurations, for lack of
-  time after the whole runs; it would fail on the open items above anyway.
+- Block clock skew: 105.9 ps in A0 and 100.7 ps in B0 against 100 ps.
+  Each slice spans about 105.5 ps from its latest to its earliest register
+  with the derates, so the eight slices must arrive within about 8 ps of
+  each other, and in A0 they are 13.7 ps apart. Sizing on the routed wires
+  (103.0 ps), a balance that counts the pin's slew (109.2 ps) and a
+  symmetric tree for the slice pins (balanced within 4 ps, but 25 to 60 ps
+  after the top's flops) did not close it (runs/a0_closure.rst).
 - Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
   staggered workload is bound by the goal (runs/throughput.rst).
