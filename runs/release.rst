@@ -105,8 +105,8 @@ its machine was shut down, and gave no verdict.
 DRC draws on the A0 top
 ------------------------
 
-After rel-1, the drc check ran twice more on rel-1's A0 top, each in a run
-of its own, beside the other and nothing else::
+After rel-1, the drc check ran twice more on rel-1's A0 top, in two
+``--only drc`` runs side by side, with nothing else running::
 
   signoff run signoff/mre_top.toml -j 6 -D build=build -D rev=a0 --only drc --seed N --out build/signoff/drc_seedN
 
@@ -141,3 +141,18 @@ Rel-1::
   SIGNOFF PASS mre_slice-b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF FAIL mre_top-b0 (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
   SIGNOFF FAIL mre_top-a0 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Excerpt of rel-1's mre_top-a0 log (build/signoff/mre_top.log; the pending
+reasons are cut short here)::
+
+  PASS  lvs          7 of 7 items passed, 995 s
+  PASS  drc          3 of 3 items passed, 3675 s
+          note: the deck ran on 470 of the die's 2349 windows; --seed draws others
+  PASS  slack        36 of 36 items passed, 3820 s
+  PASS  ir           2 of 2 items passed, 6297 s
+  PASS  routing      6 of 6 items passed, 6519 s
+  PASS  levels       1 of 1 items passed, 0 s
+  FAIL  goals        2 of 4 items passed, 0 s
+          fail die_area_um2: 2.3481e+05 (at most 1.991e+05) [open: ...]
+          fail die_aspect: 3.221 (at least 3.8) [open: ...]
+  PASS  record       21 of 21 items passed, 0 s

@@ -140,6 +140,9 @@ Open (signoff/pending):
   each other, and in A0 they are 13.7 ps apart. Sizing on the routed wires
   (103.0 ps), a balance that counts the pin's slew (109.2 ps) and a
   symmetric tree for the slice pins (balanced within 4 ps, but 25 to 60 ps
-  after the top's flops) did not close it (runs/a0_closure.rst).
-- Members in lockstep reach 47.85 GB/s (88% of the port rate); only the
-  staggered workload is bound by the goal (runs/throughput.rst).
+  after the top's flops; `cts-1` to `cts-5`) did not close it
+  (runs/a0_closure.rst).
+
+Not a check failure, but below the port rate: members in lockstep reach
+47.85 GB/s (88% of the port rate); only the staggered workload is bound by
+the goal (runs/throughput.rst).
