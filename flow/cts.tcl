@@ -237,17 +237,19 @@ proc drop_unloaded {net} {
 }
 
 # SLICE CLOCK BALANCE
-# The tree builder balances each slice clock pin by the view's latest
-# insertion, which lies above the mean arrival at the slice's registers: the
-# routed top's slice flops came 25 ps before its own on the mean, and the
-# block's skew among flops was 114 ps. Each slice pin first takes whichever
-# nearby tree net brings it nearest the top's mean less the slice's mean
-# insertion. A pin still early by more than a few ps then gets a buffer, in
-# the size and from the net (its own or the one above) that come nearest.
-# The fastest buffer alone adds about 23 ps. A buffer straight on the root
-# net slowed the whole tree by 25 ps, so the root is never a candidate.
+# The block's skew takes each slice's whole spread of register arrivals, so
+# the eight slice clock pins must arrive within a few ps of each other. On
+# the tree builder's leaves two pins hung 100 and 113 um from their buffers,
+# and their slow edges made their registers the latest of the block. Each
+# pin now takes a buffer of its own at the pin, fed from the leaf net that
+# the tree builder gave the pin. The buffers are sized so that the eight
+# pins' latest registers, the pin's arrival plus the view's clock tree path
+# at the pin's slew, come nearest each other, rather than nearest a fixed
+# insertion. Hung straight from the trunk instead, the far pins loaded it
+# so that the near ones could not be slowed to match.
 if {$level eq "mre_top"} {
   set view [lsearch -inline -glob $::env(FLOW_LIBS) *mre_slice_SS.lib]
+  set slice_arc [view_arc $view]
   set channel [open [file rootname $view].insertion r]
   lassign [gets $channel] clock least slice_mean most
   close $channel
@@ -255,69 +257,174 @@ if {$level eq "mre_top"} {
     error "cts: cannot read the slice's clock insertion next to $view"
   }
   estimate_parasitics -placement
-  set target [mean_arrival [flop_clock_pins]]
-  puts [format "cts: top flops' mean clock arrival %.1f ps, slice registers' mean insertion %.1f ps" $target $slice_mean]
-  set root_net [[[$block findBTerm clk_core] getNet] getName]
-  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
-    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  foreach slice [lsort [lmap cell [get_cells u_slice*] { get_full_name $cell }]] {
+  set flop_pins [flop_clock_pins]
+  set top_mean [mean_arrival $flop_pins]
+  set aim [expr {$top_mean - $slice_mean + 1.05 * [arc_at $slice_arc 15.0]}]
+  puts [format "cts: top flops' mean clock arrival %.1f ps, slices aimed near %.1f ps" $top_mean $aim]
+  set slices [lmap cell [get_cells u_slice*] { get_full_name $cell }]
+  set slices [lsort -real -index 1 [lmap slice $slices {
+    list $slice [lindex [[[$block findInst $slice] findITerm clk_core] getAvgXY] 1]
+  }]]
+  set slices [lmap item $slices { lindex $item 0 }]
+  foreach slice $slices {
     set pin [get_pins $slice/clk_core]
-    set term [[$block findInst $slice] findITerm clk_core]
-    set early [expr {$target - $slice_mean - [late_arrival $pin]}]
-    set old_net [$term getNet]
-    lassign [$term getAvgXY] found x y
-    set nearby {}
-    foreach item [tree_below [$block findNet $root_net]] {
-      lassign $item net net_x net_y
-      lappend nearby [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-    }
-    set candidates [list $old_net]
-    foreach item [lrange [lsort -integer -index 1 $nearby] 0 7] {
-      set net [lindex $item 0]
-      if {$net ni $candidates && [$net getName] ne $root_net} { lappend candidates $net }
-    }
-    set best [keep_cheapest $term $candidates { expr {abs($target - $slice_mean - [late_arrival $pin])} }]
-    drop_unloaded $old_net
-    set miss [expr {$target - $slice_mean - [late_arrival $pin]}]
-    if {$miss >= 5.0} {
-      set net [$term getNet]
-      set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] \
-        -buffer_name slice_clock -net_name slice_clock]
-      set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
-      set sources [list $net]
-      set above [parent_net $net]
-      if {$above ne "" && [$above getName] ne $root_net} { lappend sources $above }
-      set choice [list "" $net [lindex $best 1]]
-      foreach source $sources {
-        $buffer_input disconnect
-        $buffer_input connect $source
-        foreach cell $sizes {
-          replace_cell $buffer $cell
-          estimate_parasitics -placement
-          set cost [expr {abs($target - $slice_mean - [late_arrival $pin])}]
-          if {$cost < [lindex $choice 2]} { set choice [list $cell $source $cost] }
-        }
-      }
-      lassign $choice cell source cost
-      if {$cell eq ""} {
-        set inst [$block findInst [get_full_name $buffer]]
-        set buffer_net [[$inst findITerm Y] getNet]
-        $buffer_input disconnect
-        $term disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $buffer_net
-        $term connect $net
-      } else {
-        $buffer_input disconnect
-        $buffer_input connect $source
-        replace_cell $buffer $cell
-      }
-      estimate_parasitics -placement
-    }
-    puts [format "cts: %s clock pin %.1f ps early, takes %s, now %.1f ps off" $slice $early \
-      [[$term getNet] getName] [expr {$target - $slice_mean - [late_arrival $pin]}]]
+    puts [format "cts: %s before, latest register %.1f ps, pin %.1f ps at %.1f ps slew" $slice [slice_latest $slice] \
+      [late_arrival $pin] [get_property $pin slew_max]]
   }
+
+  # PIN BUFFERS
+  set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set buffers [dict create]
+  set sources [dict create]
+  foreach slice $slices {
+    set term [[$block findInst $slice] findITerm clk_core]
+    set leaf [$term getNet]
+    lassign [$term getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [list [get_pins $slice/clk_core]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.5}]] \
+      -buffer_name slice_clock -net_name slice_clock]
+    dict set buffers $slice [get_full_name $buffer]
+    dict set sources $slice [list $leaf]
+  }
+  estimate_parasitics -placement
+
+  proc set_pin_buffer {slice net cell} {
+    set buffer [dict get $::buffers $slice]
+    set input [[$::block findInst $buffer] findITerm A]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    replace_cell [get_cells $buffer] $cell
+    estimate_parasitics -placement
+  }
+
+  # OPTIONS
+  # Each slice's sizes are timed with the other pin buffers in place, since
+  # these load the leaf nets only by their input pins.
+  set options [dict create]
+  foreach slice $slices {
+    set buffer [dict get $buffers $slice]
+    set start [list [[[$block findInst $buffer] findITerm A] getNet] [get_property [get_cells $buffer] ref_name]]
+    set found {}
+    foreach net [dict get $sources $slice] {
+      foreach cell $sizes {
+        set_pin_buffer $slice $net $cell
+        lappend found [list $net $cell [slice_latest $slice]]
+      }
+    }
+    set_pin_buffer $slice {*}$start
+    dict set options $slice $found
+    set values [lmap option $found { lindex $option 2 }]
+    puts [format "cts: %s can reach %.1f to %.1f ps from %s" $slice [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values] [lmap net [dict get $sources $slice] { $net getName }]]
+  }
+
+  # COMMON ARRIVAL
+  # The slowest pin with its fastest buffer sets the arrival, and the other
+  # pins take the size that comes nearest it. The sizes load the leaf nets
+  # in turn, so the arrival is found again on each pass.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set fastest {}
+    foreach slice $slices {
+      set best ""
+      foreach option [dict get $options $slice] {
+        set_pin_buffer $slice {*}[lrange $option 0 1]
+        set value [slice_latest $slice]
+        if {$best eq "" || $value < [lindex $best 1]} { set best [list [lrange $option 0 1] $value] }
+      }
+      lappend fastest [lindex $best 1]
+      set_pin_buffer $slice {*}[lindex $best 0]
+    }
+    set common [tcl::mathfunc::max {*}$fastest]
+    foreach slice $slices {
+      set best ""
+      foreach option [dict get $options $slice] {
+        set_pin_buffer $slice {*}[lrange $option 0 1]
+        set miss [expr {abs([slice_latest $slice] - $common)}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list [lrange $option 0 1] $miss] }
+      }
+      set_pin_buffer $slice {*}[lindex $best 0]
+    }
+    puts [format "cts: pass %d aims the slices at %.1f ps, now %s" $pass $common \
+      [join [lmap slice $slices { format %.1f [slice_latest $slice] }] " "]]
+  }
+
+  # TOP FLOPS
+  # With a buffer at every pin the slices' registers come some 35 ps later
+  # than on the tree builder's leaves. The derated spans put the slices'
+  # latest registers best about 26 ps after the top flops' mean (the window
+  # between the top's latest flop and its earliest early arrival), so each
+  # subtree of the top's own flops takes a chain of delay buffers at its
+  # root until its flops' mean comes within a few ps of that.
+  set top_target [expr {$common - 26.0}]
+  set slice_leaves [lsort -unique [lmap net [concat {*}[dict values $sources]] { $net getName }]]
+  set roots {}
+  foreach name [lsort -unique [lmap net [concat {*}[dict values $sources]] {
+    set above [parent_net $net]
+    expr {$above eq "" ? [$net getName] : [$above getName]}
+  }]] {
+    foreach term [[$block findNet $name] getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {![string match clkbuf* [$inst getName]]} continue
+      if {[[[$inst findITerm Y] getNet] getName] in $slice_leaves} continue
+      lappend roots [$inst getName]
+    }
+  }
+  set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+  foreach root $roots {
+    set pins [branch_flop_pins [[[$block findInst $root] findITerm Y] getNet]]
+    if {![llength $pins]} continue
+    set before [mean_arrival $pins]
+    set chain {}
+    while {[llength $chain] < 4} {
+      set miss [expr {$top_target - [mean_arrival $pins]}]
+      if {$miss < 3.0} break
+      lassign [[$block findInst $root] getLocation] x y
+      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list [get_pins $root/A]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name top_clock_delay -net_name top_clock_delay]
+      set best ""
+      foreach cell $delay_cells {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set left [expr {abs($top_target - [mean_arrival $pins])}]
+        if {$best eq "" || $left < [lindex $best 1]} { set best [list $cell $left] }
+      }
+      replace_cell $buffer [lindex $best 0]
+      estimate_parasitics -placement
+      lappend chain [get_full_name $buffer]
+      if {[lindex $best 1] >= abs($miss)} break
+    }
+    if {[llength $chain]} { set_dont_touch [get_cells $chain] }
+    puts [format "cts: top subtree %s, %d flops from %.1f to %.1f ps against %.1f ps, %d delay buffers" $root \
+      [llength $pins] $before [mean_arrival $pins] $top_target [llength $chain]]
+  }
+
+  # Leaves left without a load go.
+  set source_names [lsort -unique [lmap net [concat {*}[dict values $sources]] { $net getName }]]
+  foreach name $source_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { drop_unloaded $net }
+  }
+  estimate_parasitics -placement
+
+  # The later repairs would size or remove the balanced buffers.
+  set_dont_touch [get_cells [dict values $buffers]]
+  set latest [lmap slice $slices { slice_latest $slice }]
+  foreach slice $slices value $latest {
+    set pin [get_pins $slice/clk_core]
+    set buffer [dict get $buffers $slice]
+    puts [format "cts: %s latest register %.1f ps, pin %.1f ps at %.1f ps slew, %s %s from %s" $slice $value \
+      [late_arrival $pin] [get_property $pin slew_max] $buffer [get_property [get_cells $buffer] ref_name] \
+      [[[[$block findInst $buffer] findITerm A] getNet] getName]]
+  }
+  puts [format "cts: slice clock pins' latest registers span %.1f ps, %.1f to %.1f ps; top flops' mean now %.1f ps" \
+    [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$latest]}] [tcl::mathfunc::min {*}$latest] \
+    [tcl::mathfunc::max {*}$latest] [mean_arrival $flop_pins]]
 }
 
 # PORT BUDGETS

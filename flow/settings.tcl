@@ -115,6 +115,38 @@ if {$level eq "mre_slice"} {
 }
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
+# SLICE CLOCK
+# The slice's view gives the clock tree path behind its clock pin as a
+# table over the pin's slew. A slice's latest register is the pin's late
+# arrival plus that path, derated like every cell delay on the late side.
+proc view_arc {view} {
+  set channel [open $view r]
+  set text [read $channel]
+  close $channel
+  set table {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+  if {![regexp $table $text -> template values]} { error "no clock tree path in $view" }
+  set axis [format {lu_table_template\(%s\)\s*\{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)} $template]
+  if {![regexp $axis $text -> index]} { error "no slew axis for $template in $view" }
+  return [list [split $index ,] [split $values ,]]
+}
+
+proc arc_at {arc slew} {
+  lassign $arc index values
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1} {incr i} {
+    if {$slew <= [lindex $index [expr {$i + 1}]]} break
+  }
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+set late_derate 1.05
+proc slice_latest {slice} {
+  set pin [get_pins $slice/clk_core]
+  return [expr {[get_property $pin arrival_max_rise] + $::late_derate * [arc_at $::slice_arc [get_property $pin slew_max]]}]
+}
+
 proc read_views {} {
   foreach lef $::env(FLOW_LEFS) { read_lef $lef }
   foreach lib $::env(FLOW_LIBS) { read_liberty $lib }
