@@ -13,8 +13,9 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) \
   $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
 # PLACE AND ROUTE
+# The flow takes the router's own commands from pnr_procs.tcl.
 # $(call pnr,LEVEL,SCRIPT,LOG)
-pnr = $(call flow_env,$(1),$(4)) $(LAYPNR) -threads $(THREADS) -no_splash -log $(3) -exit $(2) > /dev/null 2>&1 \
+pnr = $(call flow_env,$(1),$(4)) FLOW_TOOL_PROCS=tools/pnr_procs.tcl $(LAYPNR) -threads $(THREADS) -no_splash -log $(3) -exit $(2) > /dev/null 2>&1 \
   || { tail -30 $(3); exit 1; }
 
 # LOG CHECKS

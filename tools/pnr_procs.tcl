@@ -1,0 +1,10 @@
+# KEPT LOGIC
+# B0's repairs may size, buffer and clone, but rebuild no logic.
+proc keep_logic {} {
+  set_opt_config -keep_logic 1
+}
+
+# REPAIR ON ROUTED WIRES
+proc repair_routed {hold_margin extract_args route_args} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+}
