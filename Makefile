@@ -82,7 +82,7 @@ endef
 # $(1) level, $(2) stage, $(3) script, $(4) previous stage
 define pnr_rule
 $$(B_$(1))/$(2).stamp: $(if $(4),$$(B_$(1))/$(4).odb,$$(call first_netlist,$(1))) $$(BLOCK_VIEWS_$(1)) FORCE
-	$$(call stamp,$$@,flow/$(3).tcl flow/settings.tcl $$(SDC_$(1)) $(if $(4),$$(B_$(1))/$(4).def,$$(call first_netlist,$(1))) $$(BLOCK_VIEWS_$(1)),$$(LEFS_$(1)) $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) $$(DONT_USE) $$(REV))
+	$$(call stamp,$$@,flow/$(3).tcl flow/settings.tcl tools/pnr_procs.tcl $$(SDC_$(1)) $(if $(4),$$(B_$(1))/$(4).def,$$(call first_netlist,$(1))) $$(BLOCK_VIEWS_$(1)),$$(LEFS_$(1)) $$(LIBS_$(1)) $$(FAST_LIBS_$(1)) $$(DONT_USE) $$(REV))
 $$(B_$(1))/$(2).odb: $$(B_$(1))/$(2).stamp
 	$$(call timed,$$(call pnr,$(1),flow/$(3).tcl,$$(B_$(1))/$(2).log),$$(B_$(1))/$(2))
 	$$(call written,$$@ $$(B_$(1))/$(2).def)

@@ -283,6 +283,6 @@ A0's layout, and rows B1 and B2 from the first build of B0.
        frozen scan netlist.
      - high
      - B0's sessions let the repairs size, buffer and clone only
-       (``set_opt_config -keep_logic 1``).
+       (the router's keep-logic setting, tools/pnr_procs.tcl).
      - sign-off frozen check (logic); own check equivalence (eqcheck, B0
        against A0 at both levels)

@@ -22,9 +22,9 @@ read_timing
 if {$level eq "mre_top"} {
   unset_case_analysis [get_ports scan_en]
 }
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact] \
-  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $signal_top_layer]
+repair_routed $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] \
+  [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $signal_top_layer]
+
 # SLICE CLOCK PINS ON EXTRACTED WIRES
 # The tree stage balances the slice clock pins on estimated wires. Each
 # slice pin buffer, and each leaf buffer that feeds pin buffers alone, may

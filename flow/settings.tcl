@@ -7,6 +7,7 @@ set sdc_file $::env(FLOW_SDC)
 set sdc_mode flow                  ;# func with test_mode free at the top (constraints/mre_top.sdc)
 set_thread_count $::env(FLOW_THREADS)
 set dont_use_cells $::env(FLOW_DONT_USE)
+source $::env(FLOW_TOOL_PROCS)
 
 # KIT
 set site asap7sc7p5t
@@ -182,7 +183,7 @@ proc open_stage {stage {building ""}} {
 
   # B0 keeps A0's scan netlist, so its repairs may size, buffer and clone
   # but rebuild no logic.
-  if {$::rev ne "a0"} { set_opt_config -keep_logic 1 }
+  if {$::rev ne "a0"} { keep_logic }
 }
 
 # Port buffers are kept from timing repair, which would take them out where

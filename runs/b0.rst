@@ -18,7 +18,7 @@ First build and its faults
   freeze check pass (603 slice pins, 1,333 block pins).
 - Logic. B0's timing repair rebuilt cones of logic (1,196 registers whose
   fan-in differed from A0's), which the frozen logic check refuses. B0's
-  sessions now set ``set_opt_config -keep_logic 1``, so the repairs only
+  sessions now take the router's keep-logic setting, so the repairs only
   size, buffer and clone. The frozen start is A0's stitched, placed layout
   (``8_scan_stitch.def``).
 - Record. The first whole run of the B0 slice passed 29 checks and failed
