@@ -106,13 +106,14 @@ if {$level eq "mre_slice"} {
 # router reports free tracks at each (GRT-9010). With the port buffers open
 # to design repair and the slice clock buffers it came to four such edges,
 # on M4; with M4's reserve taken away, to three on M2 in another column, so
-# the reserve stays. The detailed router clears them, and the routing check
-# still has to find no marker, so four single tracks are let through to
+# the reserve stays. With a buffer at every slice clock pin, B0 left six in
+# the middle of the spine. The detailed router clears them, and the routing
+# check still has to find no marker, so six single tracks are let through to
 # detailed routing.
 if {$level eq "mre_slice"} {
   set overflow_allowance 0
 } else {
-  set overflow_allowance 4                 ;# tracks, each one on its own edge
+  set overflow_allowance 6                 ;# tracks, each one on its own edge
 }
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
