@@ -19,8 +19,9 @@ Target                    Script                         Fails where
 ========================= ============================== ===================================================
 ``flat-timing``           ``flat_timing.tcl``            setup or hold slack is negative at SS or FF, in func
                                                          or shift mode, on the flat block
-``clock-tree``            ``clock_tree.tcl``             insertion or skew is over its limit at SS, or a
-                                                         clock pin is over the SDC's clock-path slew limit
+``clock-tree``            ``clock_tree.tcl``             insertion or skew is over its limit at SS or FF, in
+                                                         func or shift mode, or a clock pin is over the SDC's
+                                                         clock-path slew limit
 ``slvt-share``            ``slvt_share.tcl``             SLVT cells are over 28% of the cells of a level or
                                                          of the block
 ``utilization``           ``utilization.tcl``            the slice is not within 0.5 points of 50% (A0) or
@@ -55,8 +56,8 @@ flat session that mean takes in the slices' registers as well.
 Clock tree
 ----------
 
-Insertion and skew are measured at SS in func mode, with the SDC's 5%
-derates, at every flop and SRAM clock pin of clk_core. Clock gates are
+Insertion and skew are measured at SS and FF in func and shift mode, each
+against the same limit, with the SDC's 5% derates, at every flop and SRAM clock pin of clk_core. Clock gates are
 nodes of the tree, not sinks.
 
 =================== ======== =========================================

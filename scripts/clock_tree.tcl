@@ -151,54 +151,53 @@ proc insertion_of {names {start 0.0}} {
 }
 
 # BLOCK
-if {$corner eq "SS" && $sdc_mode eq "func"} {
-  set names [dict keys $sinks]
-  lassign [insertion_of $names] insertion far
-  lassign [skew_of $names] skew common
-  puts [format "clock_tree: %s %d sinks, insertion %.1f ps (%s), skew %.1f ps (below %s)" \
-    $level [llength $names] $insertion $far $skew $common]
-  set flops [lmap name $names { expr {[string match */clk $name] ? [continue] : $name} }]
-  puts [format "clock_tree: %s skew among flops alone %.1f ps" $level [lindex [skew_of $flops] 0]]
-  # The spread of arrivals from the clock port, for the top's own sinks and
-  # for each slice, shows which side of the balance a skew comes from.
-  foreach group [concat [list top] $slices] {
-    set members [lmap name $names {
-      set inside [expr {$group eq "top" ? ![string match u_slice*/* $name] : [string match $group/* $name]}]
-      expr {$inside ? $name : [continue]}
-    }]
-    if {![llength $members]} continue
-    set lates [lmap name $members { lindex [dict get $sinks $name] 1 }]
-    set earlies [lmap name $members { lindex [dict get $sinks $name] 2 }]
-    set total 0.0
-    foreach late $lates { set total [expr {$total + $late}] }
-    set mean [expr {$total / [llength $lates]}]
-    set flop_lates [lmap name $members { expr {[string match */clk $name] ? [continue] : [lindex [dict get $sinks $name] 1]} }]
-    puts [format "clock_tree: %s late arrivals from the clock port: flops %.1f to %.1f ps, all sinks %.1f to %.1f ps, mean %.1f ps; earliest early arrival %.1f ps" \
-      $group [tcl::mathfunc::min {*}$flop_lates] [tcl::mathfunc::max {*}$flop_lates] \
-      [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] $mean [tcl::mathfunc::min {*}$earlies]]
-  }
-  set limits [expr {$level eq "mre_top" ? [list $block_insertion $block_skew] : [list $slice_insertion $slice_skew]}]
-  if {$insertion > [lindex $limits 0]} { fail [format "%s insertion %.1f ps over %.0f ps" $level $insertion [lindex $limits 0]] }
-  if {$skew > [lindex $limits 1]} { fail [format "%s skew %.1f ps over %.0f ps" $level $skew [lindex $limits 1]] }
+# The limits are read in every session, at both corners and in both modes.
+set names [dict keys $sinks]
+lassign [insertion_of $names] insertion far
+lassign [skew_of $names] skew common
+puts [format "clock_tree: %s %s, %s %d sinks, insertion %.1f ps (%s), skew %.1f ps (below %s)" \
+  $corner $sdc_mode $level [llength $names] $insertion $far $skew $common]
+set flops [lmap name $names { expr {[string match */clk $name] ? [continue] : $name} }]
+puts [format "clock_tree: %s skew among flops alone %.1f ps" $level [lindex [skew_of $flops] 0]]
+# The spread of arrivals from the clock port, for the top's own sinks and
+# for each slice, shows which side of the balance a skew comes from.
+foreach group [concat [list top] $slices] {
+  set members [lmap name $names {
+    set inside [expr {$group eq "top" ? ![string match u_slice*/* $name] : [string match $group/* $name]}]
+    expr {$inside ? $name : [continue]}
+  }]
+  if {![llength $members]} continue
+  set lates [lmap name $members { lindex [dict get $sinks $name] 1 }]
+  set earlies [lmap name $members { lindex [dict get $sinks $name] 2 }]
+  set total 0.0
+  foreach late $lates { set total [expr {$total + $late}] }
+  set mean [expr {$total / [llength $lates]}]
+  set flop_lates [lmap name $members { expr {[string match */clk $name] ? [continue] : [lindex [dict get $sinks $name] 1]} }]
+  puts [format "clock_tree: %s late arrivals from the clock port: flops %.1f to %.1f ps, all sinks %.1f to %.1f ps, mean %.1f ps; earliest early arrival %.1f ps" \
+    $group [tcl::mathfunc::min {*}$flop_lates] [tcl::mathfunc::max {*}$flop_lates] \
+    [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] $mean [tcl::mathfunc::min {*}$earlies]]
+}
+set limits [expr {$level eq "mre_top" ? [list $block_insertion $block_skew] : [list $slice_insertion $slice_skew]}]
+if {$insertion > [lindex $limits 0]} { fail [format "%s insertion %.1f ps over %.0f ps" $level $insertion [lindex $limits 0]] }
+if {$skew > [lindex $limits 1]} { fail [format "%s skew %.1f ps over %.0f ps" $level $skew [lindex $limits 1]] }
 
-  # SLICES
-  foreach slice $slices {
-    set pin [get_pins $slice/clk_core]
-    set start [get_property $pin arrival_max_rise]
-    set names [lsearch -all -inline -glob [dict keys $sinks] $slice/*]
-    if {![llength $names]} { fail "$slice has no sinks"; continue }
-    lassign [insertion_of $names $start] insertion far
-    lassign [skew_of $names] skew common
-    puts [format "clock_tree: %s %d sinks, insertion %.1f ps from its pin (at %.1f ps), skew %.1f ps" \
-      $slice [llength $names] $insertion $start $skew]
-    set flops [lmap name $names { expr {[string match */clk $name] ? [continue] : $name} }]
-    set srams [lmap name $names { expr {[string match */clk $name] ? $name : [continue]} }]
-    set sram_lates [lmap name $srams { expr {[lindex [dict get $sinks $name] 1] - $start} }]
-    puts [format "clock_tree: %s flops alone: skew %.1f ps; %d SRAM clock pins from %.1f to %.1f ps after the pin" \
-      $slice [lindex [skew_of $flops] 0] [llength $srams] [tcl::mathfunc::min {*}$sram_lates] [tcl::mathfunc::max {*}$sram_lates]]
-    if {$insertion > $slice_insertion} { fail [format "%s insertion %.1f ps over %.0f ps" $slice $insertion $slice_insertion] }
-    if {$skew > $slice_skew} { fail [format "%s skew %.1f ps over %.0f ps" $slice $skew $slice_skew] }
-  }
+# SLICES
+foreach slice $slices {
+  set pin [get_pins $slice/clk_core]
+  set start [get_property $pin arrival_max_rise]
+  set names [lsearch -all -inline -glob [dict keys $sinks] $slice/*]
+  if {![llength $names]} { fail "$slice has no sinks"; continue }
+  lassign [insertion_of $names $start] insertion far
+  lassign [skew_of $names] skew common
+  puts [format "clock_tree: %s %d sinks, insertion %.1f ps from its pin (at %.1f ps), skew %.1f ps" \
+    $slice [llength $names] $insertion $start $skew]
+  set flops [lmap name $names { expr {[string match */clk $name] ? [continue] : $name} }]
+  set srams [lmap name $names { expr {[string match */clk $name] ? $name : [continue]} }]
+  set sram_lates [lmap name $srams { expr {[lindex [dict get $sinks $name] 1] - $start} }]
+  puts [format "clock_tree: %s flops alone: skew %.1f ps; %d SRAM clock pins from %.1f to %.1f ps after the pin" \
+    $slice [lindex [skew_of $flops] 0] [llength $srams] [tcl::mathfunc::min {*}$sram_lates] [tcl::mathfunc::max {*}$sram_lates]]
+  if {$insertion > $slice_insertion} { fail [format "%s insertion %.1f ps over %.0f ps" $slice $insertion $slice_insertion] }
+  if {$skew > $slice_skew} { fail [format "%s skew %.1f ps over %.0f ps" $slice $skew $slice_skew] }
 }
 
 # CLOCK SLEW
