@@ -55,6 +55,21 @@ rel-1    mre_top    34556b1   release       +95.7    0         +11.7  2        0
 rel-1    mre_top    34556b1   release       +23.6    0         +12.2  3        0     B0, FAIL: goals      release.rst
 drc-2    mre_top    34556b1   drc, seed 2   \-       \-        \-     \-       0     A0, 470 windows      release.rst
 drc-3    mre_top    34556b1   drc, seed 3   \-       \-        \-     \-       0     A0, 470 windows      release.rst
+out-0    mre_top    467d61b+  global route  -628.9   -426.5    \-     468,311  \-    107 rows, 3.80:1     top_outline.rst
+out-1    mre_top    467d61b+  global route  -690.2   -664.5    \-     476,963  \-    long nets M6-M7      top_outline.rst
+out-2    mre_top    467d61b+  global route  -656.2   -808.5    \-     157,018  \-    channel rows, grid   top_outline.rst
+out-3    mre_top    467d61b+  global route  -839.8   -615.0    \-     192,540  \-    ingress spread       top_outline.rst
+out-4    mre_top    467d61b+  global route  -783.0   \-        \-     229,039  \-    link regions         top_outline.rst
+out-5    mre_top    467d61b+  global route  -807.0   \-        \-     761,234  \-    link, line regions   top_outline.rst
+h-200    mre_top    467d61b+  global route  -117.1   -1.5      +8.9   76       \-    out-2 at 200 rows    top_outline.rst
+h-230    mre_top    467d61b+  global route  -5.4     0         +10.2  52       \-    out-2 at 230 rows    top_outline.rst
+pol-1    mre_top    467d61b+  synthesis     \-       \-        \-     \-       \-    rtl check fails      top_outline.rst
+cts-6    mre_top    467d61b+  global route  +36.9    \-        +11.2  18       \-    pin buffers          a0_closure.rst
+cts-7    mre_top    467d61b+  routed        +51.2    0         +12.0  4        \-    block skew 102.8     a0_closure.rst
+cts-8    mre_top    467d61b+  routed        +51.2    0         +12.0  4        \-    block skew 100.2     a0_closure.rst
+cts-9    mre_top    467d61b+  routed        +96.2    0         +10.6  3        0     block skew 98.1      a0_closure.rst
+route-11 mre_top    a95e0b6   routed, GDS   +96.2    0         +10.6  3        0     block skew 98.1      a0_closure.rst
+b0-2     mre_top    a95e0b6   routed, GDS   +5.7     0         +12.6  6        0     block skew 92.9      a0_closure.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
