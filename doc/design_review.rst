@@ -8,7 +8,9 @@ severity, the fix now in the plan, and the test or run that covers it. Rows
 R1 to R15 come from the first reading, rows S1 to S5 from a second reading of
 the plan, row L1 from the layout, which changed the plan, rows C1 to C6
 from a reading of the changed plan, rows L2 to L5 from the closure of
-A0's layout, and rows B1 and B2 from the first build of B0.
+A0's layout, rows B1 and B2 from the first build of B0, rows R16 to R21
+from the reading of the plan to rework the top for release 1.1, and rows
+L6 and L7 from that rework.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +288,83 @@ A0's layout, and rows B1 and B2 from the first build of B0.
        (the router's keep-logic setting, tools/pnr_procs.tcl).
      - sign-off frozen check (logic); own check equivalence (eqcheck, B0
        against A0 at both levels)
+   * - R16
+     - The merges' line for each slice is removed as storage that repeats
+       the slice's output queue. With egress held, or two slices of one half
+       completing together, a slice starts a line on the credit that it
+       holds from reset and sends four beats with no ready, and the beats
+       are lost.
+     - high
+     - The merges keep one line for each slice. It is the storage behind
+       the slice's credit, not a copy.
+     - bench ``slice`` (completions back to back with egress held),
+       ``random`` (egress backpressure); unchanged RTL
+   * - R17
+     - The ingress units are spread along the south edge with their window
+       compares. Each unit reads the whole window table (1,072 bits), which
+       then crosses the middle of a 107-row spine, and the chained credit
+       check stretches the match path that already misses by 343 ps.
+     - high
+     - Only the pins, port registers and slot storage may spread. The match
+       and the credit check stay central, and the table does not travel.
+     - trial out-3 (runs/top_outline.rst): with the pins spread, the
+       compares followed their ports and global route lost 180 ps and 23%
+       more tracks. Not kept.
+   * - R18
+     - The link registers are sized from the testbench's need. The
+       testbench cannot see them, so they go, and the far slices' link
+       inputs are driven from 400 um away, about 380 ps against the
+       slice's 200 ps input budget.
+     - high
+     - The link registers stay as they are.
+     - unchanged RTL; sign-off slack of the top (the slice views' link
+       input arcs), row L6
+   * - R19
+     - Register polarity is changed in the one synthesis script that serves
+       both levels. The slice is synthesized again and its signed-off
+       netlist changes, for about 6% of the top's cell area, and the
+       sign-off's equivalence checks do not list complemented registers.
+     - medium
+     - For the top alone, only where ``equiv`` and ``rtl`` still prove it,
+       tried on the netlist before any layout, and judged by area and nets.
+     - synthesis trials of the top (runs/top_outline.rst): with register
+       names kept nothing changes, and each form that stores complements
+       fails the sign-off's register check. The polarity rule stays.
+   * - R20
+     - Block skew is attacked by a faster trunk. Only about 120 ps of the
+       top's tree lies below the branch point, so a faster trunk gains 2 to
+       3 ps of the 5.9 ps needed.
+     - medium
+     - The closing figure is the spread of the slice pins' arrivals, with a
+       leaf buffer at each slice pin from a balanced level of the tree; a
+       slice tree of lower insertion is the other lever.
+     - own check clock-tree at both corners in both modes; trials cts-6 to
+       cts-9 (runs/a0_closure.rst)
+   * - R21
+     - The bases' copies at the merges are removed as duplicates, and 464
+       wires run along the spine again (row R13).
+     - low
+     - The copies stay.
+     - unchanged RTL
+   * - L6
+     - The placer pulls every link's registers toward the middle of the
+       spine: in release 1.0 slice 0's lie 60 to 360 um east of its link
+       pins and slice 7's 60 to 280 um west of its, not under the slice as
+       the floorplan says, and the spine's ends stay empty. The link inputs
+       then carry up to 360 um of wire against a budget derived for 50 um.
+     - low
+     - None in the layout. Sign-off times these paths on the routed wires
+       against the slice views' input arcs and finds them met (top setup
+       +95.7 ps in release 1.0). Held under their pins by a placement
+       region, the registers took their selects along and the broadcast
+       buses to the spine's ends, and the global route got worse (trial
+       out-4). doc/floorplan.rst now says where they are.
+     - sign-off slack of the top; trial out-4 (runs/top_outline.rst)
+   * - L7
+     - The own clock-tree check read insertion and skew in the slow
+       functional session alone. The fast corner and shift mode were
+       checked for clock slew only.
+     - low
+     - The check reads insertion and skew, against the same limits, at both
+       corners in both modes.
+     - own check clock-tree, four sessions

@@ -81,11 +81,11 @@ apart. Each group faces its partner in the spine.
 ================================ ====================== ==========================
 Group                            Edge share (west = 0)  Partner at the top
 ================================ ====================== ==========================
-lk0_*                            0.03 to 0.33           link register 0 under the slice
+lk0_*                            0.03 to 0.33           link register 0 (placed by wire length)
 so_*                             0.35 to 0.48           egress merge
 clk_core                         0.50                   clock trunk
 rst_core_n, st_*, sw_*, scan     0.52 to 0.65           tracker, register block, reset pipeline
-lk1_*                            0.67 to 0.97           link register 1 under the slice
+lk1_*                            0.67 to 0.97           link register 1 (placed by wire length)
 ================================ ====================== ==========================
 
 A0 writes the pin places to ``pins.tcl`` and B0 places its pins from that
@@ -266,12 +266,21 @@ top's own registers             516 to 540 ps, mean 526 ps
 The trunk to the slices is thus about 15 ps later than the planned 230 ps,
 and the top's registers stand at the planned 540 ps, within the 595 ps
 insertion limit. The slices' registers stood about 40 ps ahead of the top's
-in that first build. Each slice pin is now balanced against the top's mean
-register arrival less the slice's mean insertion, by the nearby tree net it
-takes and, where it is still early, by a buffer of the size that comes
-nearest. In route-10 the block's registers spread over 44 ps late, and the
-block's skew with derates is 105.9 ps (100.7 ps in B0) against 100 ps
-(runs/a0_closure.rst).
+in that first build.
+
+The block's skew takes each slice's whole spread of register arrivals
+(about 106 ps with the derates), and the branch point gives about 13 ps
+back, so the eight slice pins must arrive within a few ps of each other.
+Every slice clock pin therefore has a buffer of its own 2.5 um below it,
+fed from the leaf net that the tree builder gave the pin and sized so that
+the slices' latest registers (the pin's arrival plus the view's clock tree
+path at the pin's slew) meet. The top's two subtrees beside the slices take
+a delay buffer at their roots that keeps the top's flops 26 ps below the
+slices. After the last repair on routed wires, the pin buffers and the
+leaves that feed them alone may change threshold voltage, whichever brings
+the slices nearest each other on the extracted wires. The block's skew with
+derates is 98.1 ps in A0 and 92.9 ps in B0, with insertion 584.3 and
+560.9 ps (runs/a0_closure.rst).
 
 Routing
 -------
@@ -288,9 +297,10 @@ After the repairs on the global routes, the incremental route is followed
 by a full one, which spreads again the single tracks that the incremental
 route leaves. A stage that leaves overflow after global routing stops the
 flow, and its DEF is kept for the congestion map. The top alone may leave
-two gcell edges over by one track each, where the router still finds free
-tracks, because the repairs left one or two such edges at every spine we
-tried from 260 rows up. Its detailed route's DRC count judges them.
+up to six gcell edges over by one track each, where the router still finds
+free tracks, because the repairs left such edges at every spine we tried
+from 260 rows up (six in B0 once every slice clock pin had its buffer).
+Its detailed route's DRC count judges them.
 
 The top's clock tree keeps the wider routing rule to the upper half of the
 tree. With the tree builder's default for a top with blocks, every net into
@@ -386,7 +396,10 @@ Port budgets of the slice
 -------------------------
 
 The slice's port delays follow the top's pipeline. The top's link register
-(cycle 3) sits under the slice and launches with the slice's own flops. The
+(cycle 3) was planned under the slice and launches with the slice's own
+flops. The placer puts it nearer the middle of the spine, up to 360 um from
+the pins of slices 0 and 7 (row L6 of the design review), and the top's
+sign-off times those wires against the slice views' input arcs. The
 status, line output and sweep signals run to registers in the middle of the
 spine, up to about 400 um away. At SS a kit flop gives about 100 ps from clock
 to output into a few fF, and 400 um of buffered wire takes about 220 ps.

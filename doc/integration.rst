@@ -150,9 +150,10 @@ clk_apb     202.7 to     161.9 to     137.4 to
 =========== ============ ============ ============
 
 The flat clock-tree check sees into the slices. At SS, with derates, it
-reaches the top's flops at 523 to 542 ps and the slices' flops at 520 to
-567 ps, so the block's insertion is 567.4 ps against its 595 ps budget,
-later than the view's late arc. The slice's ``.insertion`` file gives the
+reaches the top's flops at 551 to 571 ps and the slices' latest registers
+at 580 to 584 ps in A0, so the block's insertion is 584.3 ps against its
+595 ps budget (560.9 ps in B0), later than the view's late arc. Every
+slice clock pin has a buffer of its own 2.5 um below it. The slice's ``.insertion`` file gives the
 least, the mean and the most late arrival at its registers from its clock
 pin (249.3 ps mean at SS, 181.6 ps at TT and 144.0 ps at FF), and the
 top's tree brings each slice clock pin near the SS mean. The port budgets
@@ -271,18 +272,16 @@ Estimates
 Not signed off
 --------------
 
-Both slices end in SIGNOFF PASS. B0's top ends in SIGNOFF OPEN with only the
-outline goals open. A0's top passed 27 checks and failed two that concern
-the project's records, not the layout (runs/a0_closure.rst). The figures
-are those of README.md and signoff/pending.
+Both slices end in SIGNOFF PASS. Both tops fail only the outline goals,
+which stay open (runs/top_outline.rst), so the block is not signed off. The
+figures are those of README.md, runs/release.rst and signoff/pending.
 
 ========================= ======================= ================================== ================
 Item                      Limit                   Figure                             State
 ========================= ======================= ================================== ================
 Top outline               at least 3.8:1,         3.22:1, 234,811 um2 (A0);          open
                           at most 199,100 um2     3.32:1, 228,001 um2 (B0)
-Block clock skew          100 ps                  105.9 ps (A0), 100.7 ps (B0)       open
-A0 top's record           figures within 2%       recorded from route-8              not renewed
+Block clock skew          100 ps                  98.1 ps (A0), 92.9 ps (B0)         met
 Top static IR drop        1.0% of the rail        0.53% on both revisions            met
 Pin freeze, A0 to B0      no pin differs          603 and 1,333 pins equal           met
 ========================= ======================= ================================== ================

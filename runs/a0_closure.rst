@@ -204,3 +204,75 @@ ended SIGNOFF FAIL on two items:
 
 The outline goals are open in signoff/pending. B0's top, run beside it with
 ``--record``, ends SIGNOFF OPEN with the goals alone open.
+
+Block skew by construction (release 1.1)
+----------------------------------------
+
+The tree stage now gives every slice clock pin a buffer of its own, 2.5 um
+below the pin, fed from the leaf net that the tree builder gave that pin.
+The buffers are sized so that the eight slices' latest registers, each the
+pin's late arrival plus the slice view's clock tree path at the pin's slew
+with the 5% derate, come nearest each other rather than nearest a fixed
+insertion. The pin buffers make the slices about 35 ps later, so each of
+the top's two subtrees beside the slices takes a delay buffer at its root
+that brings its flops' mean 26 ps below the slices. After the last repair
+on routed wires, the routing stage may move each pin buffer, and each leaf
+buffer that feeds pin buffers alone, to the other threshold voltage of its
+size (same footprint, no new routing), and keeps the choice that brings the
+slices' latest registers nearest each other on the extracted wires. Two
+slices below the same buffer five levels down the tree are let off 5 ps,
+the early-late difference that the check gives such a pair back. That
+figure is an estimate that was not checked pair by pair.
+
+Trials of A0 on scratch builds of commit 467d61b with this flow, judged by
+the own clock-tree check at SS in func mode after routing:
+
+======= ============================================ ============== ================= ==================
+Run     Change                                       Slice spread,  Block skew,       Top setup / hold,
+                                                     tree stage     insertion         final
+======= ============================================ ============== ================= ==================
+\-      release 1.0, built again                     21 ps          105.9, 569.6 ps   +76.6 / +12.3 ps
+cts-6   pin buffers from the leaf nets               3.2 ps         not routed: 18    \-
+                                                                    single tracks
+                                                                    over
+cts-7   cts-6 and a delay at the roots of the top's  3.7 ps         102.8, 591.4 ps   +51.2 / +12.0 ps
+        subtrees, top's flops 30 ps below
+cts-8   cts-7 and threshold swaps on extracted wires 3.7 ps         100.2, 588.2 ps   +51.2 / +12.0 ps
+cts-9   cts-8 with the top's flops 26 ps below the   3.6 ps         98.1, 584.3 ps    +96.2 / +10.6 ps
+        slices and the shared branches let off
+======= ============================================ ============== ================= ==================
+
+- Six other structures were placed and judged at the tree stage only:
+  a buffer between neighbouring pins fed from a trunk net, a pin buffer
+  and a feed buffer from any trunk net, and pin buffers straight from the
+  trunk. They spread the slices by 17 to 65 ps, because their long wires
+  loaded the trunk and moved the top's flops. The tree builder's leaves
+  as the feed are what worked.
+- The router's own tree repair, run on release 1.0's routed top with skew
+  bounds of 90 and 50 ps, took back each of its rounds and changed
+  nothing. Its skew does not see the spread inside the slices.
+- The tree stage still misjudges the routed slice arrivals by 5 to 10 ps,
+  unevenly. The swaps on extracted wires trim the spread in steps of 4 to
+  10 ps.
+
+The committed flow (cd5183a, with the tool procs of dd8246c) built again in
+the working build gave the same A0 layout as cts-9. The check now reads
+insertion and skew in all four sessions (row L7 of the design review):
+
+=========== ============ =========== ============ ===========================
+Revision    Session      Insertion   Block skew   Slices (insertion, skew)
+=========== ============ =========== ============ ===========================
+A0          SS func      584.3 ps    98.1 ps      302.6 to 305.9 ps, 60.4 ps
+A0          SS shift     584.3 ps    98.1 ps      as SS func
+A0          FF func      357.6 ps    77.1 ps      180.7 to 182.1 ps, 39.9 ps
+A0          FF shift     357.6 ps    77.1 ps      as FF func
+B0          SS func      560.9 ps    92.9 ps      \-
+=========== ============ =========== ============ ===========================
+
+In A0 the slices' latest registers span 4.7 ps on extracted wires after
+three swaps, in B0 7.0 ps with no swap taken. B0's top left six single
+tracks over after the global route's repairs, against the allowance of
+four, and its setup at the end of the flow is +5.7 ps (+23.6 ps in release
+1.0). Its worst path, the window match in ingress unit 2, launches 65 ps
+after it captures, on two branches of the top's own tree, and B0's repairs
+may not rebuild logic.
