@@ -135,7 +135,9 @@ unit), and the ingress, credit and egress pins enter at the same place.
   them in the spine. The slice row fixes the width, so the extra logic and
   its wires can only go into the height.
 - The channels between slices are 10 um, under the 12 um limit. They get no
-  rows, because a piece that narrow can take no tap.
+  rows. A 9 um row there takes a tap cell at each end, but in trial out-2
+  the placer put 18,600 cells into such rows, up to 190 um from the spine,
+  and the top's wires grew by a third (runs/top_outline.rst).
 - Before the spine was widened, the reserve on M4 to M7 was cut from 25% to
   10% and the top was placed with routability driving, which left 19,000
   tracks over at 50 um. Two other placements were tried there and dropped.
@@ -148,7 +150,11 @@ unit), and the ingress, credit and egress pins enter at the same place.
   the repairs (runs/top_outline.rst). M6 over the slices is used at 11 to
   15%. The edges left over are single tracks on M2 and M4 in the middle of
   the spine, where the ingress pins enter, so the spine's own short wires
-  set its height and 260 rows stay. Both outline goals are pending.
+  set its height and 260 rows stay. For release 1.1 six attempts at 107
+  rows (long nets on M6 and M7, channel rows with a lighter spine grid, the
+  ingress pins spread, link and line registers held under their slices)
+  left 157,018 tracks over at best, and no spine under 260 rows routed.
+  Both outline goals are pending.
 - B0 takes the same strip off the north edge of the top. The slices keep
   their south edges, so every south and west pin of the block stays put.
 

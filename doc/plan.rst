@@ -262,6 +262,9 @@ The RTL of both levels is frozen at commit ``cb6dce9``, which made the last
 change that a sign-off report called for: the test-mode reset bypass as kept
 cells (runs/top_signoff_2.rst). From here an RTL change needs a reason from
 a report, a review or a failing test, and each is recorded in runs/.
+The rework of the top for release 1.1 changed no RTL: its attempts at the
+locked outline were floorplan, placement and synthesis trials, and none
+routed (runs/top_outline.rst), so the freeze stays at ``cb6dce9``.
 
 Outline of revision A0
 ----------------------
@@ -277,8 +280,10 @@ mre_slice   99.684 um   197.640 um  19,701.5 um2      97.524 x 195.480 um
 mre_top     869.670 um  270.000 um  234,810.9 um2     867.510 x 267.840 um
 =========== =========== =========== ================= ==========================
 
-The top's outline is 3.22:1; the requirements ask for about 4:1, and the
-reason for the departure is in doc/floorplan.rst. B0 takes 29 rows
+The top's outline is 3.22:1; the requirements ask for about 4:1 and the
+locked limits for at least 3.8:1 and at most 199,100 um2. The reason for
+the departure is in doc/floorplan.rst and the attempts at the limits in
+runs/top_outline.rst. B0 takes 29 rows
 (7.83 um) off the north edge of both: 99.684 x 189.810 um for the slice and
 869.670 x 262.170 um for the top.
 

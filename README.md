@@ -38,8 +38,8 @@ figure in the table again (runs/release.rst).
 | Channels between slices | at most 12 um | 10.04 um | 10.04 um | own check, `route-10`, `b0-1` |
 | Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | `route-9`, `b0-1`, sign-off goals |
 | Top outline | at least 3.8:1, at most 199,100 um2 | 3.22:1, 234,811 um2, pending | 3.32:1, 228,001 um2, pending | `route-10`, `b0-1`, sign-off goals, runs/top_outline.rst |
-| Slice insertion and skew | 350 ps, 80 ps | 324.8 ps, 60.4 ps with derates | 293.1 ps, 51.3 ps with derates | own check, `route-10`, `b0-1` |
-| Block insertion and skew | 595 ps, 100 ps | 569.6 ps, 105.9 ps, pending | 552.4 ps, 100.7 ps, pending | own check, `route-10`, `b0-1` |
+| Slice insertion and skew | 350 ps, 80 ps | 305.9 ps, 60.4 ps with derates | 288.0 ps, 51.3 ps with derates | own check, `route-11`, `b0-2` |
+| Block insertion and skew | 595 ps, 100 ps | 584.3 ps, 98.1 ps | 560.9 ps, 92.9 ps | own check, `route-11`, `b0-2` |
 | SLVT share | at most 28% | 0% | 0% | own check, `route-10`, `b0-1` |
 | Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.53% | slice 1.66%, top 0.53% | `route-9`, `route-10`, `b0-1`, sign-off |
 | DRC, LVS, routing | no marker | slice pass; top pass (three draws of 470 of 2,349 windows: default, seeds 2 and 3) | slice pass; top pass (default draw of 470 windows) | `route-9`, `rel-1`, sign-off; seeds runs/release.rst |
