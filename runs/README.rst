@@ -70,6 +70,10 @@ cts-8    mre_top    467d61b+  routed        +51.2    0         +12.0  4        \
 cts-9    mre_top    467d61b+  routed        +96.2    0         +10.6  3        0     block skew 98.1      a0_closure.rst
 route-11 mre_top    a95e0b6   routed, GDS   +96.2    0         +10.6  3        0     block skew 98.1      a0_closure.rst
 b0-2     mre_top    a95e0b6   routed, GDS   +5.7     0         +12.6  6        0     block skew 92.9      a0_closure.rst
+rel-2    mre_slice  b429b80   release       +59.9    0         +10.9  0        0     A0, SIGNOFF PASS     release.rst
+rel-2    mre_slice  b429b80   release       +49.1    0         +12.4  0        0     B0, SIGNOFF PASS     release.rst
+rel-2    mre_top    b429b80   release       +103.9   0         +10.4  3        0     A0, FAIL: goals      release.rst
+rel-2    mre_top    b429b80   release       +23.5    0         +11.9  6        0     B0, FAIL: goals      release.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
