@@ -113,6 +113,33 @@ reasons are cut short here)::
           fail die_aspect: 3.221 (at least 3.8) [open: ...]
   PASS  record       21 of 21 items passed, 0 s
 
+DRC draws on the 1.1 tops (drc-4, drc-5)
+----------------------------------------
+
+After rel-2, the tops of release 1.1 were built again from b429b80 in the
+working checkout on another machine, with build/ empty (``make
+signoff-build THREADS=8``; the layout pictures came out unchanged), and the
+drc check drew a second sample on each, in two ``--only drc`` runs side by
+side::
+
+  signoff run signoff/mre_top.toml -j 6 -D build=build -D rev=a0 --only drc --seed 2 --out build/signoff/drc_a0_seed2
+  signoff run signoff/mre_top-b0.toml -j 6 -D build=build -D rev=b0 --only drc --seed 2 --out build/signoff/drc_b0_seed2
+
+====== =========== ================= ========= ===========================
+Top    Draw        Windows           Time      Result
+====== =========== ================= ========= ===========================
+A0     default     470 of 2,349      57 min    pass, 0 markers (rel-2)
+A0     seed 2      470 of 2,349      49 min    pass, 0 markers (drc-4)
+B0     default     470 of 2,349      \-        pass, 0 markers (rel-2)
+B0     seed 2      470 of 2,349      48 min    pass, 0 markers (drc-5)
+====== =========== ================= ========= ===========================
+
+Each draw also passed the GDS checks against the database. The 254,379
+(A0) and 249,119 (B0) markers in the 15 rules that stock blocks break too
+are not judged. As for release 1.0, the command does not say which windows
+a draw judged, so together the two draws judged at most 940 of the 2,349
+windows (40%) of each top. Seed 3 was not run on the 1.1 tops.
+
 Runs in the working checkout
 ----------------------------
 

@@ -43,7 +43,7 @@ beside it.
 | Block insertion and skew | 595 ps, 100 ps | 584.3 ps, 98.1 ps | 560.9 ps, 92.9 ps | own check at SS, `rel-2` |
 | SLVT share | at most 28% | 0% | 0% | own check, `rel-2` |
 | Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.53% | slice 1.66%, top 0.53% | sign-off, `rel-2` |
-| DRC, LVS, routing | no marker | slice pass; top pass (three draws of 470 of 2,349 windows: default, seeds 2 and 3) | slice pass; top pass (default draw of 470 windows) | `route-9`, `rel-1`, sign-off; seeds runs/release.rst |
+| DRC, LVS, routing | no marker | slice pass; top pass (two draws of 470 of 2,349 windows: default and seed 2) | slice pass; top pass (two draws of 470 of 2,349 windows: default and seed 2) | sign-off, `rel-2`; seed 2 `drc-4`, `drc-5` (runs/release.rst) |
 | Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check, `rel-2` |
 | B0 pins and netlists against A0 | equal | | 603 slice and 1,333 block pins equal; both netlists proved equal | own checks pin-freeze, equivalence; sign-off frozen; `rel-2` |
 | Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS; top: SIGNOFF FAIL on the outline goals alone (29 pass) | slice: SIGNOFF PASS; top: SIGNOFF FAIL on the outline goals alone (30 pass) | `rel-2`, `--release` |
