@@ -76,6 +76,10 @@ rel-2    mre_top    b429b80   release       +103.9   0         +10.4  3        0
 rel-2    mre_top    b429b80   release       +23.5    0         +11.9  6        0     B0, FAIL: goals      release.rst
 drc-4    mre_top    b429b80   drc, seed 2   \-       \-        \-     \-       0     A0, 470 windows      release.rst
 drc-5    mre_top    b429b80   drc, seed 2   \-       \-        \-     \-       0     B0, 470 windows      release.rst
+rec-1    mre_slice  b429b80   record        +59.9    0         +10.9  \-       \-    A0, csv renewed      release.rst
+rec-1    mre_slice  b429b80   record        +49.1    0         +12.4  \-       \-    B0, csv unchanged    release.rst
+rec-1    mre_top    b429b80   record        +103.9   0         +10.4  \-       \-    A0, csv renewed      release.rst
+rec-1    mre_top    b429b80   record        +23.5    0         +11.9  \-       \-    B0, csv renewed      release.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

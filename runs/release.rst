@@ -116,11 +116,11 @@ reasons are cut short here)::
 DRC draws on the 1.1 tops (drc-4, drc-5)
 ----------------------------------------
 
-After rel-2, the tops of release 1.1 were built again from b429b80 in the
-working checkout on another machine, with build/ empty (``make
-signoff-build THREADS=8``; the layout pictures came out unchanged), and the
-drc check drew a second sample on each, in two ``--only drc`` runs side by
-side::
+After rel-2, both revisions were built again in the working checkout at
+commit 1523019 (whose files differ from b429b80's in records alone) on
+another machine, with build/ empty (``make signoff-build THREADS=8``; the
+layout pictures came out byte for byte unchanged), and the drc check drew
+a second sample on each top, in two ``--only drc`` runs side by side::
 
   signoff run signoff/mre_top.toml -j 6 -D build=build -D rev=a0 --only drc --seed 2 --out build/signoff/drc_a0_seed2
   signoff run signoff/mre_top-b0.toml -j 6 -D build=build -D rev=b0 --only drc --seed 2 --out build/signoff/drc_b0_seed2
@@ -139,6 +139,35 @@ Each draw also passed the GDS checks against the database. The 254,379
 are not judged. As for release 1.0, the command does not say which windows
 a draw judged, so together the two draws judged at most 940 of the 2,349
 windows (40%) of each top. Seed 3 was not run on the 1.1 tops.
+
+The record renewed from the 1.1 layouts (rec-1)
+-----------------------------------------------
+
+On the same rebuild, runs/signoff.csv was renewed for the four
+configurations, so that it holds release 1.1's figures rather than 1.0's.
+First the two slices' whole runs (``make signoff-slices``, no flag) gave
+SIGNOFF PASS again (29 and 30 passed, record 19 of 19 each) and wrote the
+slice reports that the tops' power check reads. Then each configuration
+ran the checks that give the recorded layout figures, with ``--record``::
+
+  signoff run signoff/<config>.toml -j N -D build=build -D rev=<rev> --record --only placement,routing,power,slack --out build/signoff/rec_<level>_<rev>
+
+(the slices at 3 threads one after the other, the two tops at 7 threads
+side by side). Each wrote its 8 figures to runs/signoff.csv; the bench,
+size and exception rows were left as they were. The figures are rel-2's:
+
+============ ========== ========= ============ ========= =============
+Config       Setup ps   Hold ps   Cell um2     Power mW  Wire um
+============ ========== ========= ============ ========= =============
+mre_slice-a0 +59.9      +10.9     4,268.8      37.53     195,638
+mre_slice-b0 +49.1      +12.4     4,239.7      37.52     198,059
+mre_top-a0   +103.9     +10.4     13,695.3     323.90    1,399,592
+mre_top-b0   +23.5      +11.9     13,716.2     323.53    1,434,617
+============ ========== ========= ============ ========= =============
+
+The slice B0 rows did not change (they were written from the same layout
+for release 1.0). The slice A0 rows had been written from route-5's
+layout, before route-9; its setup row moves from +55.2 to +59.9 ps.
 
 Runs in the working checkout
 ----------------------------

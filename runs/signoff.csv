@@ -4,18 +4,18 @@ mre_slice-a0,bench_latency_cycles,15
 mre_slice-a0,bench_lockstep_gbps,47.85
 mre_slice-a0,bench_one_per_port_gbps,54.42
 mre_slice-a0,bench_two_member_gbps,54.36
-mre_slice-a0,cell_area_um2,4220.27
+mre_slice-a0,cell_area_um2,4268.78
 mre_slice-a0,core_area_um2,19064
 mre_slice-a0,die_area_um2,19701.5
 mre_slice-a0,excepted_endpoints,0
 mre_slice-a0,exceptions,4
-mre_slice-a0,hold_slack_ns,0.012409
+mre_slice-a0,hold_slack_ns,0.010851
 mre_slice-a0,period_ns,1.176
-mre_slice-a0,power_mw,37.369
-mre_slice-a0,setup_slack_ns,0.055212
+mre_slice-a0,power_mw,37.5289
+mre_slice-a0,setup_slack_ns,0.059935
 mre_slice-a0,synth_cells,19751
 mre_slice-a0,timed_endpoints,26800
-mre_slice-a0,wire_length_um,192762
+mre_slice-a0,wire_length_um,195638
 mre_slice-b0,bench_ingress_gbps,54.41
 mre_slice-b0,bench_latency_cycles,15
 mre_slice-b0,bench_lockstep_gbps,47.85
@@ -38,36 +38,36 @@ mre_top-a0,bench_latency_cycles,15
 mre_top-a0,bench_lockstep_gbps,47.85
 mre_top-a0,bench_one_per_port_gbps,54.42
 mre_top-a0,bench_two_member_gbps,54.36
-mre_top-a0,cell_area_um2,13639
+mre_top-a0,cell_area_um2,13695.3
 mre_top-a0,core_area_um2,59025.4
 mre_top-a0,die_area_um2,234811
 mre_top-a0,die_aspect,3.221
 mre_top-a0,excepted_endpoints,3022
 mre_top-a0,exceptions,14
-mre_top-a0,hold_slack_ns,0.011741
+mre_top-a0,hold_slack_ns,0.010424
 mre_top-a0,max_delays_ns,13.176
 mre_top-a0,period_ns,1.176
-mre_top-a0,power_mw,323.833
-mre_top-a0,setup_slack_ns,0.095735
+mre_top-a0,power_mw,323.901
+mre_top-a0,setup_slack_ns,0.103928
 mre_top-a0,synth_cells,55207
 mre_top-a0,timed_endpoints,78860
-mre_top-a0,wire_length_um,1.41286e+06
+mre_top-a0,wire_length_um,1.39959e+06
 mre_top-b0,bench_ingress_gbps,54.41
 mre_top-b0,bench_latency_cycles,15
 mre_top-b0,bench_lockstep_gbps,47.85
 mre_top-b0,bench_one_per_port_gbps,54.42
 mre_top-b0,bench_two_member_gbps,54.36
-mre_top-b0,cell_area_um2,13722.9
+mre_top-b0,cell_area_um2,13716.2
 mre_top-b0,core_area_um2,59025.4
 mre_top-b0,die_area_um2,228001
 mre_top-b0,die_aspect,3.3172
 mre_top-b0,excepted_endpoints,3022
 mre_top-b0,exceptions,14
-mre_top-b0,hold_slack_ns,0.012163
+mre_top-b0,hold_slack_ns,0.011928
 mre_top-b0,max_delays_ns,13.176
 mre_top-b0,period_ns,1.176
-mre_top-b0,power_mw,323.583
-mre_top-b0,setup_slack_ns,0.02364
+mre_top-b0,power_mw,323.529
+mre_top-b0,setup_slack_ns,0.023488
 mre_top-b0,synth_cells,55206
 mre_top-b0,timed_endpoints,78860
-mre_top-b0,wire_length_um,1.43548e+06
+mre_top-b0,wire_length_um,1.43462e+06

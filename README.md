@@ -134,6 +134,10 @@ Closed:
   the pin freeze, its self-test and the equivalence (`rel-2`).
 - CI (`make ci`) passed from a clean clone with an empty HOME
   (runs/release.rst).
+- After rel-2, a rebuild of 1523019 from an empty build/ gave the same
+  layouts; on it a second DRC draw (seed 2) passed on each top (`drc-4`,
+  `drc-5`), and runs/signoff.csv was renewed from the 1.1 layouts (`rec-1`,
+  runs/release.rst).
 
 Open (signoff/pending):
 
