@@ -9,7 +9,10 @@ SIGNOFF_FLAGS=--release`` from a clean clone of commit 34556b1 with an
 empty build/, which builds both revisions at both levels from the committed
 files and runs the four configurations as release runs beside the own
 checks. Commit 34556b1 is release 1.0. The third, ``rel-2``, is the same
-command from a clean clone of commit b429b80, release 1.1.
+command from a clean clone of commit b429b80, release 1.1. After rel-2,
+a rebuild of the 1.1 layouts in the working checkout gave a second DRC
+draw on each top (``drc-4``, ``drc-5``) and renewed runs/signoff.csv
+(``rec-1``).
 
 A release run applies the release bars: an item that the pending list
 holds open fails. The tops' outline goals are open, so no top can pass a
@@ -168,6 +171,10 @@ mre_top-b0   +23.5      +11.9     13,716.2     323.53    1,434,617
 The slice B0 rows did not change (they were written from the same layout
 for release 1.0). The slice A0 rows had been written from route-5's
 layout, before route-9; its setup row moves from +55.2 to +59.9 ps.
+
+CI (``.ci/run``, the README's test command) passed from clean clones with
+an empty HOME: of 1523019 (1,410 s) and of 0dc5142, the commit that renewed
+the record (746 s, with a bare PATH as well).
 
 Runs in the working checkout
 ----------------------------

@@ -132,8 +132,8 @@ Closed:
 - The own checks pass on both revisions for flat timing, clock tree, scan
   shift, four-state reset, utilization, channels, SLVT share, and for B0
   the pin freeze, its self-test and the equivalence (`rel-2`).
-- CI (`make ci`) passed from a clean clone with an empty HOME
-  (runs/release.rst).
+- CI (`make ci`) passed from clean clones of 1523019 and 0dc5142 with an
+  empty HOME (runs/release.rst).
 - After rel-2, a rebuild of 1523019 from an empty build/ gave the same
   layouts; on it a second DRC draw (seed 2) passed on each top (`drc-4`,
   `drc-5`), and runs/signoff.csv was renewed from the 1.1 layouts (`rec-1`,
