@@ -80,6 +80,11 @@ rec-1    mre_slice  b429b80   record        +59.9    0         +10.9  \-       \
 rec-1    mre_slice  b429b80   record        +49.1    0         +12.4  \-       \-    B0, csv unchanged    release.rst
 rec-1    mre_top    b429b80   record        +103.9   0         +10.4  \-       \-    A0, csv renewed      release.rst
 rec-1    mre_top    b429b80   record        +23.5    0         +11.9  \-       \-    B0, csv renewed      release.rst
+wires-1  mre_top    9c94c52+  global route  -741.5   \-        \-     607,024  \-    107 rows, M6 buses   wires.rst
+wires-2  mre_top    9c94c52+  global route  -677.5   \-        \-     318,570  \-    repeaters locked     wires.rst
+wires-3  mre_top    9c94c52+  global route  -696.8   \-        \-     784,190  \-    one entry a bit      wires.rst
+wires-4  mre_top    9c94c52+  global route  -789.2   \-        \-     719,531  \-    spine nets M2-M5     wires.rst
+wires-5  mre_top    9c94c52+  global route  -1133.8  \-        \-     392,836  \-    916-1,164 M7/edge    wires.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
