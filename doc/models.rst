@@ -11,8 +11,8 @@ Message model
 -------------
 
 ``model/murphi/messages.m`` holds the engine at the level of whole lines and
-statuses. A decision takes one step, so the model checks the protocol and not
-the timing. It contains:
+statuses, and its egress path at the level of beats. A decision takes one
+step, so the model checks the protocol and not the timing. It contains:
 
 - two sources, both members of two windows, each source on its own ingress
   port and link;
@@ -21,36 +21,75 @@ the timing. It contains:
 - one slice with one set of one way, two input queues of two lines taken
   alternately, and the decision table of Interface of mre_top (Decision in the
   slice);
-- the output queue of two lines, reserved at the decision, and one egress
-  register that may hold a line for any time;
+- the output queue of two lines, reserved at the decision, which is the only
+  storage of a reduced line until it is granted;
+- request and grant, in which a completing line raises one request, the merge
+  counts the slice's pending requests (0 to 2) and answers each with one
+  grant, and the slice counts its grants and sends the line at the head of its
+  queue as four beats, the line leaving the queue with the last one;
+- the egress merge as a merge register, a skid of six beats and the egress
+  output register, with the rule for the grant given below;
 - statuses absorbed, retry, error and init, returned in any order;
 - the window disable with its drain, the slice sweep and the wait for egress,
   at any time, with lines of the window in flight;
-- a core reset at any time, which clears the engine, disables the windows and
-  sends init to every source, after which the sources start their reduction
-  again;
+- a core reset at any time, which clears the engine and its egress path,
+  disables the windows and sends init to every source, after which the
+  sources start their reduction again;
 - senders that keep rules 1 to 4 of Interface of mre_top (Sender rules), or
   break one of them when a constant says so.
 
+The merge grants a line only when the skid has room for its four beats
+besides every beat that is already in the skid or granted and not yet in it.
+It may grant the next line while the current one arrives, and it may hold a
+grant back for any time, which stands for the other slices of the half. Each
+beat moves from the slice to the merge register, into the skid and on to the
+egress register in steps of its own, in any order against the rest of the
+engine. The egress register sends its beat in any step, so ``egN_ready`` can
+be low for any time and rise again at any time. The merge register passes a
+beat on in every cycle whether the skid has room or not, so the model lets
+the slice send only into an empty merge register and checks the room when the
+skid takes the beat.
+
+The input queues and their credits are modelled on whole lines. The top sends
+a line only while the slice queue has room, which is the queue credit that the
+top keeps for each queue, and the credit comes back in the step in which the
+slice takes the line. Without link registers, a line reaches the queue
+registers straight from the broadcast bus. That changes the cycle in which it
+arrives and the credit's round trip, but not what the model sees, so the
+credit and queue part of the model did not change.
+
 A message that the receiver does not expect stops the run: a status for a txid
 that is not outstanding, a second status for one txid, a status beside init,
-and a line dropped for want of a credit. The model checks these properties:
+a line dropped for want of a credit, a request beyond the two lines of the
+output queue, a grant for which the slice holds no requested line, and a beat
+that reaches a full skid. The model checks these properties:
 
 - at most one entry per line;
 - every contribution is added once, into a line of its own round;
 - the rounds of a line are reduced, and leave egress, in order;
+- the lines of the slice leave egress in the order of its output queue, and
+  the beats of a line leave in order with no beat of another line between
+  them;
 - when the senders have finished and no disable cut the job, every
   contribution was absorbed and every round of every line left egress once;
-- a swept window holds no entry, and BUSY never falls while a reduced line of
-  the window waits for egress;
+- a swept window holds no entry, and BUSY never falls while a line of the
+  window is in the output queue (granted or not), the merge register, the
+  skid or the egress register;
 - from every state, a state in which every line has its status can be reached,
   and so can the end of the reduction (Rumur's liveness, which also covers
-  deadlock and livelock on retries).
+  deadlock and livelock on retries and a merge that can never grant).
 
 Rule 1 constrains only the first send of each line. A retried line can go
 again at any later time, before or after lines that follow it. We run both
 senders: the free one, and one that sends every retried line again before any
 new line.
+
+Because the merge counts every granted beat, the skid's size does not decide
+whether a beat can be lost. ``messages_skid`` passes with a skid of four beats,
+one line, and a skid of three beats fails the liveness check, since no line can
+ever be granted. The six beats of the plan cover the grant and ``egN_ready``
+round trip, so that a port can send a beat in every cycle. That is a matter of
+timing, which the model does not check.
 
 Pipeline model
 --------------
@@ -97,17 +136,20 @@ The passing runs, from ``build/model/``:
 ======================== ========================================= =========== ==========
 Run                      Configuration                             States      Time
 ======================== ========================================= =========== ==========
-messages                 2 lines of window 0 and 1 line of window  205,352     9 s
-                         1, one round, abort, disable, core reset
-messages_resend          as messages, retried lines go first       173,149     7 s
-messages_rounds          2 lines, 2 rounds, window 0 only, abort   372,943     20 s
-messages_rounds_resend   as messages_rounds, retried lines first   362,785     20 s
-messages_rounds_credit   as messages_rounds, one credit            27,984      1 s
-pipeline                 4 lines, 2 ways, 1 set                    3,689,537   66 s
+messages                 2 lines of window 0 and 1 line of window  1,267,148   81 s
+                         1, one round, abort, disable, core reset,
+                         skid of 6 beats
+messages_resend          as messages, retried lines go first       1,037,347   65 s
+messages_skid            as messages, skid of 4 beats              1,165,284   65 s
+messages_rounds          2 lines, 2 rounds, window 0 only, abort,  2,277,297   121 s
+                         egress in halves
+messages_rounds_resend   as messages_rounds, retried lines first   2,205,621   115 s
+messages_rounds_credit   as messages_rounds, one credit            170,796     7 s
+pipeline                 4 lines, 2 ways, 1 set                    3,689,537   57 s
 ======================== ========================================= =========== ==========
 
-From a clean ``build/model/`` the target takes about 3 minutes, 2 of them in
-the checks and the rest in the C compiler.
+From a clean ``build/model/`` the target takes about 10 minutes, 8.5 of them
+in the checks and the rest in the C compiler.
 
 What the cuts leave out:
 
@@ -116,13 +158,28 @@ What the cuts leave out:
   liveness check did not end in 10 minutes. Two rounds with the disable alone
   took 263 s. So rounds above one are not checked together with the disable,
   the core reset or a second window.
+- The rounds runs move a line on the egress path as two halves, with a skid
+  of three halves. With four beats ``messages_rounds`` had 6.0 million
+  states and took 349 s.
 - The message model has one disable per run, so a second window disabled
   while the first one sweeps is not checked.
 - The pipeline model has one set, so a bypass entry of another set is not
   checked. With five lines it ran past 5 minutes, so it stops at four, which
   is enough for allocate, complete, allocate again and hit on one way.
-- Neither model has the arithmetic, the BF16 rounding, the top's link
-  arbitration or the egress merge of several slices.
+- The message model has one slice, so the merge never chooses between
+  slices and a half's bus never carries two slices' beats. The other slices
+  appear only as grants held back.
+- The message model has no cycles. It does not check that the grant is back
+  by cycle 12, that the beats of a line follow each other on consecutive
+  cycles, that two granted lines never overlap on the bus, or that six beats
+  keep a port busy in every cycle.
+- Leaving the skid out of the BUSY condition went unnoticed in a trial run.
+  The egress register loads as soon as it is empty, and rule 3 keeps the
+  windows apart on the egress path, so a beat of the window in the skid
+  always stands behind one in the egress register. Leaving out the merge
+  register or the egress register stopped the run on the BUSY check.
+- Neither model has the arithmetic, the BF16 rounding or the top's link
+  arbitration.
 
 Findings
 --------
@@ -198,8 +255,11 @@ stated as a rule:
 10. The top sends ``sw_req`` for one window at a time. A window disabled while
     another sweeps waits for that sweep's ``sw_done``.
 11. A line counts as held by the slice's output queue until its last beat has
-    been taken by the egress merge, so that no line of a disabled window is
-    between the two when BUSY falls.
+    gone to the merge register. BUSY waits for the output queue, the merge
+    register, the skid and the egress register.
+12. The egress merge grants a line only when its skid has room for the line's
+    four beats besides every beat already in the skid or granted and not yet
+    in it.
 
 Counterexamples as testbench cases
 ----------------------------------
@@ -240,6 +300,24 @@ Output queue out of order (``messages_outq``, any-order output queue, error
   complete, so both reduced lines of L wait in the output queue.
 - Expected: when ``egN_ready`` rises, L leaves with the round 0 sum and then
   with the round 1 sum.
+
+The run has one line of two rounds. With two lines, the any-order queue
+first breaks the model's queue order check, which is stricter than the
+interface, before two rounds of one line can meet in the queue.
+
+Skid counted without the beats in flight (``messages_flight``, the grant
+counts only the skid, error "beat lost in a full skid"):
+
+- Inputs: hold ``egN_ready`` low. A and B send L and then M, two lines of one
+  slice, so that both complete a few cycles apart. Then raise ``egN_ready``. A
+  second case takes L and M in two slices of the same half.
+- Observed with the count off: the merge grants both lines while the skid is
+  empty. Beat 0 of L goes to the egress register, and the other seven beats
+  reach a skid of six, so one is lost.
+- Expected: the merge grants M only when the skid has room for it next to L's
+  beats. When ``egN_ready`` rises, L and then M leave whole, each as beats 0
+  to 3 in order.
+
 
 Idle cycles inside a line (``pipeline_bubbles``, two idle cycles allowed inside
 a line, error "sum reaches the write stage before its line commits"):

@@ -5,6 +5,8 @@ const
   CREDITS: 2;
   QUEUE: 2;                     -- lines per input queue
   OUTQ: 2;                      -- output queue lines
+  BEATS: 4;                     -- beats per line on the egress path
+  SKID: 6;                      -- egress skid, beats
   LINES0: 2;                    -- window 0 lines, all in the one set
   ROUNDS0: 1;
   WINDOW1: 1;                   -- window 1 takes part
@@ -19,6 +21,7 @@ const
   RULE2: 1;                     -- round r+1 only after round r came back absorbed
   RULE3: 1;                     -- windows with shared members one after the other
   OUTQ_FIFO: 1;                 -- output queue leaves in decision order
+  COUNT_FLIGHT: 1;              -- grant counts the beats not yet in the skid
   RESEND_FIRST: 0;              -- a retried line goes again before any new line
 
   ITEMS0: LINES0 * ROUNDS0;
@@ -39,6 +42,11 @@ type
   qcount_t: 0..QUEUE;
   oslot_t: 0..OUTQ-1;
   ocount_t: 0..OUTQ;
+  beat_t: 0..BEATS-1;
+  kslot_t: 0..SKID-1;
+  kcount_t: 0..SKID;
+  flight_t: 0..OUTQ * BEATS + 1;
+  order_t: 0..ITEMS;
 
   progress_t: enum { TODO, SENT, AGAIN, DONE, DROPPED };
   status_t: enum { NONE, ABSORBED, RETRY, REFUSED };
@@ -68,6 +76,12 @@ type
     round: round_t;
   end;
 
+  beat_message_t: record
+    line: line_t;
+    round: round_t;
+    beat: beat_t;
+  end;
+
   transaction_t: record
     valid: boolean;
     item: item_t;
@@ -93,13 +107,26 @@ var
   way: array[way_t] of entry_t;
   outq_count: ocount_t;
   outq: array[oslot_t] of reduced_t;
+  granted: ocount_t;
+  sent: beat_t;                 -- beats of the head line sent
+
+-- EGRESS MERGE
+  requests: ocount_t;
+  flight: flight_t;             -- granted beats not yet in the skid
+  merge_valid: boolean;
+  merge: beat_message_t;
+  skid_count: kcount_t;
+  skid: array[kslot_t] of beat_message_t;
   egress_valid: boolean;
-  egress: reduced_t;
+  egress: beat_message_t;
 
 -- GHOST
   added: array[source_t] of array[item_t] of boolean;
   reduced: array[line_t] of rounds_t;
   egressed: array[line_t] of rounds_t;
+  place: array[line_t] of array[round_t] of order_t;   -- decision order
+  out_beat: beat_t;             -- next beat on egress
+  out_line: reduced_t;
   aborts_left: 0..ABORTS;
   disables_left: 0..DISABLES;
   resets_left: 0..RESETS;
@@ -136,6 +163,48 @@ begin
   if l < LINES0 then return r * LINES0 + l; else return ITEMS0 + r * LINES1 + l - LINES0; endif;
 end;
 
+function outq_holds(w: window_t): boolean;
+begin
+  for o: oslot_t do
+    if o < outq_count then
+      if line_window(outq[o].line) = w then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+function egress_holds(w: window_t): boolean;
+begin
+  if merge_valid then
+    if line_window(merge.line) = w then return true; endif;
+  endif;
+  for k: kslot_t do
+    if k < skid_count then
+      if line_window(skid[k].line) = w then return true; endif;
+    endif;
+  end;
+  if egress_valid then
+    if line_window(egress.line) = w then return true; endif;
+  endif;
+  return false;
+end;
+
+function lines_out(): order_t;
+var n: order_t;
+begin
+  n := 0;
+  for l: line_t do n := n + egressed[l]; end;
+  return n;
+end;
+
+function lines_reduced(): order_t;
+var n: order_t;
+begin
+  n := 0;
+  for l: line_t do n := n + reduced[l]; end;
+  return n;
+end;
+
 -- Every source runs window 0 and then window 1. With rule 3 off, source 1
 -- runs them the other way round.
 function program(s: source_t; k: position_t): item_t;
@@ -155,15 +224,7 @@ begin
       if item_window(i) = w & progress[s][i] != DONE & progress[s][i] != DROPPED then return false; endif;
     end;
   end;
-  for o: oslot_t do
-    if o < outq_count then
-      if line_window(outq[o].line) = w then return false; endif;
-    endif;
-  end;
-  if egress_valid then
-    if line_window(egress.line) = w then return false; endif;
-  endif;
-  return true;
+  return !outq_holds(w) & !egress_holds(w);
 end;
 
 function may_send(s: source_t; k: position_t): boolean;
@@ -263,10 +324,13 @@ begin
       if hit then assert way[h].round = r "contributions of two rounds in one line"; endif;
       add(m.source, m.item);
       assert reduced[l] = r "rounds of a line reduced out of order";
+      place[l][r] := lines_reduced();
       reduced[l] := reduced[l] + 1;
       outq[outq_count].line := l;
       outq[outq_count].round := r;
       outq_count := outq_count + 1;
+      assert requests < OUTQ "more requests than output queue lines";
+      requests := requests + 1;
       if hit then free_entry(h); endif;
       give_status(m.source, m.txid, ABSORBED);
     else
@@ -315,16 +379,6 @@ begin
   return false;
 end;
 
-function outq_holds(w: window_t): boolean;
-begin
-  for o: oslot_t do
-    if o < outq_count then
-      if line_window(outq[o].line) = w then return true; endif;
-    endif;
-  end;
-  return false;
-end;
-
 -- START
 procedure restart_source(s: source_t);
 begin
@@ -349,6 +403,14 @@ begin
   for k: way_t do free_entry(k); end;
   outq_count := 0;
   undefine outq;
+  granted := 0;
+  sent := 0;
+  requests := 0;
+  flight := 0;
+  merge_valid := false;
+  undefine merge;
+  skid_count := 0;
+  undefine skid;
   egress_valid := false;
   undefine egress;
   turn := 0;
@@ -356,6 +418,9 @@ begin
     reduced[l] := 0;
     egressed[l] := 0;
   end;
+  undefine place;
+  out_beat := 0;
+  undefine out_line;
 end;
 
 startstate
@@ -471,30 +536,112 @@ ruleset q: source_t do
   end;
 end;
 
--- OUTPUT QUEUE AND EGRESS
+-- REQUEST AND GRANT
+-- The merge may hold a grant back for any time, which stands for the
+-- other slices of its half taking their turns.
+rule "grant"
+  requests > 0 & skid_count + COUNT_FLIGHT * flight + BEATS <= SKID
+==>
+begin
+  assert granted < outq_count "grant without a request";
+  requests := requests - 1;
+  flight := flight + BEATS;
+  granted := granted + 1;
+end;
+
+-- LINE OUTPUT
+-- The merge register passes its beat to the skid in the next cycle, full
+-- or not, so the slice never waits for it. The model lets the slice send
+-- only into an empty merge register, which stands for that timing.
 ruleset o: oslot_t do
-  rule "merge"
-    o < outq_count & !egress_valid & (OUTQ_FIFO = 0 | o = 0)
+  rule "line out"
+    granted > 0 & !merge_valid & o < outq_count & (o = 0 | (OUTQ_FIFO = 0 & sent = 0))
   ==>
+  var r: reduced_t;
   begin
-    egress_valid := true;
-    egress := outq[o];
-    for k: oslot_t do
-      if k >= o & k + 1 < outq_count then outq[k] := outq[k + 1]; endif;
-    end;
-    outq_count := outq_count - 1;
-    undefine outq[outq_count];
+    if o != 0 then
+      r := outq[0];
+      outq[0] := outq[o];
+      outq[o] := r;
+    endif;
+
+    merge_valid := true;
+    merge.line := outq[0].line;
+    merge.round := outq[0].round;
+    merge.beat := sent;
+
+    if sent = BEATS - 1 then
+      for k: oslot_t do
+        if k + 1 < outq_count then outq[k] := outq[k + 1]; endif;
+      end;
+      outq_count := outq_count - 1;
+      undefine outq[outq_count];
+      granted := granted - 1;
+      sent := 0;
+    else
+      sent := sent + 1;
+    endif;
   end;
 end;
 
+-- SKID AND EGRESS
+-- The egress register loads as soon as it is empty. A later load would
+-- only keep a beat longer in the skid, where the grant counts it anyway.
+procedure load_egress();
+begin
+  if !egress_valid & skid_count > 0 then
+    egress_valid := true;
+    egress := skid[0];
+    for k: kslot_t do
+      if k + 1 < skid_count then skid[k] := skid[k + 1]; endif;
+    end;
+    skid_count := skid_count - 1;
+    undefine skid[skid_count];
+  endif;
+end;
+
+rule "skid"
+  merge_valid
+==>
+begin
+  assert skid_count < SKID "beat lost in a full skid";
+  skid[skid_count] := merge;
+  skid_count := skid_count + 1;
+  flight := flight - 1;
+  merge_valid := false;
+  undefine merge;
+  load_egress();
+end;
+
+-- The beat leaves in any step, so egN_ready may stay low for any time.
 rule "egress"
   egress_valid
 ==>
+var l: line_t; r: round_t;
 begin
-  assert egressed[egress.line] = egress.round "rounds of a line leave egress out of order";
-  egressed[egress.line] := egressed[egress.line] + 1;
+  l := egress.line;
+  r := egress.round;
+  assert egress.beat = out_beat "beats of a line leave egress out of order";
+  if egress.beat > 0 then
+    assert out_line.line = l & out_line.round = r "beat of another line inside a line on egress";
+  endif;
+
+  if egress.beat = BEATS - 1 then
+    assert egressed[l] = r "rounds of a line leave egress out of order";
+    assert place[l][r] = lines_out() "lines of the slice leave egress out of queue order";
+    egressed[l] := egressed[l] + 1;
+    undefine place[l][r];
+    out_beat := 0;
+    undefine out_line;
+  else
+    out_beat := egress.beat + 1;
+    out_line.line := l;
+    out_line.round := r;
+  endif;
+
   egress_valid := false;
   undefine egress;
+  load_egress();
 end;
 
 -- WINDOW DISABLE AND SWEEP
@@ -528,7 +675,7 @@ ruleset w: window_t do
   end;
 
   rule "busy falls"
-    control[w] = EGRESS & !(egress_valid & line_window(egress.line) = w)
+    control[w] = EGRESS & !egress_holds(w)
   ==>
   begin
     assert !entries_of(w) "sweep left an entry of the window";
@@ -572,7 +719,7 @@ end;
 
 function finished(): boolean;
 begin
-  return quiet() & outq_count = 0 & !egress_valid
+  return quiet() & outq_count = 0 & !merge_valid & skid_count = 0 & !egress_valid
     & forall s: source_t do
         forall i: item_t do progress[s][i] = DONE | progress[s][i] = DROPPED end
       end;
