@@ -47,8 +47,8 @@ set core_edge [at_mean_arrival clk_core]
 
 # PORT GROUPS
 set link_inputs [get_ports {lk?_valid lk?_data[*] lk?_source[*] lk?_beat[*] lk?_set[*] lk?_tag[*] lk?_window[*] lk?_mask[*] lk?_port[*] lk?_txid[*] lk?_abort}]
-set spine_inputs [get_ports {rst_core_n so_credit st_credit sw_req sw_window[*]}]
-set spine_outputs [get_ports {lk?_credit st_valid st_port[*] st_source[*] st_txid[*] st_retry st_window[*] sw_done sw_count[*]}]
+set spine_inputs [get_ports {rst_core_n so_grant st_credit sw_req sw_window[*]}]
+set spine_outputs [get_ports {lk?_credit so_req st_valid st_port[*] st_source[*] st_txid[*] st_retry st_window[*] sw_done sw_count[*]}]
 set line_outputs [get_ports {so_valid so_data[*] so_beat[*] so_set[*] so_tag[*] so_window[*]}]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
@@ -60,7 +60,9 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core_edge -max 2000.0 [concat $spine_outputs $line_outputs $scan_outputs]
   set_output_delay {*}$core_edge -min 0.0 [concat $spine_outputs $line_outputs $scan_outputs]
 } else {
-  set_input_delay {*}$core_edge -max 200.0 $link_inputs
+  # The links come from the launch registers over the broadcast buses and
+  # the selects in the top's channel rows, with no register on the way.
+  set_input_delay {*}$core_edge -max 750.0 $link_inputs
   set_input_delay {*}$core_edge -min 0.0 $link_inputs
   set_input_delay {*}$core_edge -max 450.0 [concat $spine_inputs $scan_inputs]
   set_input_delay {*}$core_edge -min 0.0 [concat $spine_inputs $scan_inputs]

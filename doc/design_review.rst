@@ -9,8 +9,9 @@ R1 to R15 come from the first reading, rows S1 to S5 from a second reading of
 the plan, row L1 from the layout, which changed the plan, rows C1 to C6
 from a reading of the changed plan, rows L2 to L5 from the closure of
 A0's layout, rows B1 and B2 from the first build of B0, rows R16 to R21
-from the reading of the plan to rework the top for release 1.1, and rows
-L6 and L7 from that rework.
+from the reading of the plan to rework the top for release 1.1, rows
+L6 and L7 from that rework, rows R22 to R26 from the reading of the plan
+for release 2.0, and rows W1 to W3 from the release 2.0 rework.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +369,103 @@ L6 and L7 from that rework.
      - The check reads insertion and skew, against the same limits, at both
        corners in both modes.
      - own check clock-tree, four sessions
+   * - R22
+     - The egress skid holds one line. With two-member windows the next
+       grant goes out while beats 1 to 3 of the line before are still in
+       the slice, the merge register and the egress register, and if
+       ``egN_ready`` falls then, seven beats need room where six fit.
+       Waiting for a whole free line instead costs one or two cycles a
+       line, about 43.5 GB/s.
+     - high
+     - The merge grants a line only into a free skid slot of two (eight
+       beats), and a slot stays taken from the grant until the line's beat
+       3 is in the egress output register, so the grant counts every beat
+       in flight. The next grant goes out four cycles after the one before.
+     - bench ``rates`` (two-member windows 54.32 GB/s against 53.27);
+       message model ``messages``, ``messages_skid`` and the counterexample
+       ``messages_flight``; assertions in the merge (beat order, beat into a
+       granted slot, no beat onto a full place)
+   * - R23
+     - The broadcast buses run on M6 over the slices with their repeaters in
+       the spine. Each branch to a slice pin crosses the slice's south edge
+       on M7, about 700 for four buses and 165 line outputs, and a repeater
+       a wire every second slice adds about 720, about 140% of the 1,130
+       free M7 tracks over a slice.
+     - high
+     - Repeaters stand in the channel rows at each bit's own height, locked,
+       and the long nets are kept from the repairs. The link selects stay in
+       the top, and a slice's two links alternate bit by bit along its edge
+       so that a bus bit comes down once. The trial on release 1.1's netlist
+       still counted 916 to 1,164 crossings a slice against about 1,110,
+       because the launch trunks rise over the middle slices. Open until the
+       release 2.0 top routes.
+     - trials wires-1 to wires-5 (runs/wires.rst); the count from the plan
+       (runs/rework.rst); the global route of release 2.0's top, not yet run
+   * - R24
+     - The outline goals are derived again after the slice widens by 1 um
+       at 50%: the row grows to 877.7 um, and the top at 3.8:1 is
+       202,700 um2, above the locked 199,100. That relaxes a locked goal.
+     - medium
+     - Every locked goal stays. The slice's outline is fixed at release
+       1.1's 99.684 x 197.640 um in the settings, and its new logic is paid
+       for inside it. The first synthesis of the new slice has 19,400 cells
+       against 19,751, 49.9% at the floorplan.
+     - slice floorplan log; own check utilization on the new slice layout,
+       not yet run
+   * - R25
+     - One-line ingress buffers are judged by 54.0 GB/s alone, though the
+       rates run also has a floor for lockstep (46.89 GB/s), which the
+       buffers' lookahead sets.
+     - medium
+     - One-line buffers only if every run of the testbench passes. A trial
+       with one slot a port failed the ``slice`` run on its watchdog: with
+       four and then three ports on one slice, the port that asks through
+       the fresh-line path wins every time, and two ports never get a
+       link. The two fixes tried cut lockstep to 39.5 GB/s. The buffers keep
+       two lines.
+     - bench, all twelve runs, on the trial RTL (runs/rework.rst)
+   * - R26
+     - The budget's 8,000 top flops leave out the ingress buffers' and the
+       skids' share.
+     - low
+     - The plan gives 10,000 to 12,000 flops and 30,000 to 37,000 cells. The
+       first synthesis gave 12,960 flops and 46,659 cells, and the cause of
+       the difference was found in the netlist (the links' selects and the
+       ingress units' logic). doc/plan.rst (Size) now gives these counts.
+     - first synthesis of release 2.0 (runs/rework.rst)
+   * - W1
+     - ``core_ready`` rises at the end of the slices' clear, and the APB side
+       sees it 20 to 30 ns later through its synchronizer, so an access that
+       starts as the init statuses begin can still be refused with PSLVERR,
+       where the interface says that it waits and is served. Release 1.1's
+       RTL fails ``reset_core`` this way on seeds 7, 12, 15, 20, 30 and 31;
+       release 2.0's request and grant moved the init statuses so that the
+       testbench's own seed 3 failed.
+     - medium
+     - ``core_ready`` rises from a fixed count 17 cycles after the register
+       block leaves reset, 21 cycles before the first init reaches the
+       credit pins, since the slices' clear takes a fixed time. An access
+       that starts before the init statuses still waits for the end of the
+       clear.
+     - bench ``reset_core`` (seed 3) and ``reset_min``; ``reset_core`` seeds
+       3 to 60 and ``reset_min`` seeds 10 to 25 run once on the new RTL
+       with no APB error
+   * - W2
+     - A one-member window's line can leave egress before its completing
+       status reaches the credit port, when a burst of statuses waits in
+       the tracker. The testbench then reports a line that no member
+       completed. Release 1.1 fails so on ``reset_core`` seeds 17, 35 and 36
+       and ``reset_min`` seed 17, and release 2.0 on ``reset_core`` seed 30.
+       None of the twelve runs of the testbench meets it.
+     - low
+     - None yet. Open.
+     - \-
+   * - W3
+     - A port that asks for a slice through the ingress unit's fresh-line
+       path asks one cycle ahead of the others, so it can take a slice's
+       links every time and starve the other ports of that slice. The
+       one-line trial showed it (row R25); with two-line buffers no run of
+       the testbench meets it.
+     - low
+     - None yet. Open.
+     - \-

@@ -75,17 +75,21 @@ R0 and MY macros left 934 pins that the router could not reach.
 Slice pins
 ----------
 
-All 601 signal pins are on the south edge, on M3 and M5, at least two tracks
-apart. Each group faces its partner in the spine.
+All 602 signal pins are on the south edge, on M3 and M5, at least two tracks
+apart. Each group faces its partner in the spine. In release 2.0 the pins of
+the two links alternate bit by bit (``lk0_data[0]``, ``lk1_data[0]``,
+``lk0_data[1]`` and so on), the first half of the bits west of the clock
+and the rest east of it, so that both selects of a bit sit together and a
+bus bit comes down to the slice once (runs/wires.rst, wires-2).
 
 ================================ ====================== ==========================
 Group                            Edge share (west = 0)  Partner at the top
 ================================ ====================== ==========================
-lk0_*                            0.03 to 0.33           link register 0 (placed by wire length)
-so_*                             0.35 to 0.48           egress merge
+lk0_*, lk1_*, first half         0.03 to 0.33           link selects under the slice
+so_*                             0.35 to 0.48           OR stage of the half's line bus
 clk_core                         0.50                   clock trunk
 rst_core_n, st_*, sw_*, scan     0.52 to 0.65           tracker, register block, reset pipeline
-lk1_*                            0.67 to 0.97           link register 1 (placed by wire length)
+lk0_*, lk1_*, second half        0.67 to 0.97           link selects under the slice
 ================================ ====================== ==========================
 
 A0 writes the pin places to ``pins.tcl`` and B0 places its pins from that
@@ -401,21 +405,23 @@ swap changes no logic, and the chains invert at every flop.
 Port budgets of the slice
 -------------------------
 
-The slice's port delays follow the top's pipeline. The top's link register
-(cycle 3) was planned under the slice and launches with the slice's own
-flops. The placer puts it nearer the middle of the spine, up to 360 um from
-the pins of slices 0 and 7 (row L6 of the design review), and the top's
-sign-off times those wires against the slice views' input arcs. The
-status, line output and sweep signals run to registers in the middle of the
-spine, up to about 400 um away. At SS a kit flop gives about 100 ps from clock
-to output into a few fF, and 400 um of buffered wire takes about 220 ps.
+The slice's port delays follow the top's pipeline. In release 2.0 the links
+come from the launch registers in the middle of the spine (cycle 3) over the
+broadcast buses on M6 and the link selects, with no register between, up to
+about 450 um to slices 0 and 7. The status, line output and sweep signals
+run to registers in the middle of the spine, up to about 400 um away. At SS
+a kit flop gives about 100 ps from clock to output into a few fF, and 400 um
+of buffered wire takes about 220 ps. The trial of the buses on release 1.1's
+netlist took about 150 ps a repeater stage with the selects' loads on the
+way (runs/wires.rst), so the links get most of the cycle.
 
 =========================== ======= ======== ==================================================
 Ports                       Dir     Max      Derivation
 =========================== ======= ======== ==================================================
-lk0_*, lk1_* (not credit)   in      200 ps   100 ps clock to output, up to 50 um of wire and one
-                                             buffer (35 ps), 5% OCV, about 50 ps for placement
-rst_core_n, so_credit,      in      450 ps   100 ps clock to output, 220 ps for 400 um, 5% OCV,
+lk0_*, lk1_* (not credit)   in      750 ps   100 ps clock to output, four repeated stages over
+                                             up to 450 um of M6 (about 500 ps), the select, 5%
+                                             OCV; the slice keeps 391 ps to its queue registers
+rst_core_n, so_grant,       in      450 ps   100 ps clock to output, 220 ps for 400 um, 5% OCV,
 st_credit, sw_*, scan                        about 100 ps for detours in the spine
 lk*_credit, st_*, sw_done,  out     650 ps   400 um (220 ps), 25 ps setup and OCV at the far
 sw_count, so_*                               register, with twice that kept for the spine; the
@@ -427,4 +433,5 @@ every port, shift mode      in, out 2,000 ps the top's shift budget
 Every minimum delay is 0, the worst case for hold at both levels. The
 delays count from the mean clock arrival at the slice's registers, and the
 driver (BUFx4) and load (5 fF) are those of the top's limits. The slice
-keeps 1,176 - 35 - 200 = 941 ps from a link pin to its first register.
+keeps 1,176 - 35 - 750 = 391 ps from a link pin to its input queue
+registers, which take the link at the pins.

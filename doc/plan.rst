@@ -27,15 +27,21 @@ Top:
   link, and lets the second line go first when the first one's slice is busy.
 - Crossbar. A central arbiter beside the ingress units grants the 16 slice
   links from the queue credits that each slice returns. Four broadcast buses
-  run along the spine, and under each slice two 4:1 link muxes are driven by
-  registered selects from the arbiter. A port holds its grant for the four
-  beats of a line.
+  run from the launch registers on M6 over the slices, and under each slice
+  two 4:1 link selects, driven by registered selects from the arbiter, feed
+  the slice's input queues with no register between. A port holds its grant
+  for the four beats of a line.
 - Credit and ordering tracker. It counts eight line credits per source,
   collects the statuses of the slices and the ingress units onto the four
   credit ports, sends init after a core reset, counts lines in flight per
   window for the window drain, and holds the error counters.
 - Egress merges. Egress 0 takes slices 0 to 3 and egress 1 takes slices 4 to
-  7, a whole line at a time. Each rebuilds the line address from window, tag,
+  7, a whole line at a time, by request and grant. Each slice requests once
+  for each line of its output queue, the merge grants one line at a time
+  round robin, and the top ORs the four slices' line outputs of a half onto
+  one bus, since only the granted slice drives its outputs. A merge register
+  takes the bus into a skid of two lines (eight beats) in front of the egress
+  output register. Each merge rebuilds the line address from window, tag,
   set and slice with its own copy of the window bases.
 - Register block in clk_core, with eight windows and the counters. The APB
   slave in clk_apb reaches it through a four-phase request and acknowledge
@@ -80,7 +86,7 @@ specified in doc/interface.rst. The points below are the implementation's.
 - Disabling a window stops its match at once. The tracker counts the lines of
   each window that passed the match and have no status yet. Only at zero are
   the slices asked to sweep, and BUSY falls only when no output queue, merge
-  buffer or egress register holds a line of the window.
+  register, skid or egress register holds a line of the window.
 
 Pipeline
 --------
@@ -96,14 +102,14 @@ Cycle Stage                                       Place
       buffer slot
 2     offset, hash to slice, set and tag          top, middle
 3     link arbitration, launch register           top, middle
-4     broadcast bus, link register                top, under the slice
-5     input queue (cut-through when empty)        slice, south
-6     tag SRAM read                               slice
-7     tag compare, decision, sum SRAM read        slice
-8     operand mux, operand register               slice, at the sum SRAM pins
-9-11  FP32 add, three stages                      slice
-12    BF16 rounding, output queue                 slice
-13    merge register                              top
+4     broadcast bus, link select, input queue     top over the slices, slice
+5     tag SRAM read                               slice
+6     tag compare, decision, sum SRAM read        slice
+7     operand mux, operand register               slice, at the sum SRAM pins
+8-10  FP32 add, three stages                      slice
+11    BF16 rounding, output queue, grant register slice, top
+12    grant at the slice, line output register    slice
+13    OR bus, merge register                      top
 14    egress output register                      top, at the pins
 ===== =========================================== ============================
 
@@ -112,8 +118,22 @@ of the last contribution reached the ingress pins, against the limit of 16.
 The architecture planned 14. The window match compares each window's base
 and limit, and the offset and hash of the chosen window take a cycle of their
 own, which kept the top within its size. A line commits when its beat 3 is
-decided, in cycle 10, before its first sum write and before its first beat
-enters the output queue, both in cycle 12.
+decided, in cycle 9, before its first sum write and before its first beat
+enters the output queue, both in cycle 11. The slice pulses ``so_req`` in
+cycle 10, and the merge loads its grant register in cycle 11 from the
+request count. Release 2.0 took the link register out of cycle 4 and spends
+that cycle on the request and grant, so the grant is back while the line is
+still in the adders.
+
+The merge grants a line only into a free skid slot, and a slot stays taken
+from the grant until the line's beat 3 is in the egress output register, so
+no beat can find the skid full whatever ``egN_ready`` does. Three registers
+lie between the grant decision and the merge register, so the next grant
+goes out four cycles after the one before while beats 1 to 3 of that line
+are still on their way. With ``egN_ready`` falling then, seven beats need
+room; two whole lines give eight and keep each line's header in one place.
+A beat that finds the egress register free goes there straight from the
+merge register, so a line meets no wait in the skid.
 
 Same-sector hazard. A line takes at least four pipeline slots, so beat k of
 the next line reaches the operand mux at least four cycles after beat k of the
@@ -255,6 +275,29 @@ which the slice meets by far and the top meets within the 1.5 times that the
 size check allows. We build eight lanes, the planned figure, because four
 lanes cannot reach the throughput goal.
 
+Release 2.0 removes the merges' line buffers and the link registers, adds
+the skids and keeps the two-line ingress buffers, because one-line buffers
+failed the testbench's ``slice`` run (runs/rework.rst). The sign-off's size
+check counts the first synthesis of the new RTL as follows:
+
+================ ============= ============ ============= ============
+Level            Release 1.1   Release 2.0  Release 1.1   Release 2.0
+                 cells         cells        flops         flops
+================ ============= ============ ============= ============
+mre_slice        19,751        19,400       6,183         6,185
+mre_top          55,207        46,659       17,849        12,960
+================ ============= ============ ============= ============
+
+The plan for release 2.0 gave the top 10,000 to 12,000 flops and 30,000 to
+37,000 cells at three cells a flop. The flops are 12,960 because the
+ingress buffers keep two lines and the skids hold eight beats, not six. The
+cells miss by more, because the top has 2.6 logic cells a flop rather than
+two. The 16 links' 4:1 selects hold no flop and take about 6,400 cells, and
+the ingress units' window match, hash and buffer read take about 13,700
+logic cells for 6,512 flops (runs/rework.rst). The planned size of the top
+is therefore 46,700 cells, about 8,500 um2 with the scan flops, a third of
+the rows of a 107-row spine before repair.
+
 RTL freeze
 ----------
 
@@ -264,7 +307,12 @@ cells (runs/top_signoff_2.rst). From here an RTL change needs a reason from
 a report, a review or a failing test, and each is recorded in runs/.
 The rework of the top for release 1.1 changed no RTL: its attempts at the
 locked outline were floorplan, placement and synthesis trials, and none
-routed (runs/top_outline.rst), so the freeze stays at ``cb6dce9``.
+routed (runs/top_outline.rst), so the freeze stayed at ``cb6dce9``.
+
+Release 2.0 changes the RTL of both levels to bring the top inside its
+locked outline (doc/design_review.rst, rows R22 to R26). The
+freeze is lifted for it and moves to the commit that release 2.0's layout
+closes on.
 
 Outline of revision A0
 ----------------------

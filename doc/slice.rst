@@ -35,7 +35,8 @@ so_beat          out   2     beat number
 so_set           out   5     set of the line
 so_tag           out   26    tag of the line
 so_window        out   3     window of the line
-so_credit        in    1     one line of space returned by the egress merge
+so_req           out   1     one request for each line reserved in the output queue
+so_grant         in    1     one line granted the half's line bus
 st_valid         out   1     one status
 st_port          out   2     ingress port of the line
 st_source        out   4     source of the line
@@ -68,17 +69,28 @@ dropped, nothing is changed, and the line is issued again once all four beats
 are queued. The slot in which the missing beat is found issues nothing. Only
 lines with gaps pay for this.
 
-Each link feeds an input queue of two lines. After reset the top holds two
-credits for each link, spends one when it sends beat 0 of a line, and gets it
-back with each ``lkL_credit`` pulse. The slice takes whole lines alternately
-from its two queues.
+Each link feeds an input queue of two lines, whose registers take the link
+at the slice's pins. The link comes from the top's broadcast buses through
+two 4:1 selects, without a register, so most of the cycle belongs to the
+top (a 750 ps input budget). After reset the top holds two credits for each
+link, spends one when it sends beat 0 of a line, and gets it back with each
+``lkL_credit`` pulse. The slice takes whole lines alternately from its two
+queues.
 
 Line output
 -----------
 
-The slice sends a reduced line as four beats on consecutive cycles, only when
-it holds a credit. It holds one credit after reset and gets one back with each
-``so_credit`` pulse. A line of the output queue is reserved at the decision.
+A line of the output queue is reserved at the decision, and the slice pulses
+``so_req`` once for it in the next cycle. The egress merge of the slice's
+half answers each request with one ``so_grant`` pulse, no earlier than the
+third cycle after the request, when beat 0 of the line is written. The slice
+counts the grants that it has not used (at most two) and sends its lines in
+queue order, each as four beats on consecutive cycles, from the cycle in
+which the grant arrives or the one after the line before it.
+
+The top ORs the line outputs of the four slices of a half onto one bus, so
+every ``so_`` output except ``so_req`` is 0 in each cycle in which the slice
+sends no beat, from reset on. Only the granted slice sends.
 
 Status
 ------

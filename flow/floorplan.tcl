@@ -53,19 +53,17 @@ puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, 
 if {$level eq "mre_slice"} {
 
   # SLICE OUTLINE
-  # The height is the larger of a 2:1 core and the macro column, which must
-  # still fit below the north edge once B0's strip is gone.
-  set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_util}]
+  # A0 takes the fixed outline of the settings. The macro column must still
+  # fit below the north edge once B0's strip is gone.
   if {$rev eq "a0"} {
-    set rows [rows_of [expr {sqrt(2.0 * $core_area)}]]
-    while 1 {
-      set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-      set strip_rows [expr {int(round($strip_share * $die_height / $row_height))}]
-      set b0_core_top [expr {$core_margin + ($rows - $strip_rows) * $row_height}]
-      if {$b0_core_top >= $macro_ceiling + $macro_halo} break
-      incr rows
+    set sites $slice_sites
+    set rows $slice_rows
+    set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+    set strip_rows [expr {int(round($strip_share * $die_height / $row_height))}]
+    set b0_core_top [expr {$core_margin + ($rows - $strip_rows) * $row_height}]
+    if {$b0_core_top < $macro_ceiling + $macro_halo} {
+      error "floorplan: B0's core top $b0_core_top um is below the macro column"
     }
-    set sites [sites_of [expr {$core_area / ($rows * $row_height)}]]
   } else {
     source $build/../a0/outline.tcl
     set rows [expr {$rows - $strip_rows}]

@@ -75,13 +75,21 @@ if {$rev ne "a0"} {
 } elseif {$level eq "mre_slice"} {
 
   # SOUTH EDGE
-  # Link 0 faces its link register under the west half of the slice and link 1
-  # the east half. The line output and the control group flank the clock.
-  set link_ports {valid data[*] source[*] beat[*] set[*] tag[*] window[*] mask[*] port[*] txid[*] abort credit}
-  pin_group bottom 0.03 0.33 [lmap name $link_ports {string cat lk0_ $name}]
-  pin_group bottom 0.35 0.48 {so_valid so_data[*] so_beat[*] so_set[*] so_tag[*] so_window[*] so_credit}
+  # The two links' pins alternate bit by bit, so that both selects of a bit
+  # sit together under the slice and each bus bit comes down once. The first
+  # half of the bits lies west of the clock and the rest east of it, around
+  # the line output and the control group.
+  set link_pins {}
+  foreach name {valid data[*] source[*] beat[*] set[*] tag[*] window[*] mask[*] port[*] txid[*] abort credit} {
+    foreach pin0 [port_names lk0_$name] pin1 [port_names lk1_$name] {
+      lappend link_pins $pin0 $pin1
+    }
+  }
+  set link_half [expr {[llength $link_pins] / 2}]
+  pin_group bottom 0.03 0.33 [lrange $link_pins 0 [expr {$link_half - 1}]]
+  pin_group bottom 0.35 0.48 {so_valid so_data[*] so_beat[*] so_set[*] so_tag[*] so_window[*] so_req so_grant}
   pin_group bottom 0.52 0.65 {rst_core_n st_* sw_* scan_en test_mode scan_in[*] scan_out[*]}
-  pin_group bottom 0.67 0.97 [lmap name $link_ports {string cat lk1_ $name}]
+  pin_group bottom 0.67 0.97 [lrange $link_pins $link_half end]
   place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
     -exclude left:* -exclude right:* -exclude top:* -write_pin_placement $build/pins.tcl
 

@@ -22,6 +22,11 @@ set macro_halo 2.0
 set row_min_width 14.0                ;# shorter rows beside macros get no tap
 if {$level eq "mre_slice"} {
   set target_util 0.50
+  # The outline stays at release 1.1's (99.684 x 197.640 um), because the
+  # top's width and aspect goals hold the slice's row, so new logic raises
+  # the utilization instead.
+  set slice_sites 1806
+  set slice_rows 724
   set macro_floor 14.0                ;# lowest macro edge, above the south band
   set macro_ceiling 186.0             ;# highest macro edge, inside B0
 } else {

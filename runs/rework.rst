@@ -77,3 +77,94 @@ launch trunks rising from the ingress units, about 1,085 against the 1,110
 free M7 tracks left after the reserve. The top's floorplan must therefore
 let a slice's entries share the rising trunks, or bring the rises up in the
 channels.
+
+The RTL
+-------
+
+Changes 1 and 2 of the plan are in both levels, and change 4 was tried.
+
+- The slice's ``so_credit`` gave way to ``so_req`` (out) and ``so_grant``
+  (in). The output queue pulses ``so_req`` once for each reserved line, in
+  the cycle after the reservation, and counts the grants that it has not
+  used (0 to 2). Every line output register is loaded with 0 in each cycle
+  without a beat, and the bypass from the rounding stage is gone, because
+  the grant comes no earlier than the third cycle after the request, when
+  beat 0 is written. Assertions check both.
+- Each egress merge keeps a request count for each slice (0 to 2) and a
+  round-robin grant register, and grants at least four cycles apart. A
+  merge register takes the half's OR bus into a skid of two line slots
+  (eight beats), and a beat that finds the egress register free goes there
+  straight from the merge register. The slot derivation is in doc/plan.rst
+  (Pipeline). The bases' copies and their write bus stay.
+- The link selects keep their 4:1 multiplexers and lose their registers.
+  The slice's queue now takes a line and returns its credit a cycle sooner,
+  which moved the ports' lookahead and cost 1.5% of the sustained workload
+  (53.62 GB/s, against 54.0). A second credit register in the arbiter puts
+  every grant back in its release 1.1 cycle.
+- ``core_ready`` rises from a fixed count after reset (design review row
+  W1).
+
+Testbench figures, from the sign-off's bench check on the new RTL:
+
+=================== ============= ============== ======= ========= ==========
+RTL                 Runs passed   Ingress GB/s   Latency Lockstep  Two-member
+                                                 cycles  GB/s      GB/s
+=================== ============= ============== ======= ========= ==========
+release 1.1         12 of 12      54.41          15      47.85     54.36
+release 2.0         12 of 12      54.41          15      47.85     54.32
+one-line trial      11 of 12      54.42          15      54.42     54.42
+=================== ============= ============== ======= ========= ==========
+
+The one-line trial failed the ``slice`` run on its watchdog (design review
+row R25), and two fixes of its arbitration passed that run but cut lockstep
+to 39.53 and 39.57 GB/s, under the 46.89 floor. The buffers keep two lines.
+The trial would have had 10,684 flops in the top.
+
+The top's mutation and coverage checks pass: 30 of 30 mutants killed, 20 of
+20 in control logic, with one set aside by the sign-off's rule in old ingress
+logic; every mutant drawn in the new logic was killed. Coverage is 100% of
+lines and 427 of 428 branches. The branch left is the sweep's wait for an
+output queue line in the slice's lookup, which no run of the testbench needs.
+
+First synthesis
+---------------
+
+The sign-off's size check on the first synthesis of the new RTL:
+
+============ ====================== ======================
+Level        Release 1.1            Release 2.0
+============ ====================== ======================
+mre_slice    19,751 cells, 6,183    19,400 cells, 6,185
+             flops                  flops
+mre_top      55,207 cells, 17,849   46,659 cells, 12,960
+             flops                  flops
+============ ====================== ======================
+
+The slice's outline is fixed at release 1.1's, and its floorplan reads 49.9%
+on the scan netlist (50.0% in release 1.1). The top has 7,565 um2 of cells
+and 944 um2 of scan growth, 34% of the rows of a 107-row spine before
+repair.
+
+The plan gave the top 10,000 to 12,000 flops and 30,000 to 37,000 cells, so
+we traced the netlist before any layout. scripts/netlist_units.py gives
+each logic cell to the unit of the first registers or block pins in its
+fan-out:
+
+===================== ====== ============
+Unit                  Flops  Logic cells
+===================== ====== ============
+ingress units         6,512  13,744
+slice pins            0      6,411
+egress merges         3,934  5,257
+register block        1,386  3,889
+tracker               957    2,642
+block outputs         0      1,238
+arbiter, APB slave    228    544
+===================== ====== ============
+
+The cells that feed the slices' pins are almost all the 16 links' 4:1
+selects, which hold no flop, and the ingress units' window match, hash and
+buffer read take 2.1 logic cells a flop, so the top has 2.6 logic cells a
+flop against the plan's two. The flops are 960 over because the buffers
+keep two lines and the skids hold eight beats. doc/plan.rst (Size) gives
+the new planned size.

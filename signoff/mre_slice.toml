@@ -15,12 +15,13 @@ name = "shift"
 sdc = ["constraints/mre_slice.sdc"]
 
 # Port budgets, derived in doc/floorplan.rst from the top's pipeline: the
-# link register sits under the slice, the status, line output and sweep
-# registers in the middle of the spine.
+# links come from the launch registers over the broadcast buses and the
+# selects without a register, the status, line output and sweep registers
+# sit in the middle of the spine.
 [[timing.port]]
 name = ["lk0_*", "lk1_*"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

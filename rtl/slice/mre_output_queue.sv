@@ -19,7 +19,8 @@ module mre_output_queue (
   input  logic [127:0] write_data,
 
   // LINE OUTPUT
-  input  logic         so_credit,
+  output logic         so_req,
+  input  logic         so_grant,
   output logic         so_valid,
   output logic [127:0] so_data,
   output logic [1:0]   so_beat,
@@ -37,7 +38,7 @@ module mre_output_queue (
   logic [127:0] data    [2][4];
   logic         sending;
   logic [1:0]   send_beat;
-  logic         credit;
+  logic [1:0]   granted;
 
   // SLOT HEADERS
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -85,18 +86,23 @@ module mre_output_queue (
   end
 
   // SENDER
-  // A line may start while its beats are still coming from the rounding
-  // stage, because they come on consecutive cycles and the sender follows.
+  // Each reserved line asks the egress merge for the bus once, with a
+  // one-cycle so_req from a register in the cycle after its reservation. The
+  // merge answers each request with one so_grant pulse, and the queue sends
+  // its lines in order, so a count of the grants not yet used is all the
+  // state the round trip needs. A grant reaches the slice no earlier than the
+  // third cycle after the reservation; beat 0 of the line is written in the
+  // second, and beats 1 to 3 follow on consecutive cycles. A line therefore
+  // starts in the cycle its grant arrives, or right after the line before it,
+  // and always finds its beats written, as the merge expects.
   logic       start;
   logic       send;
   logic [1:0] beat;
-  logic       bypass;
 
-  assign full   = &reserved;
-  assign start  = !sending && credit && reserved[head] && (written[head][0] || (write && writer == head && write_beat == 2'd0));
-  assign send   = start || sending;
-  assign beat   = sending ? send_beat : 2'd0;
-  assign bypass = write && writer == head && write_beat == beat;
+  assign full  = &reserved;
+  assign start = !sending && (so_grant || granted != 2'd0) && written[head][0];
+  assign send  = start || sending;
+  assign beat  = sending ? send_beat : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +113,8 @@ module mre_output_queue (
       written   <= '{default: 4'b0};
       sending   <= 1'b0;
       send_beat <= 2'd0;
-      credit    <= 1'b1;
+      granted   <= 2'd0;
+      so_req    <= 1'b0;
       so_valid  <= 1'b0;
     end else begin
       if (reserve) begin
@@ -127,27 +134,37 @@ module mre_output_queue (
       end
       sending   <= send && beat != 2'd3;
       send_beat <= beat + 2'd1;
-      credit    <= (credit && !start) || so_credit;
+      granted   <= granted + {1'b0, so_grant} - {1'b0, start};
+      so_req    <= reserve;
       so_valid  <= send;
     end
   end
 
   // OUTPUT REGISTERS
-  logic output_clk;
+  // The top ORs the outputs of the four slices of a half onto one bus, so
+  // every output register holds 0 in each cycle in which no beat is sent,
+  // from reset on. The beat is chosen without the grant, which comes from
+  // the merge late in the cycle and only clears the registers' inputs.
+  logic         output_send;
+  logic         output_clk;
+  logic [127:0] line_data;
+
+  assign output_send = send && rst_n;
+  assign line_data   = data[head][beat];
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (send),
+    .enable    (output_send || so_valid || !rst_n),
     .scan_en   (scan_en),
     .clk_gated (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    so_data   <= bypass ? write_data : data[head][beat];
-    so_beat   <= beat;
-    so_set    <= set[head];
-    so_tag    <= tag[head];
-    so_window <= window[head];
+    so_data   <= {128{output_send}} & line_data;
+    so_beat   <= {2{output_send}} & beat;
+    so_set    <= {5{output_send}} & set[head];
+    so_tag    <= {26{output_send}} & tag[head];
+    so_window <= {3{output_send}} & window[head];
   end
 
   // ASSERTION ENABLE
@@ -172,7 +189,12 @@ module mre_output_queue (
   assign checks_on = rst_n & (&reset_history) & !reset_unseen;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !sending || written[head][send_beat] || bypass);
+  assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !sending || written[head][send_beat]);
   assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(reserve && full));
+  // A grant finds its line written, so the line leaves in the cycle the merge expects.
+  assert property (@(posedge clk) disable iff (checks_on !== 1'b1) sending || !(so_grant || granted != 2'd0) || written[head][0]);
+  // No grant comes for a line that has not asked for one.
+  assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
+                   3'(granted) + 3'(sending) <= 3'(reserved[0]) + 3'(reserved[1]));
 
 endmodule

@@ -40,7 +40,8 @@ module mre_slice
   output logic [4:0]   so_set,
   output logic [25:0]  so_tag,
   output logic [2:0]   so_window,
-  input  logic         so_credit,
+  output logic         so_req,
+  input  logic         so_grant,
 
   // STATUS
   output logic         st_valid,
@@ -345,7 +346,8 @@ module mre_slice
     .write          (out11),
     .write_beat     (sector11.beat),
     .write_data     (reduced),
-    .so_credit      (so_credit),
+    .so_req         (so_req),
+    .so_grant       (so_grant),
     .so_valid       (so_valid),
     .so_data        (so_data),
     .so_beat        (so_beat),

@@ -18,13 +18,22 @@ module mre_arbiter (
 );
 
   // CREDIT RETURNS
+  // The slices take the links straight into their input queues, with no link
+  // register between, so each line is taken and its credit returned a cycle
+  // sooner than the grant would let it be used again. The second stage holds
+  // the credit that cycle, so that every link is granted in the same cycles
+  // as when a link register stood in front of the queue: the quicker return
+  // moved the ports' lookahead and cost 1.5% of the sustained workload.
+  logic [7:0][1:0] credit_arrive;
   logic [7:0][1:0] credit_return;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_arrive <= '0;
       credit_return <= '0;
     end else begin
-      credit_return <= link_credit;
+      credit_arrive <= link_credit;
+      credit_return <= credit_arrive;
     end
   end
 

@@ -1,8 +1,5 @@
-// Two 4:1 link multiplexers and link registers placed under one slice.
+// Two 4:1 link multiplexers placed under one slice, from the broadcast buses to its links.
 module mre_link_mux (
-  input  logic                  clk,
-  input  logic                  rst_n,
-
   // BROADCAST BUSES
   input  logic [3:0]            bus_valid,
   input  logic [3:0][127:0]     bus_data,
@@ -19,7 +16,7 @@ module mre_link_mux (
   input  logic [1:0]            select_valid,
   input  logic [1:0][1:0]       select_port,
 
-  // LINK REGISTERS
+  // LINKS
   output logic [1:0]            link_valid,
   output logic [1:0][127:0]     link_data,
   output logic [1:0][1:0]       link_beat,
@@ -33,28 +30,23 @@ module mre_link_mux (
   output logic [1:0][1:0]       link_port
 );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_valid <= '0;
-    end else begin
-      for (int l = 0; l < 2; l++) begin
-        link_valid[l] <= select_valid[l] & bus_valid[select_port[l]];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  // SELECTS
+  // The arbiter's select registers change with the launch registers, so a
+  // select always picks the beat that its bus carries in the same cycle. The
+  // slice takes the link straight into its input queue registers at its pins.
+  always_comb begin
     for (int l = 0; l < 2; l++) begin
-      link_data[l]   <= bus_data[select_port[l]];
-      link_beat[l]   <= bus_beat[select_port[l]];
-      link_abort[l]  <= bus_abort[select_port[l]];
-      link_source[l] <= bus_source[select_port[l]];
-      link_txid[l]   <= bus_txid[select_port[l]];
-      link_window[l] <= bus_window[select_port[l]];
-      link_set[l]    <= bus_set[select_port[l]];
-      link_tag[l]    <= bus_tag[select_port[l]];
-      link_mask[l]   <= bus_mask[select_port[l]];
-      link_port[l]   <= select_port[l];
+      link_valid[l]  = select_valid[l] & bus_valid[select_port[l]];
+      link_data[l]   = bus_data[select_port[l]];
+      link_beat[l]   = bus_beat[select_port[l]];
+      link_abort[l]  = bus_abort[select_port[l]];
+      link_source[l] = bus_source[select_port[l]];
+      link_txid[l]   = bus_txid[select_port[l]];
+      link_window[l] = bus_window[select_port[l]];
+      link_set[l]    = bus_set[select_port[l]];
+      link_tag[l]    = bus_tag[select_port[l]];
+      link_mask[l]   = bus_mask[select_port[l]];
+      link_port[l]   = select_port[l];
     end
   end
 

@@ -295,15 +295,39 @@ module mre_regs (
   assign done_all = done_seen | done_capture;
   assign drained  = !egress0_busy[sweep_window] & !egress1_busy[sweep_window];
 
+  // APB READINESS
+  // The APB side sees core_ready through its synchronizer 20 to 30 ns after
+  // it rises, and the interface tells an access refused in a core reset from
+  // one served after the init statuses by when it starts against the first
+  // init on the credit ports, with a clk_apb cycle or two left either way.
+  // core_ready therefore rises 21 cycles (about 25 ns) before the first init
+  // reaches the credit pins, so that the APB side sees it within about 5 ns
+  // of that init. The slices' clear after reset takes a fixed time, and the
+  // first init is on the credit pins 38 cycles after this block leaves
+  // reset, so core_ready rises 17 cycles after it. An access that starts
+  // before the init statuses still waits for init_done.
+  localparam logic [4:0] ReadyWait = 5'd16;
+
+  logic [4:0] ready_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_wait <= ReadyWait;
+    end else if (ready_wait != 5'd0) begin
+      ready_wait <= ready_wait - 5'd1;
+    end
+  end
+
   // The ingress units match against window_enable itself, so a window that
   // is busy here took its last line in the cycle before BUSY rose. The idle
   // flag read in StateLines is registered from a cycle after that one and
   // counts the lines of its own cycle, so no wait is needed before it.
   //
   // A slice pulses sw_done no earlier than beat 0 of its last line of the
-  // window on so_valid, and the merge holds a line from the cycle after that
-  // beat. done_capture adds that cycle, so the egress occupancy read in
-  // StateDrain already holds every such line.
+  // window on so_valid (in fact two cycles after its beat 3), and the merge
+  // register holds that beat in the cycle after it, the skid and the egress
+  // register from then on. done_capture adds that cycle, so the egress
+  // occupancy read in StateDrain already holds every such line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= StateClear;
@@ -316,13 +340,13 @@ module mre_regs (
     end else begin
       sweep_request <= 1'b0;
       clear_done    <= 1'b0;
+      core_ready    <= core_ready | (ready_wait == 5'd0);
       case (state)
         StateClear: begin
           done_seen <= done_all;
           if (&done_all) begin
             done_seen  <= '0;
             clear_done <= 1'b1;
-            core_ready <= 1'b1;
             state      <= StateIdle;
           end
         end

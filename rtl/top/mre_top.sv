@@ -251,7 +251,8 @@ module mre_top (
   logic [7:0][4:0]   line_set;
   logic [7:0][25:0]  line_tag;
   logic [7:0][2:0]   line_window;
-  logic [7:0]        line_credit;
+  logic [7:0]        line_req;
+  logic [7:0]        line_grant;
 
   logic [7:0]      status_valid;
   logic [7:0][1:0] status_port;
@@ -273,8 +274,6 @@ module mre_top (
 
   for (genvar s = 0; s < 8; s++) begin : g_slice
     mre_link_mux u_link_mux (
-      .clk          (clk_core),
-      .rst_n        (core_reset_n),
       .bus_valid    (bus_valid),
       .bus_data     (bus_data),
       .bus_beat     (bus_beat),
@@ -334,7 +333,8 @@ module mre_top (
     .so_set      (line_set[0]),
     .so_tag      (line_tag[0]),
     .so_window   (line_window[0]),
-    .so_credit   (line_credit[0]),
+    .so_req      (line_req[0]),
+    .so_grant    (line_grant[0]),
     .st_valid    (status_valid[0]),
     .st_port     (status_port[0]),
     .st_source   (status_source[0]),
@@ -385,7 +385,8 @@ module mre_top (
     .so_set      (line_set[1]),
     .so_tag      (line_tag[1]),
     .so_window   (line_window[1]),
-    .so_credit   (line_credit[1]),
+    .so_req      (line_req[1]),
+    .so_grant    (line_grant[1]),
     .st_valid    (status_valid[1]),
     .st_port     (status_port[1]),
     .st_source   (status_source[1]),
@@ -436,7 +437,8 @@ module mre_top (
     .so_set      (line_set[2]),
     .so_tag      (line_tag[2]),
     .so_window   (line_window[2]),
-    .so_credit   (line_credit[2]),
+    .so_req      (line_req[2]),
+    .so_grant    (line_grant[2]),
     .st_valid    (status_valid[2]),
     .st_port     (status_port[2]),
     .st_source   (status_source[2]),
@@ -487,7 +489,8 @@ module mre_top (
     .so_set      (line_set[3]),
     .so_tag      (line_tag[3]),
     .so_window   (line_window[3]),
-    .so_credit   (line_credit[3]),
+    .so_req      (line_req[3]),
+    .so_grant    (line_grant[3]),
     .st_valid    (status_valid[3]),
     .st_port     (status_port[3]),
     .st_source   (status_source[3]),
@@ -538,7 +541,8 @@ module mre_top (
     .so_set      (line_set[4]),
     .so_tag      (line_tag[4]),
     .so_window   (line_window[4]),
-    .so_credit   (line_credit[4]),
+    .so_req      (line_req[4]),
+    .so_grant    (line_grant[4]),
     .st_valid    (status_valid[4]),
     .st_port     (status_port[4]),
     .st_source   (status_source[4]),
@@ -589,7 +593,8 @@ module mre_top (
     .so_set      (line_set[5]),
     .so_tag      (line_tag[5]),
     .so_window   (line_window[5]),
-    .so_credit   (line_credit[5]),
+    .so_req      (line_req[5]),
+    .so_grant    (line_grant[5]),
     .st_valid    (status_valid[5]),
     .st_port     (status_port[5]),
     .st_source   (status_source[5]),
@@ -640,7 +645,8 @@ module mre_top (
     .so_set      (line_set[6]),
     .so_tag      (line_tag[6]),
     .so_window   (line_window[6]),
-    .so_credit   (line_credit[6]),
+    .so_req      (line_req[6]),
+    .so_grant    (line_grant[6]),
     .st_valid    (status_valid[6]),
     .st_port     (status_port[6]),
     .st_source   (status_source[6]),
@@ -691,7 +697,8 @@ module mre_top (
     .so_set      (line_set[7]),
     .so_tag      (line_tag[7]),
     .so_window   (line_window[7]),
-    .so_credit   (line_credit[7]),
+    .so_req      (line_req[7]),
+    .so_grant    (line_grant[7]),
     .st_valid    (status_valid[7]),
     .st_port     (status_port[7]),
     .st_source   (status_source[7]),
@@ -781,6 +788,35 @@ module mre_top (
   assign cr3_status = return_status[3];
 
   // EGRESS MERGES
+  // Only the granted slice of a half sends, and every slice holds its line
+  // outputs at 0 while it sends nothing, so each half ORs its four slices
+  // onto one bus to its merge.
+  logic [1:0]        half_valid;
+  logic [1:0][127:0] half_data;
+  logic [1:0][1:0]   half_beat;
+  logic [1:0][4:0]   half_set;
+  logic [1:0][25:0]  half_tag;
+  logic [1:0][2:0]   half_window;
+
+  always_comb begin
+    half_valid  = '0;
+    half_data   = '0;
+    half_beat   = '0;
+    half_set    = '0;
+    half_tag    = '0;
+    half_window = '0;
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 4 * h; i < 4 * h + 4; i++) begin
+        half_valid[h]  = half_valid[h] | line_valid[i];
+        half_data[h]   = half_data[h] | line_data[i];
+        half_beat[h]   = half_beat[h] | line_beat[i];
+        half_set[h]    = half_set[h] | line_set[i];
+        half_tag[h]    = half_tag[h] | line_tag[i];
+        half_window[h] = half_window[h] | line_window[i];
+      end
+    end
+  end
+
   logic [1:0]        out_valid;
   logic [7:0]        egress0_busy;
   logic [7:0]        egress1_busy;
@@ -796,13 +832,14 @@ module mre_top (
     .write_window (write_window),
     .write_high   (write_high),
     .write_data   (write_data),
-    .line_valid   (line_valid[3:0]),
-    .line_data    (line_data[3:0]),
-    .line_beat    (line_beat[3:0]),
-    .line_set     (line_set[3:0]),
-    .line_tag     (line_tag[3:0]),
-    .line_window  (line_window[3:0]),
-    .line_credit  (line_credit[3:0]),
+    .line_req     (line_req[3:0]),
+    .line_grant   (line_grant[3:0]),
+    .line_valid   (half_valid[0]),
+    .line_data    (half_data[0]),
+    .line_beat    (half_beat[0]),
+    .line_set     (half_set[0]),
+    .line_tag     (half_tag[0]),
+    .line_window  (half_window[0]),
     .out_valid    (out_valid[0]),
     .out_ready    (eg0_ready),
     .out_data     (eg0_data),
@@ -823,13 +860,14 @@ module mre_top (
     .write_window (write_window),
     .write_high   (write_high),
     .write_data   (write_data),
-    .line_valid   (line_valid[7:4]),
-    .line_data    (line_data[7:4]),
-    .line_beat    (line_beat[7:4]),
-    .line_set     (line_set[7:4]),
-    .line_tag     (line_tag[7:4]),
-    .line_window  (line_window[7:4]),
-    .line_credit  (line_credit[7:4]),
+    .line_req     (line_req[7:4]),
+    .line_grant   (line_grant[7:4]),
+    .line_valid   (half_valid[1]),
+    .line_data    (half_data[1]),
+    .line_beat    (half_beat[1]),
+    .line_set     (half_set[1]),
+    .line_tag     (half_tag[1]),
+    .line_window  (half_window[1]),
     .out_valid    (out_valid[1]),
     .out_ready    (eg1_ready),
     .out_data     (eg1_data),
