@@ -50,14 +50,11 @@ if {$level eq "mre_slice"} {
   set signal_top_layer M7
 }
 set bottom_layer M2
-# The top's detailed routing starts on M2. Its short M1 jogs on cell pins
-# broke V0.M1.AUX.3 twice in the sign-off's DRC sample of route-9, where an
-# M1 wire met a cell's own V0 at another width.
-if {$level eq "mre_slice"} {
-  set route_bottom_layer M1
-} else {
-  set route_bottom_layer M2
-}
+# Detailed routing starts on M2 at both levels. Short router jogs on M1 at
+# cell pins broke V0.M1.AUX.3 where an M1 wire met a cell's own V0 at
+# another width, twice in the top's DRC sample of route-9 and once in the
+# release 2.0 slice's first sign-off (s20-1).
+set route_bottom_layer M2
 
 # SCAN
 set scan_chains_slice 8
