@@ -85,6 +85,10 @@ wires-2  mre_top    9c94c52+  global route  -677.5   \-        \-     318,570  \
 wires-3  mre_top    9c94c52+  global route  -696.8   \-        \-     784,190  \-    one entry a bit      wires.rst
 wires-4  mre_top    9c94c52+  global route  -789.2   \-        \-     719,531  \-    spine nets M2-M5     wires.rst
 wires-5  mre_top    9c94c52+  global route  -1133.8  \-        \-     392,836  \-    916-1,164 M7/edge    wires.rst
+synth-2  mre_slice  ea62cec   synthesis     \-       \-        \-     \-       \-    19,400 cells         rework.rst
+synth-2  mre_top    ea62cec   synthesis     \-       \-        \-     \-       \-    46,659 cells         rework.rst
+s20-1    mre_slice  ea62cec   sign-off      +34.1    0         +11.9  0        1     FAIL: drc, record    rework.rst
+s20-2    mre_slice  c980ca0   routed, GDS   +32.7    0         +10.9  0        0     50.20%, from M2      rework.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

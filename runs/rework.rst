@@ -168,3 +168,32 @@ buffer read take 2.1 logic cells a flop, so the top has 2.6 logic cells a
 flop against the plan's two. The flops are 960 over because the buffers
 keep two lines and the skids hold eight beats. doc/plan.rst (Size) gives
 the new planned size.
+
+The slice
+---------
+
+The new slice went through the whole flow at release 1.1's outline, and a
+whole sign-off run (s20-1) passed 27 checks, among them the testbench,
+coverage, mutants, gate-level simulation, slack at every corner and IR drop,
+with setup +34.1 ps and hold +11.9 ps. It failed two:
+
+- ``drc``: one V0.M1.AUX.3 marker at (45.12, 9.31) um, where a router jog on
+  M1 met the V0 of an XOR2 pin, the fault that route-9 found twice in the
+  top. The slice's detailed routing now starts on M2 as the top's does.
+- ``record``: runs/signoff.csv still holds release 1.1's slice (cell area
+  4,268.8 um2, setup +59.9 ps). It is renewed with the release run.
+
+Routed again from M2, the slice has no router violation, and the sign-off's
+DRC passed on three draws of 40 of its 200 windows (default, seeds 2 and 3),
+with slack, routing and electrical checks (s20-2): setup +32.7 ps, hold
++10.9 ps. The own utilization check reads 50.20% on the scan netlist
+(50.29% in release 1.1).
+
+================== ============= ============= =============
+Slice              Release 1.1   s20-1         s20-2
+================== ============= ============= =============
+setup, SS          +59.9 ps      +34.1 ps      +32.7 ps
+hold               +10.9 ps      +11.9 ps      +10.9 ps
+DRC markers        0             1             0 (3 draws)
+utilization        50.29%        \-            50.20%
+================== ============= ============= =============
