@@ -86,6 +86,17 @@ placement and routing, simulation and equivalence. Build output goes to
 
 ## Status
 
+Release 2.0 is in progress on main. Its RTL (commit ea62cec and later)
+changes both levels so that the top can fit the locked outline: egress by
+request and grant with a skid in each merge, the slices' line outputs ORed
+onto one bus a half, and no link registers (doc/plan.rst, runs/rework.rst).
+The testbench passes its twelve runs on it (54.41 GB/s, 15 cycles), the new
+slice routes at release 1.1's outline (`s20-2`: setup +32.7 ps, hold
++10.9 ps, DRC clean on three draws, utilization 50.20%), and the long-wire
+trial on release 1.1's netlist is in runs/wires.rst. The top of release
+2.0 is not laid out yet, so every figure in the table above is release
+1.1's, and the layouts that main builds are not signed off.
+
 Release 1.1 is commit b429b80; release 1.0 (commit 34556b1) stays
 buildable from its commit. Release 1.1 changed the top's clock tree and
 routing stages, not the RTL, the slice or any pin. Both revisions of both
