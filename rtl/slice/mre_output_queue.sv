@@ -86,15 +86,9 @@ module mre_output_queue (
   end
 
   // SENDER
-  // Each reserved line asks the egress merge for the bus once, with a
-  // one-cycle so_req from a register in the cycle after its reservation. The
-  // merge answers each request with one so_grant pulse, and the queue sends
-  // its lines in order, so a count of the grants not yet used is all the
-  // state the round trip needs. A grant reaches the slice no earlier than the
-  // third cycle after the reservation; beat 0 of the line is written in the
-  // second, and beats 1 to 3 follow on consecutive cycles. A line therefore
-  // starts in the cycle its grant arrives, or right after the line before it,
-  // and always finds its beats written, as the merge expects.
+  // The merge grants no earlier than the third cycle after the reservation,
+  // when beat 0 is written and the rest follow a beat a cycle, so a granted
+  // line never waits for its beats and needs no bypass.
   logic       start;
   logic       send;
   logic [1:0] beat;
@@ -141,10 +135,8 @@ module mre_output_queue (
   end
 
   // OUTPUT REGISTERS
-  // The top ORs the outputs of the four slices of a half onto one bus, so
-  // every output register holds 0 in each cycle in which no beat is sent,
-  // from reset on. The beat is chosen without the grant, which comes from
-  // the merge late in the cycle and only clears the registers' inputs.
+  // Every output holds 0 while no beat is sent, because the top ORs a half's
+  // four slices onto one bus. The late grant only clears the inputs.
   logic         output_send;
   logic         output_clk;
   logic [127:0] line_data;

@@ -18,12 +18,9 @@ module mre_arbiter (
 );
 
   // CREDIT RETURNS
-  // The slices take the links straight into their input queues, with no link
-  // register between, so each line is taken and its credit returned a cycle
-  // sooner than the grant would let it be used again. The second stage holds
-  // the credit that cycle, so that every link is granted in the same cycles
-  // as when a link register stood in front of the queue: the quicker return
-  // moved the ports' lookahead and cost 1.5% of the sustained workload.
+  // A second stage delays each credit by the cycle that the link register
+  // used to take. Returned a cycle sooner, the credits moved the ports'
+  // lookahead and cost 1.5% of the sustained workload.
   logic [7:0][1:0] credit_arrive;
   logic [7:0][1:0] credit_return;
 

@@ -51,25 +51,10 @@ module mre_egress #(
   end
 
   // GRANTS
-  // Each slice asks once for each line of its output queue, and the merge
-  // grants one line at a time, round robin, from a count of the requests of
-  // each slice. The count is a register, so a line is granted no earlier
-  // than the third cycle after its request left the slice, by when the slice
-  // has written beat 0 of the line; the slice sends in the cycle its grant
-  // arrives, and the four beats reach the merge register two to five cycles
-  // after the grant register. A grant four cycles after the one before
-  // therefore keeps the bus busy on every cycle and never overlaps two lines.
-  //
-  // The skid holds two whole lines, eight beats. Each granted line owns a
-  // slot from its grant until its beat 3 is in the egress output register,
-  // and a line is granted only into a free slot, so every beat granted and
-  // not yet in the egress output register has room whatever egN_ready does.
-  // The decision reads registers only, so a slot is seen free a cycle after
-  // its beat 3 moves on. For one beat a cycle the next grant goes out four
-  // cycles after the one before, while beats 1 to 3 of that line are still
-  // on their way: with egN_ready falling then, seven beats need room. Whole
-  // lines round that to eight, keep each line's beat 0 and header at a
-  // fixed place, and count in lines.
+  // A line is granted only into a free skid slot of four beats, and the
+  // slot stays taken until its beat 3 is in the egress output register, so
+  // no granted beat can find the skid full. Grants go out four cycles apart
+  // to keep the bus busy without overlapping two lines (doc/plan.rst).
   logic [3:0][1:0] pending;         // requests of each slice not yet granted
   logic [1:0]      priority_slice;
   logic [1:0]      spacing;         // cycles until the bus is free for the next grant
@@ -158,9 +143,8 @@ module mre_egress #(
   end
 
   // SKID
-  // Lines arrive in the order of their grants, so the slot of the line on
-  // the merge register follows from its beat 3. Every beat is written into
-  // its slot, also one that the egress output register takes at once.
+  // Lines arrive in grant order, so beat 3 on the merge register moves the
+  // arriving slot on.
   logic                   arrive_slot;
   logic [1:0][3:0]        skid_write;
   logic [1:0][3:0]        skid_clock;
@@ -334,11 +318,8 @@ module mre_egress #(
   end
 
   // WINDOW OCCUPANCY
-  // A granted line stays in its slice's output queue until its beat 3 has
-  // left, which the slice's sweep waits for, and its beat 0 is on the merge
-  // register before that. From there the merge register, the slot (from its
-  // beat 0 until its beat 3 is in the egress output register) and the egress
-  // output register hold the window of every line that is still here.
+  // A granted line counts in its slice's output queue until its beat 3 has
+  // left the slice, and here from its beat 0 on the merge register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_busy <= '0;

@@ -296,16 +296,10 @@ module mre_regs (
   assign drained  = !egress0_busy[sweep_window] & !egress1_busy[sweep_window];
 
   // APB READINESS
-  // The APB side sees core_ready through its synchronizer 20 to 30 ns after
-  // it rises, and the interface tells an access refused in a core reset from
-  // one served after the init statuses by when it starts against the first
-  // init on the credit ports, with a clk_apb cycle or two left either way.
-  // core_ready therefore rises 21 cycles (about 25 ns) before the first init
-  // reaches the credit pins, so that the APB side sees it within about 5 ns
-  // of that init. The slices' clear after reset takes a fixed time, and the
-  // first init is on the credit pins 38 cycles after this block leaves
-  // reset, so core_ready rises 17 cycles after it. An access that starts
-  // before the init statuses still waits for init_done.
+  // core_ready rises on a fixed count, 21 cycles before the first init
+  // reaches the credit pins, because the APB side sees it only 20 to 30 ns
+  // later through its synchronizer. An access that starts before the init
+  // statuses still waits for init_done.
   localparam logic [4:0] ReadyWait = 5'd16;
 
   logic [4:0] ready_wait;
