@@ -8,3 +8,8 @@ proc keep_logic {} {
 proc repair_routed {hold_margin extract_args route_args} {
   repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
 }
+
+# LAYERS OF CHOSEN NETS
+proc net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
