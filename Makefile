@@ -104,12 +104,18 @@ STAGES += 10_cts:cts:9_place 11_global_route:global_route:10_cts 12_route:route:
   13_finish:finish:12_route
 field = $(word $(2),$(subst :, ,$(1)))
 
+# The top builds its long wires ahead of the first placement.
+placed_after := $(call field,$(filter 7_global_place:%,$(STAGES)),3)
+STAGES_mre_slice := $(STAGES)
+STAGES_mre_top := $(subst 7_global_place:global_place:$(placed_after),6_wires:wires:$(placed_after) \
+  7_global_place:global_place:6_wires,$(STAGES))
+
 define level_rules
 $(eval $(call synth_rule,$(1),$(3)))
-$(foreach s,$(STAGES),$(eval $(call pnr_rule,$(1),$(call field,$(s),1),$(call field,$(s),2),$(filter-out synth,$(call field,$(s),3)))))
-$(eval .PHONY: $(2)-synth $(foreach s,$(STAGES),$(2)-$(call field,$(s),2)))
+$(foreach s,$(STAGES_$(1)),$(eval $(call pnr_rule,$(1),$(call field,$(s),1),$(call field,$(s),2),$(filter-out synth,$(call field,$(s),3)))))
+$(eval .PHONY: $(2)-synth $(foreach s,$(STAGES_$(1)),$(2)-$(call field,$(s),2)))
 $(eval $(2)-synth: $(B_$(1))/synth.v)
-$(foreach s,$(STAGES),$(eval $(2)-$(call field,$(s),2): $(B_$(1))/$(call field,$(s),1).odb))
+$(foreach s,$(STAGES_$(1)),$(eval $(2)-$(call field,$(s),2): $(B_$(1))/$(call field,$(s),1).odb))
 endef
 
 $(call level_rules,mre_slice,slice,)

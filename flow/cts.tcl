@@ -199,7 +199,9 @@ foreach gate [$block getInsts] {
   if {$late <= 10.0} continue
   set clock_term [$gate findITerm CLK]
   set ancestors [list [$clock_term getNet]]
-  for {set level 0} {$level < 2} {incr level} {
+  # The loop must not take the name level, which the slice clock balance
+  # below reads: a late gate once left the slice clock pins unbalanced.
+  for {set step 0} {$step < 2} {incr step} {
     set above [parent_net [lindex $ancestors end]]
     if {$above eq ""} break
     lappend ancestors $above

@@ -5,6 +5,7 @@ set_routing_layers -signal $bottom_layer-$signal_top_layer -clock M4-$signal_top
 foreach {layers share} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
+if {$level eq "mre_top"} { close_spine_m6 }
 set_dont_use $dont_use_cells
 
 # FIRST ROUTE

@@ -10,6 +10,46 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# CHANNEL ROWS
+# The channels between the slices are too narrow for rows beside the halo,
+# so their rows are drawn here, each with a tap at both ends. They hold the
+# long wires' repeaters and OR stages alone.
+if {$level eq "mre_top"} {
+  set site_master [[lindex [$block getRows] 0] getSite]
+  set tap [[ord::get_db] findMaster $tap_master]
+  set site_dbu [expr {round($site_width * $dbu)}]
+  set row_dbu [expr {round($row_height * $dbu)}]
+  set inset [expr {round($channel_inset * $dbu)}]
+  set core [$block getCoreArea]
+  set slice_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mre_slice"} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  set channel_rows 0
+  for {set channel 0} {$channel < [llength $slice_boxes] - 1} {incr channel} {
+    set west [lindex $slice_boxes $channel]
+    set east [lindex $slice_boxes [expr {$channel + 1}]]
+    set x0 [expr {[$core xMin] + int(ceil(double([lindex $west 2] + $inset - [$core xMin]) / $site_dbu)) * $site_dbu}]
+    set sites [expr {([lindex $east 0] - $inset - $x0) / $site_dbu}]
+    set first [expr {([lindex $west 1] - [$core yMin]) / $row_dbu}]
+    set last [expr {([$core yMax] - [$core yMin]) / $row_dbu}]
+    for {set row $first} {$row < $last} {incr row} {
+      set y [expr {[$core yMin] + $row * $row_dbu}]
+      set orient [expr {$row % 2 ? "MX" : "R0"}]
+      odb::dbRow_create $block "CHANNEL_${channel}_$row" $site_master $x0 $y $orient HORIZONTAL $sites $site_dbu
+      foreach x [list $x0 [expr {$x0 + $sites * $site_dbu - [$tap getWidth]}]] {
+        set cell [odb::dbInst_create $block $tap "TAP_CHANNEL_${channel}_${row}_$x"]
+        $cell setOrient $orient
+        $cell setLocation $x $y
+        $cell setPlacementStatus LOCKED
+      }
+      incr channel_rows
+    }
+  }
+  puts "grid: $channel_rows channel rows"
+}
+
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

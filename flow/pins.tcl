@@ -96,32 +96,37 @@ if {$rev ne "a0"} {
 } else {
 
   # SOUTH EDGE
-  # Ingress ports and their credit returns fill the middle third, two each
-  # side of the clock. Each egress port sits under its merge, at the slice
-  # boundary 1/2 or 5/6.
+  # Ingress ports and their credit returns stand at the two ends of the
+  # middle third, ports 0 and 1 at its west end and 2 and 3 at its east end,
+  # beside their units. The middle of the spine holds the window table and
+  # the window match, whose wires leave no room for the port nets there
+  # (top20-3). A port's 198 pins take 20 um, so that ports 0 and 1 face
+  # slice 2 and ports 2 and 3 slice 5, where their buses rise. Each egress
+  # port sits under its merge, at the slice boundary 1/2 or 5/6.
   set slice_pitch [expr {($die_width - 2 * $core_margin + $slice_channel) / 8.0}]
   set merge0 [expr {($core_margin + 2 * $slice_pitch - $slice_channel / 2.0) / $die_width}]
   set merge1 [expr {($core_margin + 6 * $slice_pitch - $slice_channel / 2.0) / $die_width}]
   set third [expr {1.0 / 3.0}]
-  set port_share [expr {$third / 4.0}]
-  for {set port 0} {$port < 4} {incr port} {
-    set from [expr {$third + $port * $port_share + ($port >= 2 ? 0.004 : 0.0)}]
-    set to [expr {$from + $port_share - 0.004}]
-    set split [expr {$from + 0.86 * ($to - $from)}]
+  set port_share [expr {22.0 / $die_width}]
+  foreach port {0 1 2 3} from [list $third [expr {$third + $port_share}] \
+    [expr {2 * $third - 2 * $port_share}] [expr {2 * $third - $port_share}]] {
+    set split [expr {$from + 20.0 / $die_width}]
     pin_group bottom $from $split "ig${port}_*"
-    pin_group bottom $split $to "cr${port}_*"
+    pin_group bottom $split [expr {$from + 21.5 / $die_width}] "cr${port}_*"
   }
   foreach merge [list $merge0 $merge1] port {0 1} {
     pin_group bottom [expr {$merge - 0.04}] [expr {$merge + 0.04}] "eg${port}_*"
   }
   # WEST EDGE
-  # APB, its clock and reset, and the scan ports stay in the lowest 40 um,
-  # beside the APB slave at the west end of the spine.
-  set west_top [expr {39.0 / $die_height}]
+  # APB, its clock and reset, and the scan ports stay beside the spine, at
+  # most 39 um up and below the halo of slice 0, next to the APB slave at
+  # the west end of the spine.
+  set spine_top [expr {$core_margin + $spine_rows * $row_height - $macro_halo}]
+  set west_top [expr {min(39.0, $spine_top) / $die_height}]
   pin_group left [expr {2.0 / $die_height}] [expr {0.7 * $west_top}] {apb_*}
   pin_group left [expr {0.7 * $west_top}] $west_top {clk_apb rst_apb_n scan_en test_mode scan_in[*] scan_out[*]}
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
-    -exclude right:* -exclude top:* -exclude left:40-[format %.3f $die_height] \
+    -exclude right:* -exclude top:* -exclude left:[format %.3f [expr {$west_top * $die_height + 1.0}]]-[format %.3f $die_height] \
     -write_pin_placement $build/pins.tcl
 }
 

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 open_previous 9_place
 
 set_routing_layers -signal $bottom_layer-$signal_top_layer
+if {$level eq "mre_top"} { close_spine_m6 }
 set_dont_use $dont_use_cells
 
 # PORT BUFFERS
@@ -32,20 +33,11 @@ foreach term [[ord::get_db_block] getBTerms] {
 puts "place: $buffered ports buffered"
 
 # SLICE INSERTION
-# The slice views hold the slices' own clock insertion in their arcs. Until
-# the top's tree delivers the slices early by that much, their clock pins
-# are taken early by it here, or the slices' outputs read as slow paths and
-# draw repair away from the top's own.
-if {$level eq "mre_top"} {
-  set view [lsearch -inline -glob $::env(FLOW_LIBS) *mre_slice_SS.lib]
-  set channel [open $view r]
-  regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)} [read $channel] -> values
-  close $channel
-  set values [split $values ,]
-  set slice_insertion [lindex $values [expr {[llength $values] / 2}]]
-  puts "place: slice insertion $slice_insertion ps"
-  set_clock_latency [expr {-$slice_insertion}] [get_pins u_slice*/clk_core]
-}
+# While the clocks are ideal, the timer already takes each slice clock pin
+# early by the clock tree path of the slice's view, so the slices' registers
+# stand level with the top's. A further latency on the pins counted the
+# insertion twice (-502 ps at the pin), and placement repaired the links
+# against 284 ps that the tree gives back (top20-6).
 
 # TIMING-DRIVEN PLACEMENT
 # The top's spine is short of horizontal tracks in its middle, so the top

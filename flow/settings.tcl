@@ -31,10 +31,11 @@ if {$level eq "mre_slice"} {
   set macro_ceiling 186.0             ;# highest macro edge, inside B0
 } else {
   set slice_channel 10.0
-  # The spine's height is set by the horizontal tracks that global routing
-  # asks for across its middle, derived in the floorplan note.
-  set spine_rows 260                  ;# 70.2 um
+  # The locked outline: a 3.8:1 die of 869.67 x 228.69 um. The long wires
+  # leave the spine and run over the slices (LONG WIRES below).
+  set spine_rows 107                  ;# 28.89 um
   set north_margin 1.08
+  set channel_inset 0.5               ;# channel rows stand this far from each slice
 }
 set strip_share 0.04                  ;# B0 loses this share of the slice height
 
@@ -117,6 +118,35 @@ if {$level eq "mre_slice"} {
 } else {
   set overflow_allowance 6                 ;# tracks, each one on its own edge
 }
+# LONG WIRES
+# The broadcast buses and the egress lines run on M6 over the slices and
+# cross a slice's south edge on M7, which the slice leaves open. Their
+# repeaters are locked at each bit's own height in the channel rows and
+# their nets are held to M6 and M7, which keeps them over the slices. The
+# spine's own nets stay below M7, clear of the edge's M7 tracks. The plan
+# keeps the spine's M6 for its straps alone, but with the spine's nets on M2
+# to M5 its middle stayed short of about 500 tracks across a column
+# (top20-1 to top20-4, top20-10), so the spine's nets may take M6 between
+# the straps. With M2-M5 here, global routing again finds no M6 capacity
+# over the spine.
+set long_wire_layers M6-M7
+set spine_layers M2-M6
+# With BUFx8 in the channels a stage took about 110 ps, and the far slices
+# missed by 23 ps with four stages after the launch (top20-1).
+set wire_repeater BUFx12f_ASAP7_75t_R
+set launch_buffer BUFx12f_ASAP7_75t_R
+set bits_per_row 3                    ;# bus bits a channel row, each on M6 at its row's height
+set select_row_pairs 4                ;# rows of each slice's select band, by pairs
+
+proc close_spine_m6 {} {
+  if {$::spine_layers ne "M2-M5"} return
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spine_top [expr {double([[$block getCoreArea] yMin]) / $dbu + $::spine_rows * $::row_height}]
+  set_global_routing_region_adjustment [list 0 0 [expr {double([[$block getDieArea] xMax]) / $dbu}] $spine_top] \
+    -layer M6 -adjustment 1.0
+}
+
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SLICE CLOCK
@@ -200,12 +230,16 @@ proc repair_design_and_ports {} {
   if {[llength $buffers]} { set_dont_touch $buffers }
 }
 
-# B0 starts from A0's stitched netlist, so it has no swap or stitch.
+# B0 starts from A0's stitched netlist, so it has no swap or stitch. The top
+# builds its long wires ahead of the first placement.
 if {$rev eq "a0"} {
   set stages {2_floorplan 3_macros 4_pins 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_place
     10_cts 11_global_route 12_route 13_finish}
 } else {
   set stages {2_floorplan 3_macros 4_pins 5_grid 7_global_place 9_place 10_cts 11_global_route 12_route 13_finish}
+}
+if {$level eq "mre_top"} {
+  set stages [linsert $stages [lsearch -exact $stages 7_global_place] 6_wires]
 }
 
 proc open_previous {stage} {
