@@ -11,7 +11,7 @@ from a reading of the changed plan, rows L2 to L5 from the closure of
 A0's layout, rows B1 and B2 from the first build of B0, rows R16 to R21
 from the reading of the plan to rework the top for release 1.1, rows
 L6 and L7 from that rework, rows R22 to R26 from the reading of the plan
-for release 2.0, and rows W1 to W3 from the release 2.0 rework.
+for release 2.0, and rows W1 to W5 from the release 2.0 rework.
 
 .. list-table::
    :header-rows: 1
@@ -397,10 +397,14 @@ for release 2.0, and rows W1 to W3 from the release 2.0 rework.
        the top, and a slice's two links alternate bit by bit along its edge
        so that a bus bit comes down once. The trial on release 1.1's netlist
        still counted 916 to 1,164 crossings a slice against about 1,110,
-       because the launch trunks rise over the middle slices. Open until the
-       release 2.0 top routes.
+       because the launch trunks rose over the middle slices. The release
+       2.0 flow launches each port's buses from a buffer under the slice
+       nearest its pins, locked below that slice's selects, so the rise is
+       also that slice's way down: 800 to 1,014 crossings a slice against
+       1,106 free after the reserve.
      - trials wires-1 to wires-5 (runs/wires.rst); the count from the plan
-       (runs/rework.rst); the global route of release 2.0's top, not yet run
+       (runs/rework.rst); global routes top20-1 to top20-12
+       (runs/top_2_0.rst); detailed routing not yet run
    * - R24
      - The outline goals are derived again after the slice widens by 1 um
        at 50%: the row grows to 877.7 um, and the top at 3.8:1 is
@@ -469,3 +473,25 @@ for release 2.0, and rows W1 to W3 from the release 2.0 rework.
      - low
      - None yet. Open.
      - \-
+   * - W4
+     - The tree stage's balancing of late clock gates used ``level`` as its
+       loop index, the name that the slice clock balance after it reads to
+       tell the top from the slice. Where any gate was more than 10 ps late,
+       the top's slice clock pins got no buffers and were left unbalanced,
+       without an error. It happened in six of the release 2.0 top's twelve
+       trial placements; release 1.1's tree met no such gate.
+     - medium
+     - The loop index is renamed. The slice pins' latest registers span
+       5.9 ps in top20-12.
+     - top20-12 (runs/top_2_0.rst); own check clock-tree on the routed top,
+       not yet run
+   * - W5
+     - The place stage took each slice's clock pin early by the view's
+       insertion, although the timer already applies the view's clock tree
+       path while the clocks are ideal. Every link read 284 ps short, and
+       placement repaired the links instead of the top's own paths.
+     - medium
+     - The stage no longer sets a latency on the slice clock pins. The
+       placed WNS of top20-7, which also split the base copies' write bus,
+       was +30.0 ps against -200.9 ps in top20-6.
+     - top20-6 and top20-7 (runs/top_2_0.rst)

@@ -110,7 +110,33 @@ outline                                    3.22 : 1
 die in B0, 29 rows lower                   869.67 x 262.17 um (3.32 : 1)
 ========================================== ===============
 
-The spine's height is set by the horizontal wires that cross its middle.
+Release 2.0's flow (commit f49615e) builds the top at the locked outline
+instead: a spine of 107 rows (28.89 um), a die of 869.67 x 228.69 um
+(3.80:1, 198,885 um2). It does not route yet (runs/top_2_0.rst), so the
+table above stays the outline of the released top. Its floorplan differs
+from release 1.1's as follows.
+
+- Each channel holds 732 rows of 167 sites, 0.5 um clear of both slices,
+  with a tap at each end and a soft placement blockage. They hold the long
+  wires' repeaters and OR stages alone.
+- A stage between the flop swap and the first placement (6_wires) builds
+  the long wires. Each slice's two selects of a bit are locked together in
+  an eight-row band at the top of the spine under the slice's pins. Each
+  port's buses start at a launch buffer under the slice nearest its pins
+  (slices 2 and 5), locked below that slice's selects, so that its rise to
+  M6 is also the slice's way down. Every channel holds one repeater a bit,
+  locked at the bit's own row, three bits a row, and the line outputs meet
+  at one OR4 a bit in channel 1 or 5 under their merge.
+- The nets of the launch buffers, repeaters and line outputs (8,060) are
+  held to M6 and M7 and kept from the repairs. The spine's own nets stay
+  below M7, clear of the edges' M7 tracks. They may use M6 between the
+  spine's straps: with M6 closed, as the plan for release 2.0 asks, the
+  middle of the spine stayed about 500 tracks short (top20-10).
+- The ingress and credit pins stand at the two ends of the middle third,
+  22 um a port, ports 0 and 1 at the west end and 2 and 3 at the east end,
+  since the middle of the spine holds the window table and the window match.
+
+The spine's height of release 1.1 is set by the horizontal wires that cross its middle.
 There the window registers of the register block feed the compares of all
 four ingress units (eight windows of base and limit, about 940 bits to each
 unit), and the ingress, credit and egress pins enter at the same place.

@@ -89,6 +89,12 @@ synth-2  mre_slice  ea62cec   synthesis     \-       \-        \-     \-       \
 synth-2  mre_top    ea62cec   synthesis     \-       \-        \-     \-       \-    46,659 cells         rework.rst
 s20-1    mre_slice  ea62cec   sign-off      +34.1    0         +11.9  0        1     FAIL: drc, record    rework.rst
 s20-2    mre_slice  c980ca0   routed, GDS   +32.7    0         +10.9  0        0     50.20%, from M2      rework.rst
+top20-1  mre_top    ea62cec+  global route  -667.4   \-        \-     127,115  \-    plan's set-up        top_2_0.rst
+top20-4  mre_top    ea62cec+  global route  -528.6   \-        \-     114,966  \-    ports at the ends    top_2_0.rst
+top20-5  mre_top    ea62cec+  global route  -368.3   \-        \-     8,726    \-    spine M6 open        top_2_0.rst
+top20-9  mre_top    ea62cec+  global route  -255.3   \-        \-     12,938   \-    launch at 2,3,4,5    top_2_0.rst
+top20-10 mre_top    ea62cec+  global route  -385.5   \-        \-     130,248  \-    spine M6 closed      top_2_0.rst
+top20-12 mre_top    ea62cec+  global route  -262.1   \-        \-     28,521   \-    final, f49615e       top_2_0.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
