@@ -99,13 +99,15 @@ foreach inst $macros {
   }
 }
 # Cells are checked against the halos once they are legalized; before that
-# the rows alone are.
+# the rows alone are. The top's channel rows stand closer to the slices, at
+# the channel inset.
 set legalized [expr {$stage eq "9_place"}]
+set keep_out [expr {$level eq "mre_top" ? $channel_inset : $macro_halo}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach macro $macros {
     set keep [$macro getBBox]
-    set halo [expr {int(($macro_halo - 0.01) * $dbu)}]
+    set halo [expr {int(($keep_out - 0.01) * $dbu)}]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
         [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
       fail "row [$row getName] runs into the halo of [$macro getName]"
@@ -118,7 +120,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach macro $macros {
     set keep [$macro getBBox]
-    set halo [expr {int(($macro_halo - 0.01) * $dbu)}]
+    set halo [expr {int(($keep_out - 0.01) * $dbu)}]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
         [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
       fail "[$inst getName] stands inside the halo of [$macro getName]"
@@ -133,12 +135,12 @@ if {$level eq "mre_top"} {
     set channel [expr {[lindex $slices $i 0] - [lindex $slices [expr {$i - 1}] 1]}]
     if {$channel > 12.0 || $channel < 0.0} { fail [format "channel %d is %.2f um" $i $channel] }
   }
-  # The spine is sized by the horizontal tracks across its middle, and the
-  # outline then comes to about 3.2:1, not 4:1.
+  # Release 2.0 builds the locked outline, 3.80:1 in A0 and 3.94:1 in B0.
   set spine [expr {[lindex $slices 0 2] - [um [$core yMin]]}]
-  if {$spine < 70.2 - 0.01 || $spine > 72.9 + 0.01} { fail [format "spine is %.2f um" $spine] }
+  set planned_spine [expr {$spine_rows * $row_height}]
+  if {abs($spine - $planned_spine) > 0.01} { fail [format "spine is %.2f um, not %.2f" $spine $planned_spine] }
   set aspect [expr {$die_width / $die_height}]
-  if {$aspect < 3.1 || $aspect > 3.5} { fail [format "outline is %.2f:1" $aspect] }
+  if {$aspect < 3.75 || $aspect > 4.0} { fail [format "outline is %.2f:1" $aspect] }
 }
 
 # SUPPLY PINS
