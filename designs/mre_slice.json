@@ -41,6 +41,7 @@
       "rtl/top/mre_link_mux.sv",
       "rtl/top/mre_tracker.sv",
       "rtl/top/mre_egress.sv",
+      "rtl/top/mre_window_copy.sv",
       "rtl/top/mre_regs.sv",
       "rtl/top/mre_apb.sv",
       "rtl/top/mre_top.sv",

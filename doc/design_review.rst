@@ -11,7 +11,7 @@ from a reading of the changed plan, rows L2 to L5 from the closure of
 A0's layout, rows B1 and B2 from the first build of B0, rows R16 to R21
 from the reading of the plan to rework the top for release 1.1, rows
 L6 and L7 from that rework, rows R22 to R26 from the reading of the plan
-for release 2.0, and rows W1 to W5 from the release 2.0 rework.
+for release 2.0, and rows W1 to W7 from the release 2.0 rework.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +495,22 @@ for release 2.0, and rows W1 to W5 from the release 2.0 rework.
        placed WNS of top20-7, which also split the base copies' write bus,
        was +30.0 ps against -200.9 ps in top20-6.
      - top20-6 and top20-7 (runs/top_2_0.rst)
+   * - W6
+     - With the long wires over the slices, the spine's middle still
+       overflows at the locked outline (28,521 tracks in top20-12), where
+       the register block's window table runs to the window match of all
+       four ports, which sit at both ends of the middle third.
+     - high
+     - Each pair of ingress units matches against its own copy of the
+       window table, loaded over the register write bus. The enables still
+       come from the register block. An assertion checks that an enabled
+       window's copy equals the table. The first route then converges to
+       898 tracks and the flow's route leaves 1,084, none in the middle.
+     - testbench, all twelve runs, mutants and coverage; top20-13
+       (runs/top_2_0.rst); the 1,084 tracks left are open
+   * - W7
+     - At 185 rows the top's detailed routing stopped at once, because none
+       of the eight slices' ``clk_core`` pins (M5) had an access point.
+     - high
+     - None yet. Open; the cause was not found.
+     - h-185 (runs/top_2_0_heights.rst)

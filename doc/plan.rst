@@ -45,9 +45,11 @@ Top:
   set and slice with its own copy of the window bases.
 - Register block in clk_core, with eight windows and the counters. The APB
   slave in clk_apb reaches it through a four-phase request and acknowledge
-  handshake. The ingress units read the window registers straight from the
-  register block, and a narrow register write bus loads the copies of the
-  window bases at the egress merges.
+  handshake. The ingress units take the window enables straight from the
+  register block. A narrow register write bus carries every base, limit and
+  mask write to two copies of the window table, one for ports 0 and 1 and
+  one for ports 2 and 3, and to the copies of the window bases at the egress
+  merges.
 - Reset unit, with both reset synchronizers and the register pipeline that
   carries the core reset to the slices.
 
@@ -207,9 +209,9 @@ synchronizer in func mode. The reset lengths and what each reset alone does
 are in doc/interface.rst.
 
 Clock gates (ICGx1, test enable from scan_en) sit behind the ``clock_gate``
-wrapper: adder lanes and operand registers by line valid, queue entries and
-the register block. Gated registers that the synchronous reset clears get the
-reset in their gate enable.
+wrapper: adder lanes and operand registers by line valid, queue entries, the
+register block and each word of the window table copies. Gated registers that
+the synchronous reset clears get the reset in their gate enable.
 
 Budgets
 -------
@@ -288,6 +290,10 @@ mre_slice        19,751        19,400       6,183         6,185
 mre_top          55,207        46,659       17,849        12,960
 ================ ============= ============ ============= ============
 
+The window table copies (doc/design_review.rst, row W6) later added about
+2,000 cells and 1,931 flops, 48,602 cells and 14,891 flops by the same
+synthesis.
+
 The plan for release 2.0 gave the top 10,000 to 12,000 flops and 30,000 to
 37,000 cells at three cells a flop. The flops are 12,960 because the
 ingress buffers keep two lines and the skids hold eight beats, not six. The
@@ -295,8 +301,9 @@ cells miss by more, because the top has 2.6 logic cells a flop rather than
 two. The 16 links' 4:1 selects hold no flop and take about 6,400 cells, and
 the ingress units' window match, hash and buffer read take about 13,700
 logic cells for 6,512 flops (runs/rework.rst). The planned size of the top
-is therefore 46,700 cells, about 8,500 um2 with the scan flops, a third of
-the rows of a 107-row spine before repair.
+is therefore 48,600 cells with the table copies. Without them the top
+has about 8,500 um2 of cells with the scan flops, a third of the rows of a
+107-row spine before repair.
 
 RTL freeze
 ----------

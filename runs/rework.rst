@@ -197,3 +197,18 @@ hold               +10.9 ps      +11.9 ps      +10.9 ps
 DRC markers        0             1             0 (3 draws)
 utilization        50.29%        \-            50.20%
 ================== ============= ============= =============
+
+Window table copies
+-------------------
+
+The first layouts at the locked outline (runs/top_2_0.rst) left the
+spine's middle short of tracks where the window table runs to the four
+ports' window match. Each pair of ingress units now matches against its
+own copy of the table, loaded over the register write bus, which gained a
+field select (base, limit, mask). The testbench passes its twelve runs with
+the same figures, the top's mutants are all killed (30 of 30; 19 of 20 in
+control logic, one set aside), and one mutant of the register block's
+existing base write mask survives in the control draw (``mre_regs.sv``
+line 181, a bit of another window's base in the register block, which no
+longer reaches the match). Synthesized the same way, the top has 48,602
+cells and 14,891 flops against 46,575 and 12,960 before.

@@ -304,6 +304,72 @@ What failed or went unchecked
 - M3 and M5 wires across the edge of slice 3 (3 and 67) are the spine's
   overflow on the slice's closed layers.
 
+Window table copies
+-------------------
+
+The worst column's nets are the window table's way to the four ports'
+window match and the match itself (top20-12, 605 of 1,556). We therefore
+gave each pair of ingress units its own copy of the window table (base,
+limit and mask of the eight windows), loaded over the register write bus
+that already loads the egress merges' base copies. Only the eight enables
+still come from the register block, because the match must stop in the
+cycle in which a window is disabled. A copy lags the register block by at
+most four cycles, which is safe because a window's base, size and mask can
+only be written while it is disabled and not busy, and its enable needs a
+later APB access. An assertion checks that an enabled window's copy equals
+the table. The testbench passes its twelve runs with the same figures, the
+top's mutants are all killed (30 of 30, 19 of 20 in control logic with one
+set aside), and the synthesis of the same route gives 48,602 cells and
+14,891 flops (46,575 and 12,960 without the copies).
+
+The flow's own global route stage, with its repairs, then ran on the new
+netlist (top20-13). Its first route converged to 898 tracks over where
+top20-8's had stopped at 33,893, and after the repairs and the full route
+1,084 tracks remain, none in the middle of the spine
+(runs/images/top20-13.png). The rest stand in columns at x = 190 to 196 um
+and 622 to 633 um, under the east ends of slices 1 and 5, where the bus
+spans, the launch trunks and the clock nets meet the merges' channels.
+
+========= ======== ========= ============= ================= ==================
+Run       WNS      WNS after First route,  Flow's route,      Change
+          placed   tree      overflow      overflow, WNS
+========= ======== ========= ============= ================= ==================
+top20-13  -7.3     -13.0     898           1,084, -203.8     window table copies
+top20-14  -7.5     +5.0      41,903        stopped           and the spine's M6
+                                                             closed outside 300
+                                                             to 580 um
+top20-15  +3.7     -6.9      27,949        stopped           and the spine's M6
+                                                             closed over 170 to
+                                                             250 and 610 to 690
+========= ======== ========= ============= ================= ==================
+
+- top20-14 took over the fix that cleared the channel mouths at 185 rows
+  (runs/top_2_0_heights.rst). With the copies the ports' busiest wiring
+  now lies at the ends of the middle third and beyond, outside the open
+  span, and the first route did not converge (runs/images/top20-14.png).
+- top20-15 closed the spine's M6 only over the two hot columns of top20-13,
+  to send the bus spans over the slices. The placement moved and the first
+  route again did not converge. Both settings were taken back, and the
+  spine's M6 stays open to the spine's nets along its length.
+- The setup slack at global route is far below the placed figure: -326.2 ps
+  after the first route and -203.8 ps after the repairs, against -13.0 ps
+  after the tree. The height series saw the same on the links (-295.6 ps
+  at 185 rows), so the long wires time much worse on their global routes
+  than in the placed estimate. Not yet read path by path.
+- Each figure is one placement, and top20-9 against top20-9s2 showed how
+  far a seed moves them.
+
+Spine heights
+-------------
+
+A series on top20-12's netlist, before the copies (runs/top_2_0_heights.rst),
+found that the spine's middle clears between 170 and 185 rows and that 185
+rows pass the flow's global route with 6 single tracks, an outline of
+3.48:1 and 217,200 um2, better than release 1.1's 3.22:1 and 234,811 um2
+but outside the goals. Its routing stage stopped at once, because none of
+the eight slices' ``clk_core`` pins (M5) had an access point, and the cause
+was not found.
+
 Pictures
 --------
 

@@ -7,9 +7,10 @@ module mre_egress #(
   input  logic             stop_n,
   input  logic             scan_en,
 
-  // BASE WRITE BUS
+  // REGISTER WRITE BUS
   input  logic             write_valid,
   input  logic [2:0]       write_window,
+  input  logic [1:0]       write_field,     // 0 base, 1 limit, 2 mask
   input  logic             write_high,      // base bits 57:32 rather than 31:0
   input  logic [31:0]      write_data,
 
@@ -39,13 +40,16 @@ module mre_egress #(
 
   // WINDOW BASES
   logic [7:0][57:0] window_base;
+  logic             base_write;
+
+  assign base_write = write_valid & (write_field == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_base <= '0;
-    end else if (write_valid & !write_high) begin
+    end else if (base_write & !write_high) begin
       window_base[write_window][31:0] <= write_data;
-    end else if (write_valid & write_high) begin
+    end else if (base_write & write_high) begin
       window_base[write_window][57:32] <= write_data[25:0];
     end
   end

@@ -32,16 +32,17 @@ module mre_regs (
   input  logic [7:0]      egress0_busy,
   input  logic [7:0]      egress1_busy,
 
-  // WINDOWS, TO THE INGRESS UNITS
-  output logic [7:0]       window_enable,
+  // WINDOWS
+  output logic [7:0]       window_enable,   // to the ingress units
   output logic [7:0][57:0] window_base,
-  output logic [7:0][58:0] window_limit,   // base plus size
+  output logic [7:0][58:0] window_limit,    // base plus size
   output logic [7:0][15:0] window_mask,
 
-  // BASE WRITE BUS, TO THE EGRESS MERGES
+  // REGISTER WRITE BUS, TO THE TABLE COPIES AND THE EGRESS MERGES
   output logic            write_valid,
   output logic [2:0]      write_window,
-  output logic            write_high,
+  output logic [1:0]      write_field,      // 0 base, 1 limit, 2 mask
+  output logic            write_high,       // upper word of the base or limit
   output logic [31:0]     write_data
 );
 
@@ -128,6 +129,7 @@ module mre_regs (
   logic [2:0]  update_window;
   logic [33:0] update_size;
   logic [33:0] written_size;
+  logic [58:0] next_limit;
   logic        size_write;
 
   assign selected_size = window_limit[window_index][33:0] - window_base[window_index][33:0];
@@ -142,6 +144,8 @@ module mre_regs (
       written_size[33:32] = request_wdata[1:0];
     end
   end
+
+  assign next_limit = {1'b0, window_base[update_window]} + {25'd0, update_size};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,7 +188,7 @@ module mre_regs (
         update_size   <= written_size;
       end
       if (update_pending) begin
-        window_limit[update_window] <= {1'b0, window_base[update_window]} + {25'd0, update_size};
+        window_limit[update_window] <= next_limit;
       end
     end
   end
@@ -228,23 +232,38 @@ module mre_regs (
     end
   end
 
-  // BASE WRITE BUS
+  // REGISTER WRITE BUS
+  // A base or size write is followed on the bus by the new limit, low word
+  // then high word, both taken from next_limit. The update window and size
+  // hold until the next access, which is many cycles away.
   logic base_write;
+  logic mask_write;
+  logic limit_high_next;
 
   assign base_write = config_write & (register_index <= 3'd1);
+  assign mask_write = config_write & (register_index == 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid  <= 1'b0;
-      write_window <= 3'd0;
-      write_high   <= 1'b0;
-      write_data   <= 32'd0;
+      write_valid     <= 1'b0;
+      write_window    <= 3'd0;
+      write_field     <= 2'd0;
+      write_high      <= 1'b0;
+      write_data      <= 32'd0;
+      limit_high_next <= 1'b0;
     end else begin
-      write_valid <= base_write;
-      if (base_write) begin
+      write_valid     <= base_write | mask_write | update_pending | limit_high_next;
+      limit_high_next <= update_pending;
+      if (base_write | mask_write) begin
         write_window <= window_index;
+        write_field  <= mask_write ? 2'd2 : 2'd0;
         write_high   <= register_index[0];
         write_data   <= request_wdata;
+      end else if (update_pending | limit_high_next) begin
+        write_window <= update_window;
+        write_field  <= 2'd1;
+        write_high   <= limit_high_next;
+        write_data   <= limit_high_next ? {5'd0, next_limit[58:32]} : next_limit[31:0];
       end
     end
   end
@@ -419,6 +438,9 @@ module mre_regs (
   // CHECKS
   // The limit is written before any other access can start.
   a_update_alone: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(update_pending & start));
+
+  // Both words of the limit are on the bus before any other access can start.
+  a_limit_alone: assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(limit_high_next & start));
 
   // A sweep starts only on a disabled window, and the slices end sweeps
   // only while one is running.

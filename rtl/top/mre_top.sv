@@ -123,17 +123,46 @@ module mre_top (
   assign ig2_ready = in_ready[2];
   assign ig3_ready = in_ready[3];
 
-  // BASE WRITE BUS
+  // REGISTER WRITE BUS
   logic        write_valid;
   logic [2:0]  write_window;
+  logic [1:0]  write_field;
   logic        write_high;
   logic [31:0] write_data;
 
   // WINDOWS
   logic [7:0]       window_enable;
-  logic [7:0][57:0] window_base;
+  logic [7:0][57:0] window_base;    // register block's table, read only by the checks
   logic [7:0][58:0] window_limit;
   logic [7:0][15:0] window_mask;
+
+  // TABLE COPIES
+  // Each pair of ingress units matches against its own copy, so the table
+  // stays out of the middle of the spine. A copy settles up to four cycles
+  // after the register block is written. That is safe because base, size
+  // and mask are written only while the window is disabled and not busy,
+  // and enabling it takes a later APB access, many cycles on. The enable
+  // itself goes straight to the ingress units, so the match stops in the
+  // cycle that the window is disabled.
+  logic [1:0][7:0][57:0] copy_base;   // copy 0 for ports 0 and 1, copy 1 for ports 2 and 3
+  logic [1:0][7:0][58:0] copy_limit;
+  logic [1:0][7:0][15:0] copy_mask;
+
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    mre_window_copy u_window_copy (
+      .clk          (clk_core),
+      .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
+      .write_valid  (write_valid),
+      .write_window (write_window),
+      .write_field  (write_field),
+      .write_high   (write_high),
+      .write_data   (write_data),
+      .window_base  (copy_base[c]),
+      .window_limit (copy_limit[c]),
+      .window_mask  (copy_mask[c])
+    );
+  end
 
   // INGRESS UNITS
   logic            init_done;
@@ -181,9 +210,9 @@ module mre_top (
       .in_source       (in_source[p]),
       .in_txid         (in_txid[p]),
       .window_enable   (window_enable),
-      .window_base     (window_base),
-      .window_limit    (window_limit),
-      .window_mask     (window_mask),
+      .window_base     (copy_base[p / 2]),
+      .window_limit    (copy_limit[p / 2]),
+      .window_mask     (copy_mask[p / 2]),
       .credit_claim    (credit_claim[p]),
       .credit_request  (credit_request[p]),
       .credit_source   (credit_source[p]),
@@ -830,6 +859,7 @@ module mre_top (
     .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_window (write_window),
+    .write_field  (write_field),
     .write_high   (write_high),
     .write_data   (write_data),
     .line_req     (line_req[3:0]),
@@ -858,6 +888,7 @@ module mre_top (
     .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_window (write_window),
+    .write_field  (write_field),
     .write_high   (write_high),
     .write_data   (write_data),
     .line_req     (line_req[7:4]),
@@ -922,6 +953,7 @@ module mre_top (
     .window_mask    (window_mask),
     .write_valid    (write_valid),
     .write_window   (write_window),
+    .write_field    (write_field),
     .write_high     (write_high),
     .write_data     (write_data)
   );
@@ -947,5 +979,35 @@ module mre_top (
     .response_error (response_error),
     .core_ready     (core_ready)
   );
+
+  // ASSERTION ENABLE
+  // From a random start the reset can read high for a few cycles before the
+  // pin's low level reaches it. The checks therefore start only after the
+  // reset has been high for sixteen cycles, longer than the reset pipeline.
+  // Nothing but the checks reads these registers.
+  logic [15:0] reset_history;
+  logic        checks_on;
+  logic        reset_unseen;   // 1 until a reset was seen, so an all-ones start keeps the checks off
+
+  always_ff @(posedge clk_core) begin
+    reset_history <= {reset_history[14:0], core_reset_n};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      reset_unseen <= 1'b0;
+    end
+  end
+
+  assign checks_on = core_reset_n & (&reset_history) & !reset_unseen;
+
+  // CHECKS
+  // An enabled window matches against copies equal to the register block's table.
+  for (genvar c = 0; c < 2; c++) begin : g_check_copy
+    for (genvar w = 0; w < 8; w++) begin : g_window
+      a_copy_equal: assert property (@(posedge clk_core) disable iff (checks_on !== 1'b1)
+        !window_enable[w] | ((copy_base[c][w] == window_base[w]) & (copy_limit[c][w] == window_limit[w]) & (copy_mask[c][w] == window_mask[w])));
+    end
+  end
 
 endmodule
