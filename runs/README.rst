@@ -95,9 +95,9 @@ top20-5  mre_top    ea62cec+  global route  -368.3   \-        \-     8,726    \
 top20-9  mre_top    ea62cec+  global route  -255.3   \-        \-     12,938   \-    launch at 2,3,4,5    top_2_0.rst
 top20-10 mre_top    ea62cec+  global route  -385.5   \-        \-     130,248  \-    spine M6 closed      top_2_0.rst
 top20-12 mre_top    ea62cec+  global route  -262.1   \-        \-     28,521   \-    final, f49615e       top_2_0.rst
-top20-13 mre_top    22bb1b3+  global route  -203.8   \-        +5.9   1,084    \-    window table copies  top_2_0.rst
-top20-14 mre_top    22bb1b3+  global route  \-       \-        \-     41,903   \-    M6 closed outside    top_2_0.rst
-top20-15 mre_top    22bb1b3+  global route  \-       \-        \-     27,949   \-    M6 closed at columns top_2_0.rst
+top20-13 mre_top    6c98d18   global route  -203.8   \-        +5.9   1,084    \-    window table copies  top_2_0.rst
+top20-14 mre_top    6c98d18+  global route  \-       \-        \-     41,903   \-    M6 closed outside    top_2_0.rst
+top20-15 mre_top    6c98d18+  global route  \-       \-        \-     27,949   \-    M6 closed at columns top_2_0.rst
 h-170    mre_top    a0183aa+  global route  \-       \-        \-     9        \-    170 rows, 3.54:1     top_2_0_heights.rst
 h-185    mre_top    a0183aa+  global route  -295.6   -48.3     +11.0  6        \-    185 rows, 3.48:1     top_2_0_heights.rst
 h-200    mre_top    a0183aa+  global route  -175.7   \-        \-     3        \-    200 rows, 3.43:1     top_2_0_heights.rst

@@ -17,7 +17,7 @@ Set-up
 The flow is the committed one with a new stage, 6_wires, between the flop
 swap and the first placement of the top, and the changes below. The runs
 used working copies of ea62cec; the final flow is commit f49615e, which
-builds top20-12.
+builds top20-12, and commit 6c98d18 adds the window table copies of top20-13.
 
 - The spine is 107 rows. Each channel gets 732 rows of 167 sites, 0.5 um
   clear of both slices, with a tap at each end. A soft placement blockage

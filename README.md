@@ -86,16 +86,21 @@ placement and routing, simulation and equivalence. Build output goes to
 
 ## Status
 
-Release 2.0 is in progress on main. Its RTL (commit ea62cec and later)
-changes both levels so that the top can fit the locked outline: egress by
-request and grant with a skid in each merge, the slices' line outputs ORed
-onto one bus a half, and no link registers (doc/plan.rst, runs/rework.rst).
-The testbench passes its twelve runs on it (54.41 GB/s, 15 cycles), the new
-slice routes at release 1.1's outline (`s20-2`: setup +32.7 ps, hold
-+10.9 ps, DRC clean on three draws, utilization 50.20%), and the long-wire
-trial on release 1.1's netlist is in runs/wires.rst. The top of release
-2.0 is not laid out yet, so every figure in the table above is release
-1.1's, and the layouts that main builds are not signed off.
+Release 2.0 is in progress on main and is not released. Its RTL (commits
+ea62cec to 6c98d18) changes both levels so that the top can fit the locked
+outline: egress by request and grant with a skid in each merge, the slices'
+line outputs ORed onto one bus a half, no link registers, and a copy of the
+window table for each pair of ingress ports (doc/plan.rst,
+runs/rework.rst). The testbench passes its twelve runs on it (54.41 GB/s,
+15 cycles), and the Murphi models pass with the new egress (`make model`).
+The new slice routes at release 1.1's outline (`s20-2`: setup +32.7 ps,
+hold +10.9 ps, DRC clean on three draws, utilization 50.20%). The new top
+is placed at the locked outline (869.67 x 228.69 um, 3.80:1) with its long
+wires on M6 and M7 over the slices (runs/wires.rst, runs/top_2_0.rst), and
+placed timing is met within 5%, but its global route still leaves 1,084
+tracks over (`top20-13`), so it is not routed. Every figure in the table
+above is release 1.1's, and the layouts that main builds are not signed
+off; `make top` stops at the top's global route.
 
 Release 1.1 is commit b429b80; release 1.0 (commit 34556b1) stays
 buildable from its commit. Release 1.1 changed the top's clock tree and
