@@ -19,21 +19,15 @@ if {$level eq "mre_top"} {
   set tap [[ord::get_db] findMaster $tap_master]
   set site_dbu [expr {round($site_width * $dbu)}]
   set row_dbu [expr {round($row_height * $dbu)}]
-  set inset [expr {round($channel_inset * $dbu)}]
   set core [$block getCoreArea]
-  set slice_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "mre_slice"} continue
-    set box [$inst getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]]
   set channel_rows 0
-  for {set channel 0} {$channel < [llength $slice_boxes] - 1} {incr channel} {
-    set west [lindex $slice_boxes $channel]
-    set east [lindex $slice_boxes [expr {$channel + 1}]]
-    set x0 [expr {[$core xMin] + int(ceil(double([lindex $west 2] + $inset - [$core xMin]) / $site_dbu)) * $site_dbu}]
-    set sites [expr {([lindex $east 0] - $inset - $x0) / $site_dbu}]
-    set first [expr {([lindex $west 1] - [$core yMin]) / $row_dbu}]
-    set last [expr {([$core yMax] - [$core yMin]) / $row_dbu}]
+  set channel 0
+  foreach box [channel_boxes] {
+    lassign $box left bottom right top
+    set x0 [expr {[$core xMin] + int(ceil(double($left - [$core xMin]) / $site_dbu)) * $site_dbu}]
+    set sites [expr {($right - $x0) / $site_dbu}]
+    set first [expr {($bottom - [$core yMin]) / $row_dbu}]
+    set last [expr {($top - [$core yMin]) / $row_dbu}]
     for {set row $first} {$row < $last} {incr row} {
       set y [expr {[$core yMin] + $row * $row_dbu}]
       set orient [expr {$row % 2 ? "MX" : "R0"}]
@@ -46,6 +40,7 @@ if {$level eq "mre_top"} {
       }
       incr channel_rows
     }
+    incr channel
   }
   puts "grid: $channel_rows channel rows"
 }

@@ -21,7 +21,6 @@ set core_margin 1.08                  ;# 4 rows, 20 sites
 set macro_halo 2.0
 set row_min_width 14.0                ;# shorter rows beside macros get no tap
 if {$level eq "mre_slice"} {
-  set target_util 0.50
   # The outline stays at release 1.1's (99.684 x 197.640 um), because the
   # top's width and aspect goals hold the slice's row, so new logic raises
   # the utilization instead.
@@ -137,6 +136,22 @@ set wire_repeater BUFx12f_ASAP7_75t_R
 set launch_buffer BUFx12f_ASAP7_75t_R
 set bits_per_row 3                    ;# bus bits a channel row, each on M6 at its row's height
 set select_row_pairs 4                ;# rows of each slice's select band, by pairs
+
+# Channels between neighbouring slices, west to east, the channel inset
+# clear of both, from the slices' south edge to the core's top, in dbu.
+proc channel_boxes {} {
+  set block [ord::get_db_block]
+  set inset [expr {round($::channel_inset * [$block getDbUnitsPerMicron])}]
+  set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mre_slice"} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax]
+  }]]
+  set top [[$block getCoreArea] yMax]
+  lmap west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+    list [expr {[lindex $west 2] + $inset}] [lindex $west 1] [expr {[lindex $east 0] - $inset}] $top
+  }
+}
 
 proc close_spine_m6 {} {
   if {$::spine_layers ne "M2-M5"} return

@@ -32,13 +32,7 @@ set slices [lmap item [lsort -integer -index 1 [lmap inst [$block getInsts] {
 }]] { lindex $item 0 }]
 set last_slice [expr {[llength $slices] - 1}]
 set slice_bottom [[[lindex $slices 0] getBBox] yMin]
-set inset [expr {round($channel_inset * $dbu)}]
-set channels {}
-for {set k 0} {$k < $last_slice} {incr k} {
-  set x0 [expr {[[[lindex $slices $k] getBBox] xMax] + $inset}]
-  set x1 [expr {[[[lindex $slices [expr {$k + 1}]] getBBox] xMin] - $inset}]
-  lappend channels [list $x0 $slice_bottom $x1 [$core yMax]]
-}
+set channels [channel_boxes]
 
 # LINK SELECTS
 # The cells between the broadcast buses and a slice's link pins are that
