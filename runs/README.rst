@@ -87,6 +87,8 @@ wires-4  mre_top    9c94c52+  global route  -789.2   \-        \-     719,531  \
 wires-5  mre_top    9c94c52+  global route  -1133.8  \-        \-     392,836  \-    916-1,164 M7/edge    wires.rst
 synth-2  mre_slice  ea62cec   synthesis     \-       \-        \-     \-       \-    19,400 cells         rework.rst
 synth-2  mre_top    ea62cec   synthesis     \-       \-        \-     \-       \-    46,659 cells         rework.rst
+synth-3  mre_top    6c98d18   synthesis     \-       \-        \-     \-       \-    48,585 cells         rework.rst
+bench-tc mre_top    6c98d18   RTL bench     \-       \-        \-     \-       \-    54.41 GB/s, 15 cyc.  rework.rst
 s20-1    mre_slice  ea62cec   sign-off      +34.1    0         +11.9  0        1     FAIL: drc, record    rework.rst
 s20-2    mre_slice  c980ca0   routed, GDS   +32.7    0         +10.9  0        0     50.20%, from M2      rework.rst
 top20-1  mre_top    ea62cec+  global route  -667.4   \-        \-     127,115  \-    plan's set-up        top_2_0.rst

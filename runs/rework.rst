@@ -183,6 +183,23 @@ with setup +34.1 ps and hold +11.9 ps. It failed two:
 - ``record``: runs/signoff.csv still holds release 1.1's slice (cell area
   4,268.8 um2, setup +59.9 ps). It is renewed with the release run.
 
+Lines from the report of s20-1::
+
+  FAIL  drc          3 of 4 items passed, 951 s
+          fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (45.12, 9.31) in mre_slice; stock blocks have none
+  FAIL  record       17 of 19 items passed, 0 s
+          fail cell_area_um2: 4163.7, recorded as 4268.8 (within 85.4)
+          fail setup_slack_ns: 0.034081, recorded as 0.059935 (within 0.0235)
+  SIGNOFF FAIL mre_slice-a0 (not signed off): 27 passed; failed: drc, record
+
+And of s20-2::
+
+  PASS  routing      6 of 6 items passed, 177 s
+  PASS  electrical   13 of 13 items passed, 245 s
+  PASS  slack        36 of 36 items passed, 246 s
+  PASS  drc          3 of 3 items passed, 510 s
+  figures: wire_length_um=1.9459e+05 period_ns=1.176 setup_slack_ns=0.032674 hold_slack_ns=0.010923
+
 Routed again from M2, the slice has no router violation, and the sign-off's
 DRC passed on three draws of 40 of its 200 windows (default, seeds 2 and 3),
 with slack, routing and electrical checks (s20-2): setup +32.7 ps, hold
@@ -211,4 +228,11 @@ control logic, one set aside), and one mutant of the register block's
 existing base write mask survives in the control draw (``mre_regs.sv``
 line 181, a bit of another window's base in the register block, which no
 longer reaches the match). Synthesized the same way, the top has 48,602
-cells and 14,891 flops against 46,575 and 12,960 before.
+cells and 14,891 flops against 46,575 and 12,960 before. The sign-off's
+size check on commit 6c98d18 counts 48,585 cells, buffers and ties aside
+(synth-3), and its testbench check gives the same figures as before
+(bench-tc)::
+
+  PASS  design       14 of 14 items passed, 26 s
+  PASS  bench        16 of 16 items passed, 94 s
+  figures: bench_ingress_gbps=54.41 bench_lockstep_gbps=47.85 bench_two_member_gbps=54.32 bench_one_per_port_gbps=54.42 bench_latency_cycles=15

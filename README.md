@@ -8,7 +8,7 @@ eight hardened slices (`mre_slice`, 64 SRAM macros in all) under a top level
 (`mre_top`). Two revisions ship: A0, and B0, the same RTL and netlists in an
 outline 7.83 um (29 rows) shorter at the north edge.
 
-![Routed mre_top, revision A0: eight slices along the north, the spine below](doc/images/mre_top_a0.png)
+![Routed mre_top of release 1.1, revision A0: eight slices along the north, the spine below](doc/images/mre_top_a0.png)
 
 ## Targets and results
 
@@ -101,6 +101,18 @@ placed timing is met within 5%, but its global route still leaves 1,084
 tracks over (`top20-13`), so it is not routed. Every figure in the table
 above is release 1.1's, and the layouts that main builds are not signed
 off; `make top` stops at the top's global route.
+
+| Target | Limit | Release 2.0 on main, A0 | Run |
+|---|---|---|---|
+| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench, sign-off, `bench-tc` (6c98d18) |
+| Latency | at most 16 cycles | 15 | bench, sign-off, `bench-tc` |
+| Slice setup and hold, routed | not negative | +32.7 ps, +10.9 ps | `s20-2` (c980ca0) |
+| Slice utilization | 50% | 50.20% on the scan netlist | own check, `s20-2` |
+| Slice DRC | no marker | pass, three draws of 40 of 200 windows | `s20-2` |
+| Top synthesized cells | at most 57,000 | 48,585, 14,891 flops | sign-off size, `synth-3` (6c98d18) |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 3.80:1, 198,885 um2, placed only | `top20-13` |
+| Top placed setup | within 5% of the period | -7.3 ps, -13.0 ps after the tree | `top20-13` |
+| Top global route | no overflow | 1,084 tracks over, pending | `top20-13` |
 
 Release 1.1 is commit b429b80; release 1.0 (commit 34556b1) stays
 buildable from its commit. Release 1.1 changed the top's clock tree and
