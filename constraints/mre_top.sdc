@@ -140,15 +140,20 @@ if {$sdc_mode eq "flow"} {
 }
 
 # CLOCK CROSSINGS
-# The APB request crosses through sync_2ff, and the address and write data
-# are held from before the request rises. The register block reads them only
-# two clk_core edges after the request is seen, so the decode from the held
-# address to the read data register is bounded by 2000 ps, inside those two
-# periods.
+# The APB request crosses through sync_2ff. The address, write flag and write
+# data are loaded on the clk_apb edge that raises the request and hold until
+# it falls. The register block reads them on the clk_core edge after the
+# request leaves the synchronizer, at least two clk_core periods after they
+# changed, so the decode from them to the response registers is bounded by
+# 2000 ps, inside those two periods.
 set_max_delay 2000.0 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
-# The acknowledge and the core-ready flag cross through sync_2ff, and the read
-# data is held until the acknowledge is seen in clk_apb. One clk_core period
-# bounds these wires, far inside the two clk_apb periods of the synchronizer.
+# The acknowledge and the core-ready flag cross through sync_2ff. The response
+# data and error are loaded on the clk_core edge that raises the acknowledge
+# and hold until the register block takes the next request, which comes only
+# after the APB side has seen the acknowledge. A core reset leaves them as
+# they are, because the APB side may still see the old acknowledge then. One
+# clk_core period bounds these wires, far inside the two clk_apb periods of
+# the synchronizer.
 set_max_delay 1176.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 # No hold check between the asynchronous clocks; the synchronizers take care of it.
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]

@@ -140,14 +140,35 @@ that matches gives the decision:
 Lookup result                               Decision
 =========================================== ==================================================
 bitmap with this member meets the mask,     completes: the line leaves on egress, rounded to
-and an output queue line is free            BF16; the entry (if it was a hit) is freed; absorbed
-bitmap with this member meets the mask,     retry, nothing changes
-and no output queue line is free
+and an output queue line is free for it     BF16; the entry (if it was a hit) is freed; absorbed
+bitmap with this member meets the mask,     retry, nothing changes; the line takes the
+and no output queue line is free for it     reservation if it may
 hit, member's bit already set               retry (the member's next round came early)
 hit, member's bit clear                     absorbed: added to the partial sums
-miss, a free way                            absorbed: a new entry holds the contribution
-miss, set full                              retry
+miss, a way free for it                     absorbed: a new entry holds the contribution
+miss, no way free for it                    retry, nothing changes; the line takes the
+                                            reservation if it may
 =========================================== ==================================================
+
+Each slice holds one reservation, which keeps a freed way or output queue
+line for a line that was refused, so that its resend cannot lose the place
+to other traffic every time. It names one line by window, set and tag, and
+keeps either a way of that line's set or an output queue line.
+
+- A refused line takes the reservation when it is free, unless the line's
+  source is excluded.
+- A way is free for a line when one way of its set is free and the
+  reservation does not keep a way of that set for another line, or when two
+  ways of the set are free.
+- An output queue line is free for a line when one of the two is free and the
+  reservation does not keep a queue line for another line, or when both are
+  free.
+- The reservation is released when its line is absorbed or completes. If a
+  line of another source was refused for a way or a queue line meanwhile,
+  the holder's source is then excluded until a line of another source has
+  taken the reservation, so two sources that contend take turns.
+- A sweep of the reserved line's window and a core reset release it and
+  end any exclusion.
 
 "Bitmap with this member meets the mask" means that the entry's bitmap
 (empty on a miss), with the member's bit set, has every bit of the mask set.
@@ -201,19 +222,28 @@ must keep these rules:
    the second window sends to it before every reduced line of the first
    window has left on egress.
 4. A source keeps at most 8 lines outstanding.
+5. A line answered with retry is refused until a resend of it comes back
+   absorbed. While a source has a refused line of a window, it sends no line
+   of that window for the first time, and it resends its refused lines of the
+   window one at a time in the common order: the earliest first, and the next
+   only after that one came back absorbed.
 
-Rule 1 fixes the order of first sends only. A retried line may be sent
-again at any later time, before or after later lines. A line answered with
-error is not part of the reduction, and the source may send it again as a
-new line. For rule 3, a window that was disabled counts as reduced once its
-BUSY has fallen. After init every source starts each reduction again from the
-window's first line, round 0, and software enables the windows only after the
-last init.
+Lines that were already outstanding when a retry came back are decided as
+usual, so a later line of the same source can still take a way that frees in
+the meantime. The reservation keeps the next free way of the set for the
+refused line in that case. A line answered with error is not part of the
+reduction, and the source may send it again as a new line. For rule 3, a
+window that was disabled counts as reduced once its BUSY has fallen. After
+init every source starts each reduction again from the window's first line,
+round 0, with no line refused, and software enables the windows only after
+the last init.
 
 Without rule 1, members far apart fill every set and livelock on retries.
 Without rule 2, a retried round can be overtaken by the next one. Without
 rule 3, a member of only the second window can fill the sets while the
-shared members are still on the first.
+shared members are still on the first. Without rule 5, one member can fill a
+set with lines that the other members reach only after a line that needs a
+free way of that set, and then resend that line for ever.
 
 Registers
 ---------
@@ -319,8 +349,10 @@ Several members write one line at once            each is decided in turn in the
                                                   the order the slice takes them; the sum's rounding
                                                   follows that order; exactly one completes it
 Same member, same line, next round early          retry until round r has completed
-Line misses in a full set                         retry; nothing changes
-Completion with both output queue lines taken     retry; nothing changes
+Line misses in a full set                         retry; the line takes the reservation if it may
+Completion with both output queue lines taken     retry; the line takes the reservation if it may
+A way or queue line frees while a reservation     kept for the reserved line; another line takes
+is held                                           it only when a second one is free
 Lines on both links of one slice                  taken whole and alternately; order between links
                                                   is free
 Lines of several ports to one slice               the central arbiter grants links; every line is

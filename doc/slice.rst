@@ -114,8 +114,9 @@ then pulses ``sw_done`` once with ``sw_count`` 0.
 
 The top pulses ``sw_req`` only after every line of ``sw_window`` that passed
 the window match has its status, and never while an earlier sweep is still
-running. The slice then stops taking lines, lets the
-lines in its pipeline finish, frees every valid entry of that window in its
-32 sets, and waits until its output queue holds no line of the window. It then
-pulses ``sw_done`` with the count of entries it freed. The input queues keep
-taking beats during a sweep.
+running. The slice then stops taking lines, lets the lines in its pipeline
+finish, frees every valid entry of that window in its 32 sets and releases a
+reservation of the window. It takes lines again from then on, about 66
+cycles after the request, while it waits until its output queue holds no
+line of the window, and then pulses ``sw_done`` with the count of entries it
+freed. The input queues keep taking beats during a sweep.

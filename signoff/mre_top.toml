@@ -60,7 +60,7 @@ reason = "four-phase APB handshake: the request enters clk_core, the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata", "u_regs.response_data", "u_regs.response_error"]
-reason = "held stable from before the request rises until after the acknowledge is seen, so each is sampled only behind a synchronized handshake edge"
+reason = "the request fields are loaded on the clk_apb edge that raises the request and the response fields on the clk_core edge that raises the acknowledge; each holds until the other side has seen that edge through its sync_2ff, and a core reset does not clear the response fields, so each is sampled only behind a synchronized handshake edge"
 
 [[allow]]
 what = "unread_input"

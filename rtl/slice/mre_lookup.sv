@@ -100,6 +100,34 @@ module mre_lookup
   assign member     = 16'b1 << s6_source;
   assign new_bitmap = bitmap | member;
 
+  // RESERVATION
+  // A line refused for a full set or a full output queue keeps the next way
+  // of its set, or the next queue line, that frees, so that a resend in phase
+  // with other traffic cannot lose every time. One per slice. A source that
+  // held it while another source was refused may not take it again until a
+  // line of another source has.
+  logic        held;
+  logic        held_queue;        // 1 for a queue line, 0 for a way
+  logic [4:0]  held_set;
+  logic [2:0]  held_window;
+  logic [25:0] held_tag;
+  logic [3:0]  held_source;       // after release, the source kept out
+  logic        waiting;
+  logic        excluded;
+  logic        mine;
+  logic        two_free;
+
+  assign mine = held && held_set == s6_set && held_window == s6_window && held_tag == s6_tag;
+
+  always_comb begin
+    two_free = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        two_free = two_free | (free_way[a] & free_way[b]);
+      end
+    end
+  end
+
   // LINE STATE
   logic        state_hit;
   logic [1:0]  state_way;
@@ -107,16 +135,20 @@ module mre_lookup
   logic        state_meets;
   logic        state_early;
   logic        state_full;
+  logic        state_mine;
+  logic        state_queue_kept;
   logic        state_abort;
 
   always_ff @(posedge clk) begin
     if (s6_valid && first) begin
-      state_hit    <= hit;
-      state_way    <= hit ? hit_index : free_index;
-      state_bitmap <= new_bitmap;
-      state_meets  <= &(new_bitmap | ~s6_mask);
-      state_early  <= |(bitmap & member);
-      state_full   <= !(|free_way);
+      state_hit        <= hit;
+      state_way        <= hit ? hit_index : free_index;
+      state_bitmap     <= new_bitmap;
+      state_meets      <= &(new_bitmap | ~s6_mask);
+      state_early      <= |(bitmap & member);
+      state_full       <= !(|free_way) || (held && !held_queue && held_set == s6_set && !mine && !two_free);
+      state_mine       <= mine;
+      state_queue_kept <= held && held_queue && !mine;
     end
   end
 
@@ -143,7 +175,7 @@ module mre_lookup
   assign abort_line = last && (state_abort || s6_abort);
   assign decided    = last && !(state_abort || s6_abort);
 
-  assign complete = state_meets && !output_full;
+  assign complete = state_meets && (state_queue_kept ? output_reserved == 2'b00 : !output_full);
   assign absorb   = !state_meets && state_hit && !state_early;
   assign allocate = !state_meets && !state_hit && !state_full;
   assign retry    = !(complete || absorb || allocate);
@@ -197,7 +229,12 @@ module mre_lookup
     end
   end
 
-  assign hold = sweep_state != IDLE || request_count != 4'd0;
+  // The slice takes no line while it clears its sets or frees the swept
+  // window's entries. While the sweep waits for the window's reduced lines to
+  // leave the output queue, lines of other windows are decided as usual.
+  assign hold          = sweep_state == CLEAR || sweep_state == DRAIN || sweep_state == READ || sweep_state == FREE ||
+                         (sweep_state == IDLE && request_count != 4'd0);
+  assign sweep_release = sweep_state == READ;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,6 +289,47 @@ module mre_lookup
           request_head <= request_head + 3'd1;
         end
       endcase
+    end
+  end
+
+  // RESERVATION UPDATE
+  // A sweep runs only while no line is between its beat 0 and its decision,
+  // so the flags read at beat 0 still hold at beat 3.
+  logic refused;
+  logic take;
+  logic sweep_release;
+
+  assign refused = decided && retry && (state_meets || !state_hit);
+  assign take    = refused && !held && !(excluded && s6_source == held_source);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held     <= 1'b0;
+      waiting  <= 1'b0;
+      excluded <= 1'b0;
+    end else if (sweep_release && held_window == sweep_window) begin
+      held     <= 1'b0;
+      waiting  <= 1'b0;
+      excluded <= 1'b0;
+    end else if (take) begin
+      held     <= 1'b1;
+      excluded <= 1'b0;
+    end else if (commit && state_mine) begin
+      held     <= 1'b0;
+      waiting  <= 1'b0;
+      excluded <= waiting;
+    end else if (held && refused && !state_mine && s6_source != held_source) begin
+      waiting <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      held_queue  <= state_meets;
+      held_set    <= s6_set;
+      held_window <= s6_window;
+      held_tag    <= s6_tag;
+      held_source <= s6_source;
     end
   end
 
@@ -343,5 +421,8 @@ module mre_lookup
   // The pending write always lands before the next commit.
   assert property (@(posedge clk) disable iff (checks_on !== 1'b1) !(tag_update && bypass_pending));
   assert property (@(posedge clk) disable iff (checks_on !== 1'b1) request_count <= 4'd8);
+  // No reservation of the swept window outlives its sweep.
+  assert property (@(posedge clk) disable iff (checks_on !== 1'b1)
+    sweep_state == WAIT |-> !(held && held_window == sweep_window));
 
 endmodule

@@ -222,11 +222,12 @@ module mre_regs (
     end
   end
 
+  // The response carries no reset. The APB side can still see the old
+  // acknowledge for two clk_apb cycles after a core reset begins, and then
+  // samples these fields, so they hold from the acknowledge until the next
+  // request is taken.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_data  <= 32'd0;
-      response_error <= 1'b0;
-    end else if (start) begin
+    if (start) begin
       response_data  <= request_write ? 32'd0 : read_data;
       response_error <= refused;
     end
