@@ -19,7 +19,7 @@ sdc = ["constraints/mre_slice.sdc"]
 [[timing.port]]
 name = ["lk0_*", "lk1_*"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
