@@ -111,12 +111,9 @@ if {$level eq "mre_slice"} {
 # the reserve stays. With a buffer at every slice clock pin, B0 left six in
 # the middle of the spine. The detailed router clears them, and the routing
 # check still has to find no marker, so six single tracks are let through to
-# detailed routing.
-if {$level eq "mre_slice"} {
-  set overflow_allowance 0
-} else {
-  set overflow_allowance 6                 ;# tracks, each one on its own edge
-}
+# detailed routing. B0's slice of release 2.0 left two, at the west edge of
+# the east sum macros, and takes the same allowance.
+set overflow_allowance 6                   ;# tracks, each one on its own edge
 # LONG WIRES
 # The broadcast buses and the egress lines run on M6 over the slices and
 # cross a slice's south edge on M7, which the slice leaves open. Their
