@@ -222,28 +222,28 @@ must keep these rules:
    the second window sends to it before every reduced line of the first
    window has left on egress.
 4. A source keeps at most 8 lines outstanding.
-5. A line answered with retry is refused until a resend of it comes back
-   absorbed. While a source has a refused line of a window, it sends no line
-   of that window for the first time, and it resends its refused lines of the
-   window one at a time in the common order: the earliest first, and the next
-   only after that one came back absorbed.
+5. A source keeps at most one open line of a window in each slice and set.
+   A line is open from its first send until a send of it comes back
+   absorbed or error, or until its window is disabled. A line answered with
+   retry stays open, and the source sends it again later.
 
-Lines that were already outstanding when a retry came back are decided as
-usual, so a later line of the same source can still take a way that frees in
-the meantime. The reservation keeps the next free way of the set for the
-refused line in that case. A line answered with error is not part of the
-reduction, and the source may send it again as a new line. For rule 3, a
-window that was disabled counts as reduced once its BUSY has fallen. After
-init every source starts each reduction again from the window's first line,
-round 0, with no line refused, and software enables the windows only after
-the last init.
+The slice and set of a line follow from its offset by the hash above. Rule 1
+fixes the order of first sends, so a source whose next line falls in a set
+where it has an open line sends no new line until that one is closed. Its
+resends of open lines in other sets go on. A line answered with error is not
+part of the reduction, and the source may send it again as a new line. For
+rule 3, a window that was disabled counts as reduced once its BUSY has
+fallen. After init every source starts each reduction again from the
+window's first line, round 0, with no line open, and software enables the
+windows only after the last init.
 
 Without rule 1, members far apart fill every set and livelock on retries.
 Without rule 2, a retried round can be overtaken by the next one. Without
 rule 3, a member of only the second window can fill the sets while the
-shared members are still on the first. Without rule 5, one member can fill a
-set with lines that the other members reach only after a line that needs a
-free way of that set, and then resend that line for ever.
+shared members are still on the first. Without rule 5, a member's later
+lines of a set can take the ways that its earlier line needs, in flight or
+on resend, and the other members, who need that earlier line first, then
+wait for ever.
 
 Registers
 ---------

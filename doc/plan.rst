@@ -84,14 +84,12 @@ specified in doc/interface.rst. The points below are the implementation's.
   inside the engine for another line to complete, and a full set or a busy
   egress cannot block the ports. A line that cannot be taken is retried.
 - A retried line that missed in a full set, or found no output queue line,
-  reserves the next way of its set or the next queue line that frees. With
-  sender rule 5 (the earliest refused line first, and no new line while one
-  is refused) this keeps every reduction moving: a refused line can no
-  longer lose its way to later lines that its source already had in flight,
-  and a resend in phase with another window's stream cannot lose every time.
-  The slice has room for one reservation (42 flops and one compare in the
-  lookup stage), so a source that held it while another waited sits out one
-  turn.
+  reserves the next way of its set or the next queue line that frees, so
+  that a resend in phase with another window's stream cannot lose every
+  time. The slice has room for one reservation (42 flops and one compare in
+  the lookup stage), so a source that held it while another waited sits out
+  one turn. Sender rule 5 (one open line a set) keeps each member's absorbed
+  lines of a set in the common order, which the reduction's progress needs.
 - A line that completes on a miss (a one-member window) takes the -0 operand
   and writes no tag or sum. The operand mux selects -0 on every miss.
 - Disabling a window stops its match at once. The tracker counts the lines of
