@@ -74,7 +74,8 @@ its beat 3 is taken:
   differs from beat 0's;
 - more than 8 cycles with ``valid`` low between two of its beats.
 
-After an abort the ingress unit drops beats until the next beat 0. A beat 0
+After an abort the ingress unit takes beats under the same ready rule and
+drops them until the next beat 0. A beat 0
 that aborts a line also starts a new line.
 
 Window match and checks
@@ -88,7 +89,7 @@ whole line and answers it with error:
    address space. Where enabled windows overlap, the lowest window number is
    taken.
 2. The source's bit is set in that window's ``MASK``.
-3. The source has fewer than 8 lines outstanding.
+3. The source has fewer than 8 lines outstanding in the cycle after beat 0.
 
 Each failure, and each abort, counts in its own error counter. A dropped line
 is not counted as outstanding. A line dropped at beat 0 gets one error status
@@ -205,13 +206,19 @@ queue is first in, first out and the egress merge keeps each slice's order.
 
 Without contention, the first beat of a reduced line is valid on its egress
 port at most 16 cycles after the cycle in which beat 0 of the last
-contribution was taken at the ingress port.
+contribution was taken at the ingress port, when its beats came on
+consecutive cycles, and at most 14 cycles after its beat 3 otherwise.
 
 Sender rules
 ------------
 
-The engine decides every line within a fixed number of cycles and never holds
-a line for another. Progress of a reduction then rests on the senders, which
+The engine decides every line within a bounded number of cycles and never
+holds a line for another. Without contention a line's status leaves its
+credit port 9 cycles after its beat 3 was taken. It waits longer only behind
+other work: at most 4 cycles for each line that its slice issues before it,
+squashed lines included, one cycle for each status that leaves its credit
+port or its slice's status queue before it, and at most 71 cycles for each
+sweep ahead of it. Progress of a reduction then rests on the senders, which
 must keep these rules:
 
 1. Every member writes a window's lines in one common order, from the same
@@ -250,7 +257,9 @@ Registers
 
 The register block holds eight windows and the counters. It sits in clk_core
 and is reached from the APB slave in clk_apb through a request and acknowledge
-handshake, so every access takes wait states. Addresses are byte offsets;
+handshake, so every access that reaches it takes wait states: 3 clk_apb
+cycles alone, up to 5 when it follows another access at once, and longer
+only while the init statuses are going out. Addresses are byte offsets;
 accesses are 32 bits wide.
 
 =============== ======== ====== ====================================================
@@ -262,7 +271,8 @@ Offset          Name     Access Meaning
 0x00C + 0x20w   SIZE_HI  RW     bits 1:0: size bits 33:32
 0x010 + 0x20w   MASK     RW     bits 15:0: member mask, bit s for source s
 0x014 + 0x20w   CTRL     RW     bit 0 ENABLE (RW), bit 1 BUSY (RO)
-0x018 + 0x20w   FREED    RO     bits 10:0: entries freed by the window's last sweep
+0x018 + 0x20w   FREED    RO     bits 10:0: entries freed by the window's last sweep,
+                                updated when BUSY falls
 0x100           ERR_WIN  RO     lines in no enabled window
 0x104           ERR_MEM  RO     lines whose source is not in the mask
 0x108           ERR_CRD  RO     lines whose source had no credit
@@ -271,7 +281,10 @@ Offset          Name     Access Meaning
 0x1FC           ID       RO     0x4D524501
 =============== ======== ====== ====================================================
 
-Counters are 32 bits, wrap, and are cleared by a core reset only. Every
+Bits that the table does not list read as 0 and ignore writes.
+
+Counters are 32 bits, wrap, and are cleared by a core reset only. A counter
+counts a status at most one cycle after it is on the credit port. Every
 register is 0 after a core reset, ID aside.
 
 Window control
@@ -282,8 +295,15 @@ stops the window match at once and sets BUSY. The engine then waits until
 every line of the window that passed the match has its status, sweeps the
 window's open entries out of every slice, counting them in FREED, and waits
 until no output queue, egress merge or egress register holds a line of the
-window. BUSY then falls. A reduced line that is still waiting for egress when
-the window is disabled leaves with its old address.
+window. BUSY then falls, at most 3 cycles after the window's last reduced line
+has left egress, or after the last slice has ended its sweep if that is
+later. A reduced line that is still waiting for egress when the window is
+disabled leaves with its old address.
+
+A sweep stops every slice for about 66 cycles, so lines of every window wait
+at the ports meanwhile, and the sweeps of several windows follow one another.
+While a sweep waits for the window's reduced lines to leave egress, the
+slices take lines again.
 
 These accesses end with PSLVERR and change nothing:
 
@@ -318,16 +338,19 @@ Core reset alone:
   latest, or from the fourth where the fall meets the synchronizer's first
   stage inside its sampling window. Beats taken before ``ready`` falls are dropped, and their lines get
   no status other than init.
-- After ``rst_core_n`` rises, every slice clears its 32 sets. Each credit port
-  then sends init once for each of the 16 sources, source 0 first, on 16
-  consecutive cycles. Init voids every outstanding txid and gives each source
-  its 8 credits again.
+- After ``rst_core_n`` rises, every slice clears its 32 sets. All four credit
+  ports then send init once for each of the 16 sources, source 0 first, on
+  the same 16 consecutive cycles. Init voids every outstanding txid and gives
+  each source its 8 credits again.
 - ``igN_ready`` rises in the cycle after the last init, and at most 80
   clk_core cycles after ``rst_core_n`` rises.
 - An APB access from the time the core reset is seen in clk_apb until the
-  init statuses begin ends at once with PSLVERR and has no effect. An access
-  that starts while the init statuses are going out waits until they have
-  ended, and is then served.
+  init statuses begin ends with PSLVERR and no wait state, and has no effect.
+  An access that starts while the init statuses are going out waits until
+  they have ended, and is then served.
+- An access in flight when the core reset comes either completes with the
+  register's value or ends with PSLVERR. The reset clears any write that it
+  made.
 
 APB reset alone:
 

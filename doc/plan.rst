@@ -247,9 +247,11 @@ throughput     64 B a cycle, 54 GB/s                  eight lanes, two links a s
 ============== ====================================== ====================================
 
 The port rate is 4 x 16 B x 850 MHz = 54.4 GB/s, so the 54.0 GB/s goal asks
-for 99.3% of it, sustained. The workload behind that figure is 16 members of
-one window over the four ports, four sources a port, each member writing the
-window's lines in one common order from starts a few lines apart.
+for 99.3% of it, sustained. The figure is counted as the beats of absorbed
+contributions taken at the ingress pins, 16 bytes each, over the workload's
+steady part. The workload behind it is 16 members of one window over the four
+ports, four sources a port, each member writing the window's lines in one
+common order from starts a few lines apart.
 
 Under 5% OCV at SS the late clock arrival grows by about 5% of the insertion
 and the arrivals spread by up to 5% of it, so the nominal budgets are 55 ps of

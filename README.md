@@ -27,7 +27,7 @@ beside it.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off, `rel-2` |
+| Sustained ingress throughput, absorbed beats over the workload's steady part | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off, `rel-2` |
 | Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off, `rel-2` |
 | Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; mutants 90% slice, 96.7% top | 12 of 12; mutants 90% slice, 96.7% top | sign-off, `rel-2` |
 | Slice setup and hold, routed | not negative | +59.9 ps, +10.9 ps | +49.1 ps, +12.4 ps | `route-9`, `b0-1`, sign-off in `rel-2` |
