@@ -86,13 +86,24 @@ if {$level eq "mre_slice"} {
 
   # TOP GRID
   # M7 straps cover the whole block and are its supply pins. M5 and M6 feed
-  # the spine's rows and stop at the slices, whose own M6 pins the M7 straps
-  # cross. V6 cuts are spread to 0.08 um to keep the kit's V6 spacing.
+  # the spine's rows and the channels and stop at the slices, whose own M6
+  # pins the M7 straps cross. V6 cuts are spread to 0.08 um to keep the kit's
+  # V6 spacing.
   define_pdn_grid -name top -voltage_domains CORE -pins M7
   add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+  # The M6 straps in the channels stand at the heights of the slices' own M6
+  # pins, so that the channel rows that the long wires leave clear of straps
+  # (wires.tcl) are clear over the slices too. At the spine's own offset
+  # they stood 2.97 um off the slices' straps at 107 rows, 2.43 um at 185.
+  set slice_y [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mre_slice"} continue
+    [$inst getBBox] yMin
+  }]]
+  set m6_offset [expr {fmod(double($slice_y - [[$block getCoreArea] yMin]) / $dbu + $core_margin + 0.513, 5.4)}]
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
   add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
   add_pdn_connect -grid top -layers {M1 M2}
   add_pdn_connect -grid top -layers {M2 M5}

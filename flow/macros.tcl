@@ -84,14 +84,66 @@ if {$level eq "mre_slice"} {
 } else {
 
   # SLICE ROW
+  # A slice's pins lie on its own tracks, so they meet the top's only where
+  # the slice's x is a multiple of the pitch of each vertical pin layer. The
+  # slices therefore stand on a common multiple of those pitches and the
+  # site width (0.432 um for M3 and M5). On the site grid alone, place_macro
+  # moved them onto the M3 tracks of the link pins, and the M5 clock pin then
+  # fell between the top's M5 tracks in seven slices of eight, where the
+  # detailed router found no access to it.
   set slices [macros_of mre_slice]
   if {[llength $slices] != 8} { error "macros: [llength $slices] slices, 8 expected" }
   lassign [size_of [lindex $slices 0]] slice_width slice_height
   set slice_y [expr {$core_y0 + $spine_rows * $row_height}]
+
+  set pitches [dict create]
+  foreach mterm [[[lindex $slices 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "VERTICAL"} continue
+        set tracks [[$block findTrackGrid $layer] getGridX]
+        dict set pitches [$layer getName] [list [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+      }
+    }
+  }
+  set grid [expr {round($site_width * $dbu)}]
+  dict for {layer track} $pitches {
+    set pitch [lindex $track 1]
+    set a $grid
+    set b $pitch
+    while {$b} { lassign [list $b [expr {$a % $b}]] a b }
+    set grid [expr {$grid / $a * $pitch}]
+  }
+  set core_x0_dbu [$core xMin]
+  set first [expr {($core_x0_dbu + $grid - 1) / $grid * $grid}]
+  set last [expr {([$core xMax] - [[[lindex $slices 0] getMaster] getWidth]) / $grid * $grid}]
+  puts [format "macros: slices on a %.3f um grid for %s" [expr {double($grid) / $dbu}] [dict keys $pitches]]
+
   foreach inst $slices {
     if {![regexp {u_slice(\d)$} [$inst getName] -> index]} { error "macros: slice name [$inst getName]" }
-    set x [expr {$core_x0 + $index * ($slice_width + $slice_channel)}]
-    put $inst [on_site $x] $slice_y R0
+    set x [expr {round(($core_x0 + $index * ($slice_width + $slice_channel)) * $dbu / $grid) * $grid}]
+    set x [expr {min(max($x, $first), $last)}]
+    put $inst [expr {double($x) / $dbu}] $slice_y R0
+  }
+
+  # PIN TRACKS
+  foreach inst $slices {
+    lassign [$inst getLocation] x y
+    if {($x - $core_x0_dbu) % round($site_width * $dbu)} { error "macros: [$inst getName] is off the site grid" }
+    foreach mterm [[$inst getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || ![dict exists $pitches [$layer getName]]} continue
+          lassign [dict get $pitches [$layer getName]] offset pitch
+          if {($x + ([$box xMin] + [$box xMax]) / 2 - $offset) % $pitch} {
+            error "macros: [$inst getName]/[$mterm getName] lies between the [$layer getName] tracks"
+          }
+        }
+      }
+    }
   }
 }
 

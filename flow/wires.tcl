@@ -315,15 +315,48 @@ proc lock_at {cell x y} {
   $cell setPlacementStatus LOCKED
 }
 
+# Rows under the M6 straps hold no wire cells. A bit there left its row on
+# M7 at every repeater and slice edge: the global routes of the buses ran
+# 1.38 times their bounding boxes (1.16 clear of the straps), and a stage
+# took up to 151 ps against 92 ps placed (top20-13 and top20-22).
+set m6 [[ord::get_db_tech] findLayer M6]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq $m6 && [$box dx] > [$box dy]} { lappend straps $box }
+    }
+  }
+}
+set track [expr {round(0.064 * $dbu)}]
+
+proc free_rows {x0 y0 x1 y1} {
+  set rows {}
+  for {set row 0} {$y0 + ($row + 1) * $::row_dbu <= $y1} {incr row} {
+    set low [expr {$y0 + $row * $::row_dbu - $::track}]
+    set high [expr {$y0 + ($row + 1) * $::row_dbu + $::track}]
+    set free 1
+    foreach box $::straps {
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $low && [$box yMin] < $high} { set free 0; break }
+    }
+    if {$free} { lappend rows $row }
+  }
+  return $rows
+}
+
 dict for {channel items} $channel_cells {
   lassign [lindex $channels $channel] x0 y0 x1 y1
   set first [expr {[$core xMin] + int(ceil(double($x0 - [$core xMin]) / $site_dbu)) * $site_dbu + $tap_width}]
+  set usable [free_rows $x0 $y0 $x1 $y1]
   set rows [dict create]
   foreach item $items {
     dict lappend rows [lindex $item 1] [lindex $item 0]
   }
   set highest 0
-  dict for {row cells} $rows {
+  dict for {index cells} $rows {
+    if {$index >= [llength $usable]} { error "wires: channel $channel has [llength $usable] rows clear of the straps" }
+    set row [lindex $usable $index]
     set y [expr {$y0 + $row * $row_dbu}]
     set widths [lmap cell $cells { [$cell getMaster] getWidth }]
     set free [expr {$x1 - $tap_width - $first - [tcl::mathop::+ {*}$widths]}]
@@ -479,6 +512,16 @@ foreach item [concat $bus_repeaters $launch_cells] {
 }
 set long_nets [lsort -unique $long_nets]
 set kept [concat [lmap item [concat $bus_repeaters $launch_cells $line_repeaters $or_cells] { lindex $item 0 }] $group_cells]
+
+# The kept cells take LVT, because no repair may size them. With RVT, the
+# links to the far slices missed by up to 54 ps on routed wires, in the
+# repeater and select stages alone (top20-23).
+foreach cell $kept {
+  set master [[$cell getMaster] getName]
+  if {![string match *_ASAP7_75t_R $master]} continue
+  set faster [$db findMaster [string range $master 0 end-1]L]
+  if {$faster ne "NULL"} { $cell swapMaster $faster }
+}
 set_dont_touch [get_cells [lmap cell $kept { $cell getName }]]
 set held [get_nets [lmap net $long_nets { $net getName }]]
 net_layers $held $long_wire_layers
