@@ -512,5 +512,11 @@ for release 2.0, and rows W1 to W7 from the release 2.0 rework.
      - At 185 rows the top's detailed routing stopped at once, because none
        of the eight slices' ``clk_core`` pins (M5) had an access point.
      - high
-     - None yet. Open; the cause was not found.
-     - h-185 (runs/top_2_0_heights.rst)
+     - Not a height effect: the slice pins lie on the slice's own tracks,
+       and place_macro had moved the slices onto the M3 grid of their
+       link pins, so ``clk_core`` met the top's M5 tracks in slice 4
+       alone. The slices now stand on a common multiple of the site width
+       and the M3 and M5 pitches (0.432 um), and the macro stage checks
+       every slice pin against its tracks.
+     - top20-16 to top20-25 (runs/top_2_0_route.rst), routed at 185 rows
+       and, as a trial, at 107

@@ -116,9 +116,13 @@ instead: a spine of 107 rows (28.89 um), a die of 869.67 x 228.69 um
 table above stays the outline of the released top. Its floorplan differs
 from release 1.1's as follows.
 
-- Each channel holds 732 rows of 167 sites, 0.5 um clear of both slices,
-  with a tap at each end and a soft placement blockage. They hold the long
-  wires' repeaters and OR stages alone.
+- The slices stand on a 0.432 um grid, a multiple of the site width and
+  of the M3 and M5 pitches, so that every slice pin lies on the top's
+  tracks (runs/top_2_0_route.rst, W7). Channels 0 and 6 are 9.61 um wide
+  and the others 10.04 um.
+- Each channel holds 732 rows of 159 to 167 sites, 0.5 um clear of both
+  slices, with a tap at each end and a soft placement blockage. They hold
+  the long wires' repeaters and OR stages alone.
 - A stage between the flop swap and the first placement (6_wires) builds
   the long wires. Each slice's two selects of a bit are locked together in
   an eight-row band at the top of the spine under the slice's pins. Each
@@ -126,7 +130,9 @@ from release 1.1's as follows.
   (slices 2 and 5), locked below that slice's selects, so that its rise to
   M6 is also the slice's way down. Every channel holds one repeater a bit,
   locked at the bit's own row, three bits a row, and the line outputs meet
-  at one OR4 a bit in channel 1 or 5 under their merge.
+  at one OR4 a bit in channel 1 or 5 under their merge. Rows under the M6
+  straps stay empty, so the buses reach 86 um above the spine and the lines
+  105 um. These cells and the selects are LVT, since no repair sizes them.
 - The nets of the launch buffers, repeaters and line outputs (8,060) are
   held to M6 and M7 and kept from the repairs. The spine's own nets stay
   below M7, clear of the edges' M7 tracks. They may use M6 between the
@@ -211,7 +217,7 @@ Layer      Slice                                   Top
 ========== ======================================= =========================
 M1, M2     rails on the rows                       rails on the spine's rows
 M5         0.12 um straps, 5.4 um pitch            0.12 um straps, 5.4 um pitch, spine only
-M6         0.288 um straps, 5.4 um pitch, pins     0.288 um straps, 5.4 um pitch, spine only
+M6         0.288 um straps, 5.4 um pitch, pins     0.288 um straps, 5.4 um pitch, spine and channels
 M7                                                 0.544 um straps, 5.4 um pitch, pins
 ========== ======================================= =========================
 
@@ -219,6 +225,8 @@ M7                                                 0.544 um straps, 5.4 um pitch
 - The slice's M6 straps are its supply pins. Only the 35 pairs below B0's
   north edge are drawn, so the top joins the same pins in both revisions. The
   rows above them in A0 are fed by the M5 straps.
+- The top's M6 straps in the channels stand at the heights of the slices'
+  M6 pins, whatever the spine's height.
 - The top's M7 straps cross every slice and join its M6 pins. Their V6 cuts
   stand 0.08 um apart, because the kit's tighter default breaks the V6
   spacing rule.

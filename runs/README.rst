@@ -103,6 +103,16 @@ top20-15 mre_top    6c98d18+  global route  \-       \-        \-     27,949   \
 h-170    mre_top    a0183aa+  global route  \-       \-        \-     9        \-    170 rows, 3.54:1     top_2_0_heights.rst
 h-185    mre_top    a0183aa+  global route  -295.6   -48.3     +11.0  6        \-    185 rows, 3.48:1     top_2_0_heights.rst
 h-200    mre_top    a0183aa+  global route  -175.7   \-        \-     3        \-    200 rows, 3.43:1     top_2_0_heights.rst
+top20-16 mre_top    2db947e+  global route  -159.1   -15.1     \-     766      \-    slice grid 0.432 um  top_2_0_route.rst
+top20-17 mre_top    2db947e+  global route  -231.9   -34.2     \-     8        \-    185 rows, 3.48:1     top_2_0_route.rst
+top20-18 mre_top    2db947e+  global route  -210.5   -30.0     \-     23       \-    M6 straps in step    top_2_0_route.rst
+top20-19 mre_top    2db947e+  global route  -217.4   -34.9     \-     102      \-    spine M6 300-580 um  top_2_0_route.rst
+top20-20 mre_top    2db947e+  global route  -261.6   -25.9     \-     8        \-    spine M6 280-590 um  top_2_0_route.rst
+top20-21 mre_top    2db947e+  routed        -52.7    -0.80     +10.3  2        0     rows clear of straps top_2_0_route.rst
+top20-22 mre_top    2db947e+  routed, trial -119.1   -2.47     +10.2  16       0     107 rows, 3.80:1     top_2_0_route.rst
+top20-23 mre_top    2db947e+  routed, GDS   -54.4    -0.47     +10.7  1        0     185 rows, 80%        top_2_0_route.rst
+top20-24 mre_top    2db947e+  routed, GDS   -82.2    -0.49     +10.2  0        0     LVT wire cells       top_2_0_route.rst
+top20-25 mre_top    2db947e+  routed, trial -373.3   -26.1     +10.1  13       0     107 rows, 3.80:1     top_2_0_route.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
