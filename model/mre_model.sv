@@ -262,6 +262,8 @@ package mre_model;
   // SET MODEL
   // One set of one slice, for the directed runs that know the order in
   // which the slice decides. A completing line leaves its output in done_line.
+  // The slice's reservation is modelled for lines of this set only, so a run
+  // that relies on the model keeps the slice's other sets out of it.
   class set_model;
     logic         valid  [WAYS];
     logic [2:0]   window [WAYS];
@@ -269,6 +271,14 @@ package mre_model;
     logic [15:0]  bitmap [WAYS];
     logic [1023:0] sums  [WAYS];
     logic [511:0] done_line;
+    logic         held;              // the reservation
+    logic         held_queue;        // keeps an output queue line, else a way
+    logic [2:0]   held_window;
+    logic [25:0]  held_tag;
+    logic [3:0]   held_source;
+    logic         contested;         // another source was refused while it was held
+    logic         excluded;
+    logic [3:0]   excluded_source;
 
     function new();
       clear();
@@ -280,6 +290,9 @@ package mre_model;
         valid[way] = 1'b0;
         bitmap[way] = '0;
       end
+      held = 1'b0;
+      contested = 1'b0;
+      excluded = 1'b0;
     endfunction
 
     function int sweep(input logic [2:0] which);
@@ -290,24 +303,61 @@ package mre_model;
           valid[way] = 1'b0;
           count++;
         end
+      if (held && held_window == which) begin
+        held = 1'b0;
+        excluded = 1'b0;
+      end
       return count;
     endfunction
 
+    // queue_lines: output queue lines free when the line is decided (0 to 2)
     function decision_t apply(input logic [2:0] which, input logic [25:0] line_tag, input logic [15:0] mask,
-                              input logic [3:0] source, input logic queue_free, input logic [511:0] line);
+                              input logic [3:0] source, input int queue_lines, input logic [511:0] line);
       /* verilator no_inline_task */
       int hit_way = -1;
       int free_way = -1;
+      int free_ways = 0;
+      logic ours;
       decision_t decision;
       logic [255:0] beat_sums;
       for (int way = WAYS - 1; way >= 0; way--) begin
         if (valid[way] && window[way] == which && tag[way] == line_tag)
           hit_way = way;
-        if (!valid[way])
+        if (!valid[way]) begin
           free_way = way;
+          free_ways++;
+        end
       end
+
+      // the last free way or queue line is kept for the reserved line
+      ours = held && held_window == which && held_tag == line_tag;
       decision = decide(hit_way >= 0, (hit_way >= 0) ? bitmap[hit_way] : 16'd0, mask, source,
-                        queue_free, free_way >= 0);
+                        queue_lines >= 2 || (queue_lines == 1 && !(held && held_queue && !ours)),
+                        free_ways >= 2 || (free_ways == 1 && !(held && !held_queue && !ours)));
+
+      // a refused line takes the reservation, and its holder gives way once
+      // after a line of another source was refused meanwhile
+      case (decision)
+        DECIDE_RETRY_FULL, DECIDE_RETRY_QUEUE:
+          if (!held && !(excluded && excluded_source == source)) begin
+            held = 1'b1;
+            held_queue = decision == DECIDE_RETRY_QUEUE;
+            held_window = which;
+            held_tag = line_tag;
+            held_source = source;
+            contested = 1'b0;
+            excluded = 1'b0;
+          end else if (held && source != held_source)
+            contested = 1'b1;
+        DECIDE_RETRY_EARLY: ;
+        default:
+          if (ours) begin
+            held = 1'b0;
+            excluded = contested;
+            excluded_source = held_source;
+          end
+      endcase
+
       case (decision)
         DECIDE_COMPLETE: begin
           for (int beat = 0; beat < 4; beat++) begin

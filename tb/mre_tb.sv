@@ -7,6 +7,7 @@ module mre_tb;
   // RUN SETTINGS
   string test_name = "random";
   int unsigned seed = 1;
+  int sender_rules = 5;                   // 4: senders keep rules 1 to 4 alone
   real core_period = 1.176;
   real apb_period = 10.0;
 
@@ -15,6 +16,8 @@ module mre_tb;
     if ($value$plusargs("test=%s", text))
       test_name = text;
     if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("sender_rules=%d", sender_rules))
       ;
     if ($value$plusargs("period_ns=%s", text))
       core_period = text.atoreal();
@@ -195,6 +198,7 @@ module mre_tb;
     int          job = -1;
     int          line = -1;
     int          round_id = 0;
+    int          index = -1;               // slice and set of a job line, {set, slice}
     int          gap [4];
     logic [1:0]  beat_number [4];
     logic [57:0] beat_addr [4];
@@ -281,6 +285,15 @@ module mre_tb;
     bit           member_done [16];
     longint       first_send [16];
     longint       last_send [16];
+    int           resend_delay;          // cycles from a retry to its resend, -1 for the bench's backoff
+    int           most_open [16];        // outstanding and refused lines of a member, 0 for no limit
+    int           pace [16];             // least cycles between a member's first sends
+    bit           latest_first [16];     // resends its latest refused line first (rules 1 to 4 alone)
+    bit           resend_only [16];      // sends no new line while one waits for its resend
+    longint       last_made [16];
+    int           absorbed [16];
+    int           retried [16];
+    int           retried_line [$];
   endclass
 
   line_tx  inflight [int];                   // key source * 16 + txid
@@ -478,15 +491,31 @@ module mre_tb;
     if (source_outstanding[s] >= CREDITS)
       return null;
 
-    // retries first
-    if (retry_queue[s].size() > 0 && retry_queue[s][0].status_cycle <= core_cycle) begin
+    // resends first
+    if (retry_queue[s].size() > 0 && retry_queue[s][0].job >= 0 && jobs[retry_queue[s][0].job].latest_first[s]) begin
+      int pick = 0;
+      foreach (retry_queue[s][i])
+        if (retry_queue[s][i].line > retry_queue[s][pick].line)
+          pick = i;
+      if (retry_queue[s][pick].status_cycle <= core_cycle) begin
+        line_tx old = retry_queue[s][pick];
+        retry_queue[s].delete(pick);
+        tx = new_line(s, p, old.addr, old.data);
+        tx.job = old.job;
+        tx.line = old.line;
+        tx.round_id = old.round_id;
+        tx.index = old.index;
+        jobs[tx.job].inflight++;
+        return tx;
+      end
+    end else if (retry_queue[s].size() > 0 && retry_queue[s][0].status_cycle <= core_cycle) begin
       line_tx old = retry_queue[s].pop_front();
       tx = new_line(s, p, old.addr, old.data);
       tx.job = old.job;
       tx.line = old.line;
       tx.round_id = old.round_id;
-      if (tx.job >= 0)
-        jobs[tx.job].inflight++;
+      tx.index = old.index;
+      jobs[tx.job].inflight++;
       return tx;
     end
 
@@ -507,9 +536,17 @@ module mre_tb;
       return null;
     if (job.barrier >= 0 && !job_drained(job.barrier))
       return null;
+    if (job.most_open[s] > 0 && source_outstanding[s] + retry_queue[s].size() >= job.most_open[s])
+      return null;
+    if (job.resend_only[s] && retry_queue[s].size() > 0)
+      return null;
+    if (core_cycle < job.last_made[s] + job.pace[s])
+      return null;
     position = job.position[s];
     line = position % job.order.size();
     round = position / job.order.size();
+    if (sender_rules >= 5 && open_lines(s, job.window, fold(job.order[line])) > 0)
+      return null;
     if (round > 0 && (!job.done_round.exists(s * 65536 + line) || job.done_round[s * 65536 + line] < round - 1))
       return null;
     if (extra_percent > 0 && $urandom_range(99) < extra_percent)
@@ -522,15 +559,20 @@ module mre_tb;
       else $error("sender rule 3: source %0d starts window %0d too early", s, job.window);
     assert (source_outstanding[s] < CREDITS)
       else $error("sender rule 4: source %0d over its credits", s);
+    assert (sender_rules < 5 || open_lines(s, job.window, fold(job.order[line])) == 0)
+      else $error("sender rule 5: source %0d sends line %0d of window %0d with a line of its set open",
+                  s, line, job.window);
 
     tx = new_line(s, p, job.base + {24'd0, job.order[line]},
                   (job.values == 2) ? wide_line() : exact_line(job.values));
     tx.job = j;
     tx.line = line;
     tx.round_id = job.round_offset + round;
+    tx.index = fold(job.order[line]);
     if (job.gap_percent > 0 && $urandom_range(99) < job.gap_percent)
       tx.gap[$urandom_range(3, 1)] = $urandom_range(8);
     job.position[s]++;
+    job.last_made[s] = core_cycle;
     job.inflight++;
     return tx;
   endfunction
@@ -570,6 +612,27 @@ module mre_tb;
   longint busy_cycles [4] = '{0, 0, 0, 0};      // a beat taken
   int     aborts_seen = 0;
   int     credit_errors_seen = 0;
+
+  // A job line is open from the time it is made until a send of it comes
+  // back absorbed or error: in a driver, outstanding, or waiting for its
+  // resend. Counting it from the time it is made keeps rule 5 also for a line
+  // whose beat 0 still waits for ready.
+  function automatic int open_lines(input int s, input int window, input int index);
+    int count = 0;
+    foreach (retry_queue[s][i])
+      if (jobs[retry_queue[s][i].job].window == window && retry_queue[s][i].index == index)
+        count++;
+    foreach (inflight[key])
+      if (inflight[key].source == 4'(s) && inflight[key].job >= 0)
+        if (jobs[inflight[key].job].window == window && inflight[key].index == index)
+          count++;
+    for (int p = 0; p < 4; p++)
+      if (driver_tx[p] != null)
+        if (driver_tx[p].source == 4'(s) && driver_tx[p].job >= 0 && !driver_tx[p].presented)
+          if (jobs[driver_tx[p].job].window == window && driver_tx[p].index == index)
+            count++;
+    return count;
+  endfunction
 
   // Throughput bookkeeping: beats of absorbed lines, by cycle.
   longint absorbed_beats [$];
@@ -642,6 +705,10 @@ module mre_tb;
     tx.taken0 = 1'b1;
     tx.beat_cycle[0] = edge_index;
     pin_outstanding[source]++;
+    if (tx.job >= 0 && sender_rules >= 5)
+      assert (open_lines(source, jobs[tx.job].window, tx.index) == 1)
+        else $error("sender rule 5 at the pins: source %0d sends line %0d of window %0d beside an open line",
+                    source, tx.line, jobs[tx.job].window);
     assert (pin_outstanding[source] <= CREDITS || tx.deliberate)
       else $error("sender rule 4 at the pins: source %0d has %0d lines outstanding", source, pin_outstanding[source]);
     classify(tx);
@@ -813,8 +880,16 @@ module mre_tb;
       passed_outstanding[source]--;
       returned_now[source]++;
     end
-    if (tx.job >= 0)
-      jobs[tx.job].inflight--;
+    if (tx.job >= 0) begin
+      job_rec job = jobs[tx.job];
+      job.inflight--;
+      if (status == STATUS_ABSORBED)
+        job.absorbed[source]++;
+      if (status == STATUS_RETRY) begin
+        job.retried[source]++;
+        job.retried_line.push_back(tx.line);
+      end
+    end
     if (tx.expect_status >= 0 && status != 2'(tx.expect_status))
       fail($sformatf("source %0d line %h: status %0d where the directed case expects %0d",
                      source, tx.addr, status, tx.expect_status));
@@ -835,8 +910,11 @@ module mre_tb;
         if (tx.aborted || !(tx.allowed & ALLOW_PASS))
           fail($sformatf("retry for source %0d txid %0d, which must end in error", source, txid));
         tx.status_cycle = core_cycle + ((retry_backoff > 0) ? $urandom_range(retry_backoff) : 0);
-        if (tx.job >= 0)
+        if (tx.job >= 0) begin
+          if (jobs[tx.job].resend_delay >= 0)
+            tx.status_cycle = core_cycle + jobs[tx.job].resend_delay;
           retry_queue[source].push_back(tx);
+        end
       end
       default: begin
         count_absorbed++;
@@ -1000,6 +1078,7 @@ module mre_tb;
   int     egress_mode = 0;                   // 0 always ready, 1 random
   int     egress_ready_percent = 100;
   bit     egress_hold [2];
+  int     egress_every [2] = '{1, 1};    // ready in one cycle of every N
   int     egress_count [2];
   logic [511:0] egress_line [2];
   logic [57:0]  egress_line_addr [2];
@@ -1040,6 +1119,8 @@ module mre_tb;
     ready = 1'b1;
     if (egress_hold[e])
       ready = 1'b0;
+    else if (egress_every[e] > 1)
+      ready = core_cycle % egress_every[e] == 0;
     else if (egress_mode == 1)
       ready = $urandom_range(99) < egress_ready_percent;
     eg_ready[e] <= ready;
@@ -1553,12 +1634,20 @@ module mre_tb;
     job.left_egress = 0;
     job.inflight = 0;
     job.stopped = 1'b0;
+    job.resend_delay = -1;
     for (int s = 0; s < 16; s++) begin
       job.start_at[s] = 0;
       job.position[s] = 0;
       job.member_done[s] = !mask[s];
       job.first_send[s] = -1;
       job.last_send[s] = -1;
+      job.absorbed[s] = 0;
+      job.retried[s] = 0;
+      job.most_open[s] = 0;
+      job.pace[s] = 0;
+      job.latest_first[s] = 1'b0;
+      job.resend_only[s] = 1'b0;
+      job.last_made[s] = -1000;
     end
     for (int i = 0; i < count; i++)
       job.order.push_back(34'(i));
@@ -1648,7 +1737,7 @@ module mre_tb;
     decision_t decision;
     place_t place = place_of(34'(addr - base));
     line_tx tx = null;
-    decision = model.apply(3'(window), place.tag, mask, 4'(s), 1'b1, data);
+    decision = model.apply(3'(window), place.tag, mask, 4'(s), 2, data);
     tx = directed(s, p, addr, data, status_of(decision));
     tx.round_id = round_id;
     send_wait(tx);
@@ -1720,6 +1809,7 @@ module mre_tb;
       fail("early next round must retry");
     if (decide(1'b1, 16'h0003, 16'h0007, 4'd2, 1'b0, 1'b1) != DECIDE_RETRY_QUEUE)
       fail("completion without a queue line must retry");
+    test_reservations();
     arith_lanes(member_lanes, expected);
     for (int m = 0; m < 4; m++)
       contributions.push_back(lanes_line(member_lanes[m]));
@@ -1728,6 +1818,38 @@ module mre_tb;
       if (line[16*i +: 16] != expected[i])
         fail($sformatf("model lane %0d gives %h, hand value %h", i, line[16*i +: 16], expected[i]));
   endtask
+
+  // The reservation of the set model, step by step: tag, source, free output
+  // queue lines and the decision. Window 0 has members 0 and 1. Line 5 holds
+  // it for a way and line 2 for a queue line, and in the end source 0 gives
+  // way once to source 1 for the way that line 6 held.
+  function automatic void test_reservations();
+    set_model model = new();
+    logic [511:0] line = '0;
+    int steps [21][4] = '{
+      '{1, 0, 2, DECIDE_ALLOCATE}, '{2, 0, 2, DECIDE_ALLOCATE}, '{3, 0, 2, DECIDE_ALLOCATE},
+      '{4, 0, 2, DECIDE_ALLOCATE}, '{5, 0, 2, DECIDE_RETRY_FULL}, '{1, 1, 2, DECIDE_COMPLETE},
+      '{6, 0, 2, DECIDE_RETRY_FULL}, '{5, 1, 2, DECIDE_ALLOCATE}, '{2, 1, 0, DECIDE_RETRY_QUEUE},
+      '{3, 1, 1, DECIDE_RETRY_QUEUE}, '{2, 1, 1, DECIDE_COMPLETE}, '{3, 1, 1, DECIDE_COMPLETE},
+      '{7, 0, 2, DECIDE_ALLOCATE}, '{8, 0, 2, DECIDE_ALLOCATE}, '{6, 0, 2, DECIDE_RETRY_FULL},
+      '{9, 1, 2, DECIDE_RETRY_FULL}, '{4, 1, 2, DECIDE_COMPLETE}, '{9, 1, 2, DECIDE_RETRY_FULL},
+      '{6, 1, 2, DECIDE_ALLOCATE}, '{10, 0, 2, DECIDE_RETRY_FULL}, '{9, 1, 2, DECIDE_RETRY_FULL}};
+    decision_t decision;
+    decision_t wanted;
+    foreach (steps[i]) begin
+      decision = model.apply(3'd0, 26'(steps[i][0]), 16'h0003, 4'(steps[i][1]), steps[i][2], line);
+      wanted = decision_t'(steps[i][3]);
+      if (decision != wanted)
+        fail($sformatf("set model step %0d (tag %0d, source %0d): %s, expected %s", i, steps[i][0], steps[i][1],
+                       decision.name(), wanted.name()));
+      if (i == 19 && !(model.excluded && model.excluded_source == 4'd0 && !model.held))
+        fail("set model: source 0 does not give way after source 1 was refused");
+    end
+    if (!model.held || model.held_tag != 26'd9 || model.held_source != 4'd1 || model.excluded)
+      fail("set model: line 9 of source 1 does not hold the reservation");
+    if (model.sweep(3'd0) != 4 || model.held)
+      fail("set model keeps the reservation through a sweep of its window");
+  endfunction
 
   function automatic void check_value(input logic [31:0] seen, input logic [31:0] expected, input string what);
     if (seen != expected)
@@ -2060,6 +2182,131 @@ module mre_tb;
     window_close(3, freed);
     window_close(4, freed);
     check_counters();
+
+    // a sweep that waits for a held egress
+    sweep_case();
+  endtask
+
+  // SWEEP BEHIND A HELD EGRESS
+  // Window 1 has the one member 4 (port 3). Its lines complete in slice 2
+  // while egress 0 is held, until one is refused, so that the skid of egress
+  // 0 and the output queue of slice 2 hold lines of window 1 when the window
+  // is disabled. Its sweep then waits for them to leave. Window 0 (members 0
+  // and 1, on ports 0 to 2) meanwhile sends a line to every set of every
+  // slice, twice. Member 0 is first on every line and two lines share a set,
+  // so each of its lines must be absorbed. Member 1 completes them and may
+  // be refused only in slices 0 to 3, whose output queues cannot drain.
+  // The bounds leave room for the 66 cycles in which the sweep itself stops
+  // every slice, and for three ports that share each slice's two links.
+  localparam int SWEEP_HOLD = 3000;
+  localparam int SWEEP_STATUS_BOUND = 200;
+  localparam int SWEEP_STALL_BOUND = 200;
+
+  task automatic sweep_case();
+    logic [57:0] base0 = 58'h0000_1700_0000;
+    logic [57:0] base1 = 58'h0000_1800_0000;
+    line_tx tx = null;
+    job_rec job = null;
+    logic [31:0] data;
+    longint stall_seen [4];
+    int stall_run [4];
+    int stall_worst [4];
+    int late_lines = 0;
+    int waiting;
+    int freed;
+    int j;
+    longint start;
+    realtime left_time;
+    window_open(0, base0, 34'h1000, 16'h0003);
+    window_open(1, base1, 34'h1000, 16'h0010);
+    source_ports[0] = 4'b0111;
+    source_ports[1] = 4'b0111;
+    source_ports[4] = 4'b1000;
+    egress_hold[0] = 1'b1;
+
+    // window 1's lines until one is refused
+    for (int k = 0; k < 16; k++) begin
+      tx = directed(4, 3, line_in(base1, 2, k, 1), exact_line(0), -1);
+      send_wait(tx);
+      if (tx.status != STATUS_ABSORBED)
+        break;
+    end
+    if (tx.status != STATUS_RETRY)
+      fail("no line of window 1 was refused behind the held egress");
+    waiting = lines_waiting(1);
+
+    // disable window 1 while its lines wait
+    win_alt = win_now;
+    win_alt[1].enable = 1'b0;
+    alt_active = 1'b1;
+    reg_write(reg_addr(1, R_CTRL), 32'd0, 1'b0);
+    win_now = win_alt;
+    alt_active = 1'b0;
+    reg_expect(reg_addr(1, R_CTRL), 32'd2, 32'h3);
+
+    // window 0 with the egress held
+    job = make_job(0, 16'h0003, base0, 512, 1);
+    job.start_at[1] = core_cycle + 100;
+    j = add_job(job);
+    traffic_on = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      stall_seen[p] = stall_cycles[p];
+      stall_run[p] = 0;
+      stall_worst[p] = 0;
+    end
+    start = core_cycle;
+    while (core_cycle - start < SWEEP_HOLD) begin
+      @(negedge clk_core);
+      for (int p = 0; p < 4; p++) begin
+        stall_run[p] = (stall_cycles[p] != stall_seen[p]) ? stall_run[p] + 1 : 0;
+        stall_seen[p] = stall_cycles[p];
+        if (stall_run[p] > stall_worst[p])
+          stall_worst[p] = stall_run[p];
+      end
+      foreach (inflight[key])
+        if (inflight[key].job == j && inflight[key].taken3 &&
+            core_cycle - inflight[key].beat_cycle[3] == SWEEP_STATUS_BOUND) begin
+          place_t place = place_of(34'(inflight[key].addr - base0));
+          late_lines++;
+          if (late_lines <= 4)
+            fail($sformatf("window 0 line %h of slice %0d from source %0d has no status %0d cycles after its beat 3",
+                           inflight[key].addr, place.slice, inflight[key].source, SWEEP_STATUS_BOUND));
+        end
+    end
+    if (late_lines > 0)
+      note($sformatf("%0d lines of window 0 waited over %0d cycles for their status", late_lines, SWEEP_STATUS_BOUND));
+    for (int p = 0; p < 4; p++)
+      if (stall_worst[p] > SWEEP_STALL_BOUND)
+        fail($sformatf("port %0d: a beat waited %0d cycles for ready while window 1's sweep waited for egress",
+                       p, stall_worst[p]));
+    if (job.absorbed[0] != 512 || job.retried[0] != 0)
+      fail($sformatf("member 0 of window 0: %0d of 512 lines absorbed and %0d retries while the egress was held",
+                     job.absorbed[0], job.retried[0]));
+    foreach (job.retried_line[i])
+      if (place_of(job.order[job.retried_line[i]]).slice[2])
+        fail($sformatf("line %0d of window 0 refused in slice %0d, whose egress was free", job.retried_line[i],
+                       place_of(job.order[job.retried_line[i]]).slice));
+    if (lines_waiting(1) != waiting)
+      fail("window 1's reduced lines moved while the egress was held");
+    reg_expect(reg_addr(1, R_CTRL), 32'd2, 32'h3);
+
+    // BUSY falls once window 1's lines have left
+    egress_hold[0] = 1'b0;
+    wait_egress_left(2000);
+    left_time = $realtime;
+    forever begin
+      reg_read(reg_addr(1, R_CTRL), data, 1'b0);
+      if (!data[1])
+        break;
+      if ($realtime - left_time > 20000.0) begin
+        fail("BUSY of window 1 did not fall after its lines left");
+        break;
+      end
+    end
+    reg_expect(reg_addr(1, R_FREED), 32'd0, 32'h7FF);
+    drain(3000);
+    window_close(0, freed);
+    check_counters();
   endtask
 
   // SLICE CASES
@@ -2214,6 +2461,191 @@ module mre_tb;
     for (int w = 0; w < 7; w++)
       window_close(w, freed);
     check_counters();
+
+    // refused lines behind another window, then two members in one set
+    starvation_case(48, 40);
+    check_counters();
+    deadlock_case(8, 27);
+  endtask
+
+  // DEADLOCK IN ONE SET
+  // Members 0 and 1 of window 0 send 16 lines of slice 6, set 5, member 0 on
+  // ports 0 and 1 and member 1 on ports 2 and 3, from lag cycles later, so
+  // that both links of the slice carry lines of both members. A member whose
+  // later lines of the set took the ways that its earlier line needs would
+  // leave the other member waiting for that line for ever. Each lag starts
+  // from a core reset, so that it meets the same link and arbiter state
+  // every time.
+  localparam int DEADLOCK_LIMIT = 2000;
+
+  task automatic deadlock_case(input int first_lag, input int last_lag);
+    logic [57:0] base = 58'h0000_0D00_0000;
+    job_rec job = null;
+    int freed;
+    int j;
+    longint start;
+    for (int lag = first_lag; lag <= last_lag; lag++) begin
+      start_resets();
+      window_open(0, base, 34'h10_0000, 16'h0003);
+      source_ports[0] = 4'b0011;
+      source_ports[1] = 4'b1100;
+      job = make_job(0, 16'h0003, base, 0, 1);
+      for (int i = 0; i < 16; i++)
+        job.order.push_back(offset_in(3'd6, 5'd5, 26'(i + 1)));
+      job.spare = 34'h8_0000;
+      job.resend_delay = 10;
+      if (sender_rules < 5) begin
+        job.resend_delay = 150;
+        job.latest_first[0] = 1'b1;
+        job.resend_only[1] = 1'b1;
+      end
+      job.start_at[0] = core_cycle + 2;
+      job.start_at[1] = core_cycle + 2 + lag;
+      j = add_job(job);
+      traffic_on = 1'b1;
+      start = core_cycle;
+      while (job.left_egress < 16 || job.inflight > 0) begin
+        @(negedge clk_core);
+        if (core_cycle - start > DEADLOCK_LIMIT) begin
+          fail($sformatf("deadlock in one set, member 1 %0d cycles behind: %0d of 16 reduced lines left in %0d cycles",
+                         lag, job.left_egress, DEADLOCK_LIMIT));
+          for (int s = 0; s < 2; s++)
+            note($sformatf("member %0d: %0d absorbed, %0d retries, %0d lines sent, %0d waiting to be resent", s,
+                           job.absorbed[s], job.retried[s], job.position[s], retry_queue[s].size()));
+          traffic_on = 1'b0;
+          finish();
+        end
+      end
+      note($sformatf("one set, member 1 %0d cycles behind: reduced in %0d cycles with %0d and %0d retries", lag,
+                     core_cycle - start, job.retried[0], job.retried[1]));
+      drain(2000);
+      check_counters();
+    end
+    window_close(0, freed);
+  endtask
+
+  // STARVATION BEHIND ANOTHER WINDOW
+  // Window 0 streams lines into one slice, and member 2 of window 1 resends
+  // its refused line exactly resend cycles after each retry. The streaming
+  // member keeps one line open and resends it 3 cycles after each retry, so
+  // it comes back every 16 cycles while refused. Without the reservation a
+  // freed place goes to whichever line is decided next, and a resend period
+  // in phase with the frees loses every time.
+  //
+  // With the reservation the refused line waits at most for one turn of the
+  // streaming member and then for its own. Each turn is at most one free
+  // interval (16 cycles of drain, or the 32-cycle pace of the completions in
+  // the set) and one resend period (resend plus 13 cycles, at most 44), and
+  // the first decision takes 13 cycles: 2 x (32 + 44) + 13 = 165 cycles.
+  localparam int STARVE_BOUND = 200;
+
+  task automatic wait_unrefused(input job_rec job, input int s, input string what);
+    longint start = core_cycle;
+    while (job.absorbed[s] == 0 && core_cycle - start < 40000)
+      @(negedge clk_core);
+    if (job.absorbed[s] == 0 || core_cycle - job.first_send[s] > STARVE_BOUND)
+      fail($sformatf("%s: refused for %0d cycles (%0d retries) while window 0 streams", what,
+                     core_cycle - job.first_send[s], job.retried[s]));
+    else
+      note($sformatf("%s: absorbed %0d cycles after its first send, %0d retries", what,
+                     core_cycle - job.first_send[s], job.retried[s]));
+  endtask
+
+  // Output queue: egress 1 takes a beat one cycle in four. Window 0 has the
+  // one member 0 (port 0), whose lines complete on a miss in slice 5. Member
+  // 1 (port 1) has its contribution to line X absorbed first, and member 2
+  // (port 2) sends the completion once member 0 has been refused.
+  task automatic queue_starvation(input int attempt, input int resend, input int count);
+    logic [57:0] base0 = 58'h0000_1100_0000;
+    logic [57:0] base1 = 58'h0000_1200_0000;
+    job_rec stream = null;
+    job_rec late = null;
+    line_tx first = null;
+    int j;
+    late = make_job(1, 16'h0004, base1, 0, 1);
+    late.order.push_back(offset_in(3'd5, 5'd17, 26'(attempt + 1)));
+    late.spare = 34'h8_0000;
+    late.resend_delay = resend;
+    late.start_at[2] = 64'h7FFF_FFFF;
+    j = add_job(late);
+    first = directed(1, 1, base1 + {24'd0, late.order[0]}, exact_line(0), STATUS_ABSORBED);
+    first.round_id = late.round_offset;
+    send_wait(first);
+
+    stream = make_job(0, 16'h0001, base0, 0, 1);
+    for (int k = 0; k < count; k++)
+      stream.order.push_back(offset_in(3'd5, 5'(k), 26'(attempt * 4 + k / 32 + 1)));
+    stream.spare = 34'h8_0000;
+    stream.resend_delay = 3;
+    stream.most_open[0] = 1;
+    stream.start_at[0] = core_cycle;
+    j = add_job(stream);
+    while (stream.retried[0] == 0 && stream.position[0] < count)
+      @(negedge clk_core);
+    late.start_at[2] = core_cycle + 50;
+    wait_unrefused(late, 2, $sformatf("output queue, completion resent every %0d cycles", resend));
+    drain(3000);
+  endtask
+
+  // Set: members 0 (port 0) and 1 (port 1) of window 0 stream lines of slice
+  // 3, set 9, one line open each. Member 1 starts 120 cycles later and
+  // makes a line every 32 cycles, so the set is full but for a moment after
+  // each completion. Member 2 (port 2) sends the first contribution to a line
+  // of window 1 in that set, and member 3 (port 3) completes it afterwards.
+  task automatic set_starvation(input int attempt, input int resend, input int count);
+    logic [57:0] base0 = 58'h0000_1300_0000;
+    logic [57:0] base1 = 58'h0000_1400_0000;
+    job_rec stream = null;
+    job_rec late = null;
+    line_tx last = null;
+    int j;
+    late = make_job(1, 16'h0004, base1, 0, 1);
+    late.order.push_back(offset_in(3'd3, 5'd9, 26'(attempt + 1)));
+    late.spare = 34'h8_0000;
+    late.resend_delay = resend;
+    stream = make_job(0, 16'h0003, base0, 0, 1);
+    for (int k = 0; k < count; k++)
+      stream.order.push_back(offset_in(3'd3, 5'd9, 26'(attempt * 64 + k + 1)));
+    stream.spare = 34'h8_0000;
+    stream.resend_delay = 3;
+    stream.most_open[0] = 1;
+    stream.most_open[1] = 1;
+    stream.pace[1] = 32;
+    stream.start_at[0] = core_cycle;
+    stream.start_at[1] = core_cycle + 120;
+    late.start_at[2] = core_cycle + 250;
+    j = add_job(late);
+    j = add_job(stream);
+    wait_unrefused(late, 2, $sformatf("set, first contribution resent every %0d cycles", resend));
+    last = directed(3, 3, base1 + {24'd0, late.order[0]}, exact_line(0), STATUS_ABSORBED);
+    last.round_id = late.round_offset;
+    drain(3000);
+    send_wait(last);
+    wait_egress_left(400);
+  endtask
+
+  // Every resend period from 0 to 31 for the output queue and 0 to 23 for the
+  // set, which hold the periods that the fault report named.
+  task automatic starvation_case(input int queue_count, input int set_count);
+    int freed;
+    for (int s = 0; s < 4; s++)
+      source_ports[s] = 1 << s;
+    window_open(0, 58'h0000_1100_0000, 34'h10_0000, 16'h0001);
+    window_open(1, 58'h0000_1200_0000, 34'h10_0000, 16'h0006);
+    traffic_on = 1'b1;
+    egress_every[1] = 4;
+    for (int resend = 0; resend < 32; resend++)
+      queue_starvation(resend, resend, queue_count);
+    egress_every[1] = 1;
+    window_close(0, freed);
+    window_close(1, freed);
+
+    window_open(0, 58'h0000_1300_0000, 34'h10_0000, 16'h0003);
+    window_open(1, 58'h0000_1400_0000, 34'h10_0000, 16'h000C);
+    for (int resend = 0; resend < 24; resend++)
+      set_starvation(resend, resend, set_count);
+    window_close(0, freed);
+    window_close(1, freed);
   endtask
 
   // RANDOM TRAFFIC
@@ -2650,6 +3082,70 @@ module mre_tb;
         old_value = data;
       end
     check_reset_values(1'b1);
+
+    // a core reset at every point of an access
+    apb_reset_case();
+  endtask
+
+  // APB ACCESS AT A CORE RESET
+  // rst_core_n falls at every offset from the rise of psel, in steps of
+  // 0.5 ns, to past the end of a whole transfer, so that it also falls after
+  // the register block has answered and before the APB side has seen the
+  // acknowledge. A read ends OKAY with the value that the register held, or
+  // with PSLVERR. A write ends either way and is cleared by the reset.
+  localparam logic [31:0] RESET_PROBE_VALUE = 32'h0000_A5C3;
+
+  task automatic access_at_reset(input int kind, input real offset);
+    real core_min = (16.0 * core_period > 4.0 * apb_period) ? 16.0 * core_period : 4.0 * apb_period;
+    logic [11:0] addr = (kind == 0) ? A_ID : reg_addr(7, R_MASK);
+    logic [31:0] expected = (kind == 0) ? ID_VALUE : RESET_PROBE_VALUE;
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    bit ended;
+    string what = (kind == 0) ? "read of ID" : (kind == 1) ? "read of MASK" : "write of MASK";
+    if (kind == 1)
+      reg_write(addr, RESET_PROBE_VALUE, 1'b0);
+    fork
+      apb_access(kind == 2, addr, RESET_PROBE_VALUE, data, slverr, waits, ended);
+      begin
+        @(posedge apb_psel);
+        #(offset);
+        rst_core_n = 1'b0;
+        #(core_min);
+        rst_core_n = 1'b1;
+      end
+    join
+    wait_init();
+    if (!ended)
+      fail($sformatf("%s with rst_core_n falling %0.1f ns after psel did not end", what, offset));
+    else if (kind < 2 && !slverr && data != expected)
+      fail($sformatf("%s with rst_core_n falling %0.1f ns after psel: OKAY with %h", what, offset, data));
+    if (kind == 2)
+      reg_expect(addr, 32'd0, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic apb_reset_case();
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    bit ended;
+    real span;
+    string names [3] = '{"read of ID", "read of MASK", "write of MASK"};
+    int errors;
+    int count;
+    apb_access(1'b0, A_ID, 32'd0, data, slverr, waits, ended);
+    span = $realtime - apb_setup_time + apb_period;
+    for (int kind = 0; kind < 3; kind++) begin
+      errors = bench_log::error_count;
+      count = 0;
+      for (real offset = 0.0; offset <= span; offset += 0.5) begin
+        access_at_reset(kind, offset);
+        count++;
+      end
+      note($sformatf("%s at a core reset: %0d of %0d offsets failed", names[kind],
+                     bench_log::error_count - errors, count));
+    end
   endtask
 
   // THROUGHPUT
@@ -2694,6 +3190,7 @@ module mre_tb;
     record_beats = 1'b1;
     egress_mode = 0;
     retry_backoff = 4;
+
     for (int s = 0; s < 16; s++) begin
       order_of[s] = s;
       source_ports[s] = 1 << (s % 4);
@@ -2979,6 +3476,51 @@ module mre_tb;
     if (test_name == "xcheck") begin
       run_known = 1'b1;
       test_xcheck();
+      finish();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "deadlock") begin
+      run_known = 1'b1;
+      // With +sender_rules=4 member 1 starts once member 0's sixteen first
+      // sends have been decided, as in the fault that rule 5 mends.
+      if (sender_rules < 5)
+        deadlock_case(100, 160);
+      else
+        deadlock_case(8, 27);
+      finish();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "starvation") begin
+      run_known = 1'b1;
+      start_resets();
+      starvation_case(48, 40);
+      check_counters();
+      finish();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "sweep") begin
+      run_known = 1'b1;
+      start_resets();
+      sweep_case();
+      finish();
+    end
+  end
+
+  initial begin
+    #0.01;
+    if (test_name == "apb_reset") begin
+      run_known = 1'b1;
+      start_resets();
+      apb_reset_case();
       finish();
     end
   end
