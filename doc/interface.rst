@@ -231,18 +231,19 @@ must keep these rules:
 4. A source keeps at most 8 lines outstanding.
 5. A source keeps at most one open line of a window in each slice and set.
    A line is open from its first send until a send of it comes back
-   absorbed or error, or until its window is disabled. A line answered with
-   retry stays open, and the source sends it again later.
+   absorbed, or until its window is disabled. A line answered with retry
+   stays open, and so does an aborted line, which is answered error. The
+   source sends either again later, whole.
 
 The slice and set of a line follow from its offset by the hash above. Rule 1
 fixes the order of first sends, so a source whose next line falls in a set
 where it has an open line sends no new line until that one is closed. Its
-resends of open lines in other sets go on. A line answered with error is not
-part of the reduction, and the source may send it again as a new line. For
-rule 3, a window that was disabled counts as reduced once its BUSY has
-fallen. After init every source starts each reduction again from the
-window's first line, round 0, with no line open, and software enables the
-windows only after the last init.
+resends of open lines in other sets go on. A line answered with error for any
+other reason is not part of the reduction, and the source may send it again
+as a new line. For rule 3, a window that was disabled counts as reduced once
+its BUSY has fallen. After init every source starts each reduction again
+from the window's first line, round 0, with no line open, and software
+enables the windows only after the last init.
 
 Without rule 1, members far apart fill every set and livelock on retries.
 Without rule 2, a retried round can be overtaken by the next one. Without
