@@ -216,7 +216,8 @@ Power grid
 Layer      Slice                                   Top
 ========== ======================================= =========================
 M1, M2     rails on the rows                       rails on the spine's rows
-M5         0.12 um straps, 5.4 um pitch            0.12 um straps, 5.4 um pitch, spine only
+M3                                                 0.09 um straps, 5.4 um pitch, spine and channels
+M5         0.12 um straps, 5.4 um pitch
 M6         0.288 um straps, 5.4 um pitch, pins     0.288 um straps, 5.4 um pitch, spine and channels
 M7                                                 0.544 um straps, 5.4 um pitch, pins
 ========== ======================================= =========================
@@ -225,6 +226,11 @@ M7                                                 0.544 um straps, 5.4 um pitch
 - The slice's M6 straps are its supply pins. Only the 35 pairs below B0's
   north edge are drawn, so the top joins the same pins in both revisions. The
   rows above them in A0 are fed by the M5 straps.
+- The top's rails are fed by M3 straps, which join the M6 straps through
+  single-row vias. The top had M5 straps until top20-26, whose via stacks
+  down to the rails crossed M4 at every row and took about a third of M4's
+  tracks in each strap column. At 107 rows the spine's global route then
+  overflowed in those columns alone.
 - The top's M6 straps in the channels stand at the heights of the slices'
   M6 pins, whatever the spine's height.
 - The top's M7 straps cross every slice and join its M6 pins. Their V6 cuts
@@ -333,8 +339,8 @@ The slice routes on M1 to M6 and the top on M1 to M7, signals from M2 and
 clock nets from M4 up. Global routing keeps 20% of every layer in hand in
 the slice. At 25% the slice's input buffers left one edge beside the link
 pins over by a track that was in fact free. The top keeps 20% on M2 and M3
-and 5% above. In the top's spine the columns of the M5 straps bind, because
-the straps' vias down to the rails at every row take M4 tracks, and with
+and 5% above. While the spine had M5 straps, their columns bound, because
+the straps' vias down to the rails at every row took M4 tracks, and with
 10% kept on M4 a few of those columns stayed one track over.
 
 After the repairs on the global routes, the incremental route is followed

@@ -27,9 +27,8 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair.r
 check_placement -verbose
 
 # The incremental route moves only the nets around the repairs, and at the
-# top it left single tracks over in the gcells of the M5 straps, whose vias
-# to the rails narrow M4. A full route from the repaired placement spreads
-# them again.
+# top it left single tracks over in the spine's strap columns. A full route
+# from the repaired placement spreads them again.
 if {[file exists $build/congestion_repair.rpt]} {
   file delete $build/congestion_repair.rpt
   global_route -congestion_report_file $build/congestion_repair.rpt -verbose

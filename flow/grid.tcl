@@ -85,14 +85,20 @@ if {$level eq "mre_slice"} {
 } else {
 
   # TOP GRID
-  # M7 straps cover the whole block and are its supply pins. M5 and M6 feed
+  # M7 straps cover the whole block and are its supply pins. M3 and M6 feed
   # the spine's rows and the channels and stop at the slices, whose own M6
   # pins the M7 straps cross. V6 cuts are spread to 0.08 um to keep the kit's
   # V6 spacing.
   define_pdn_grid -name top -voltage_domains CORE -pins M7
   add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+  # The rails are fed by M3 straps rather than M5. From M5 a via stack went
+  # down through M4 at every rail and took about a third of M4's tracks in
+  # each strap column, so the spine's global route overflowed in those
+  # columns alone (366 tracks in top20-26). From M3 the stack passes M4 only
+  # where the strap meets an M6 strap, one row of cuts on the M4 tracks.
+  add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.072 -pitch 5.4 -offset 0.3
 
   # The M6 straps in the channels stand at the heights of the slices' own M6
   # pins, so that the channel rows that the long wires leave clear of straps
@@ -106,8 +112,8 @@ if {$level eq "mre_slice"} {
   add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
   add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
   add_pdn_connect -grid top -layers {M1 M2}
-  add_pdn_connect -grid top -layers {M2 M5}
-  add_pdn_connect -grid top -layers {M5 M6}
+  add_pdn_connect -grid top -layers {M2 M3}
+  add_pdn_connect -grid top -layers {M3 M6} -max_rows 1 -ongrid {M4 M5}
   add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 
   # SLICE GRIDS

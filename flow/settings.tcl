@@ -92,12 +92,12 @@ if {$level eq "mre_top"} {
 # The share of each layer kept in hand for detailed routing. At 25% the
 # slice's input buffers left one edge over by a track beside the link pins,
 # with free tracks there. The spine's horizontal wires pass on M2, M4 and M6
-# alone, so the top keeps less in hand on the upper layers. In the columns
-# of the top's M5 straps the vias down to the rails already take M4 tracks,
-# and at 10% on M4 a few of those columns stayed one track over. With M6
-# left to the top, the slice's horizontal wires pass on M2 and M4 alone, and
-# at 20% one edge in the south band stayed a track over, so M4 and M5 keep
-# less in hand.
+# alone, so the top keeps less in hand on the upper layers. While the
+# spine's straps were on M5, their vias down to the rails took M4 tracks in
+# every strap column, and at 10% on M4 a few of those columns stayed one
+# track over. With M6 left to the top, the slice's horizontal wires pass on
+# M2 and M4 alone, and at 20% one edge in the south band stayed a track
+# over, so M4 and M5 keep less in hand.
 if {$level eq "mre_slice"} {
   set layer_adjustments {M2-M3 0.20 M4-M5 0.12}
 } else {
