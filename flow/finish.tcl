@@ -34,3 +34,9 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SCAN ENABLE TREE
+if {$level eq "mre_top"} {
+  free_scan_enable
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -18,6 +18,7 @@ report_worst_slack -min
 
 # REPAIR
 # Repairs on routed wires move few cells, and the routes are updated in place.
+if {$level eq "mre_top"} { free_scan_enable }
 global_route -start_incremental
 repair_design_and_ports
 repair_timing -setup -repair_tns 100

@@ -14,14 +14,7 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_bot
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_timing
 
-# The timer computes no slew behind a constant, so with scan_en held at 0 the
-# repairs never saw the top's routed scan-enable tree, where one BUFx2 drove
-# 20 SE pins at 381 ps against the 320 ps limit (the sign-off run's
-# electrical check). The last repair runs with the enable free. The slice's
-# tree meets the limit as it is.
-if {$level eq "mre_top"} {
-  unset_case_analysis [get_ports scan_en]
-}
+if {$level eq "mre_top"} { free_scan_enable }
 repair_routed $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] \
   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $signal_top_layer]
 

@@ -208,6 +208,23 @@ proc read_timing {} {
   set_extraction_rules_file -flow $::platform/rcx_patterns.rules
 }
 
+# SCAN ENABLE
+# The timer computes no slew behind a constant, so with scan_en held the
+# repairs never saw the top's routed enable tree, where one BUFx2 drove 20
+# SE pins at 381 ps against the 320 ps limit (the sign-off run's electrical
+# check). The top's repairs on global and routed wires therefore free the
+# enable, which also brings the shift paths' hold into the repair. Shift
+# times its paths at 10 ns (constraints/mre_top.sdc), so the enable's paths
+# and those into the chains' scan inputs keep no setup check there. Timed at
+# the functional period, they set the last repair's worst slack (-2.27 to
+# -2.71 ns in top20-24 and top20-25), and it mended no functional path. The
+# slice's enable tree meets the limit as it is.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [concat [get_pins -quiet */SI] [get_pins -quiet u_slice*/scan_in*]]
+}
+
 # From the clock tree on, a session holds the slow and the fast corner, so
 # that hold is repaired where it is tightest. Behind the tree the port
 # budgets count from the mean register arrival, so the constraints are read
