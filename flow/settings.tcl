@@ -131,6 +131,7 @@ set spine_layers M2-M6
 # missed by 23 ps with four stages after the launch (top20-1).
 set wire_repeater BUFx12f_ASAP7_75t_R
 set launch_buffer BUFx12f_ASAP7_75t_R
+set line_buffer BUFx6f_ASAP7_75t_R
 set bits_per_row 3                    ;# bus bits a channel row, each on M6 at its row's height
 set select_row_pairs 4                ;# rows of each slice's select band, by pairs
 

@@ -21,7 +21,7 @@ proc load_terms {net} {
 }
 
 proc is_wire_cell {inst} {
-  regexp {^(bus_launch|bus_repeater|line_repeater)_} [$inst getName]
+  regexp {^(bus_launch|bus_repeater|line_buffer|line_repeater)_} [$inst getName]
 }
 
 # SLICES AND CHANNELS
@@ -240,7 +240,11 @@ puts "wires: $bus_count bus bits, [llength $bus_repeaters] bus repeaters"
 # A line output of every slice of a half meets the others at one OR stage,
 # which feeds the half's merge register. The OR stages stand in the channel
 # under the merge, and the lines of the outer slices of a half take a
-# repeater in the channel they pass.
+# repeater in the channel they pass. Each line also takes a buffer under its
+# pin, where it rises. The slice drives its line outputs through a BUFx3 and
+# 20 fF of its own wire, which meets the slew limit up to about 46 fF, and
+# the lines over the slices came to 48 to 68 fF: 1,236 pins broke the limit
+# on global routes, up to 544 ps (top20-27).
 set merge_channel {1 5}
 set passed {0 {} {} 2 4 {} {} 6}
 set lines [dict create]
@@ -252,9 +256,8 @@ foreach slice $slices {
     set loads [load_terms [$term getNet]]
     if {[llength $loads] != 1} continue
     set load [lindex $loads 0]
-    if {[is_wire_cell [$load getInst]]} {
-      set loads [load_terms [[output_term [$load getInst]] getNet]]
-      set load [lindex $loads 0]
+    while {[is_wire_cell [$load getInst]]} {
+      set load [lindex [load_terms [[output_term [$load getInst]] getNet]] 0]
     }
     set cell [$load getInst]
     if {[[$cell getMaster] isSequential] || [llength [$cell getITerms]] < 4} continue
@@ -267,6 +270,7 @@ foreach slice $slices {
 set or_cells {}
 set line_nets {}
 set line_repeaters {}
+set line_buffers {}
 foreach name [dict keys $lines] {
   set inputs [dict get $lines $name]
   if {[llength [lsort -unique [lmap item $inputs { lindex $item 0 }]]] < 2} continue
@@ -275,19 +279,26 @@ foreach name [dict keys $lines] {
   lappend or_cells [list [$block findInst $name] [lindex $merge_channel $half] $line]
   foreach item $inputs {
     lassign $item slice line term load
-    lappend line_nets [$term getNet]
     set channel [lindex $passed $slice]
-    if {$channel eq ""} continue
-    set repeater [$block findInst line_repeater_${channel}_$line]
-    if {$repeater eq "NULL"} {
-      set repeater [add_buffer [$db findMaster $wire_repeater] line_repeater_${channel}_$line line_span_${channel}_$line \
-        [$term getNet] [list $load]]
+    if {$channel ne ""} {
+      set repeater [$block findInst line_repeater_${channel}_$line]
+      if {$repeater eq "NULL"} {
+        set repeater [add_buffer [$db findMaster $wire_repeater] line_repeater_${channel}_$line line_span_${channel}_$line \
+          [$term getNet] [list $load]]
+      }
+      lappend line_repeaters [list $repeater $channel $line]
+      lappend line_nets [[$repeater findITerm Y] getNet]
     }
-    lappend line_repeaters [list $repeater $channel $line]
-    lappend line_nets [[$repeater findITerm Y] getNet]
+    set buffer [$block findInst line_buffer_${slice}_$line]
+    if {$buffer eq "NULL"} {
+      set buffer [add_buffer [$db findMaster $line_buffer] line_buffer_${slice}_$line line_rise_${slice}_$line \
+        [$term getNet] [load_terms [$term getNet]]]
+    }
+    lappend line_buffers [list $buffer $slice $term]
+    lappend line_nets [[$buffer findITerm Y] getNet]
   }
 }
-puts "wires: [llength $or_cells] OR stages, [llength $line_repeaters] line repeaters, [llength $line_nets] line nets"
+puts "wires: [llength $or_cells] OR stages, [llength $line_repeaters] line repeaters, [llength $line_buffers] line buffers, [llength $line_nets] line nets"
 
 # CHANNEL PLACES
 # Placed by wire length, the repeaters crowded into the lowest part of each
@@ -477,6 +488,34 @@ foreach slice $slices {
   incr slice_index
 }
 
+# LINE BUFFERS
+# In the band's stretch under the line output pins, each as near its pin as
+# the rows allow, the higher row first where two are as near.
+set band_rows [expr {2 * $select_row_pairs}]
+set line_buffers [lsort -real -index 3 [lmap item $line_buffers {
+  lassign $item buffer slice term
+  lappend item [lindex [$term getAvgXY] 1]
+}]]
+set misplaced 0
+foreach item $line_buffers {
+  lassign $item buffer slice term x
+  set box [[lindex $slices $slice] getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {round($x - $width / 2.0)}]
+  set best ""
+  for {set row 0} {$row < $band_rows} {incr row} {
+    set y [expr {$band_top - ($row + 1) * $row_dbu}]
+    set place [nearest_free $y $x $width [expr {[$box xMin] + $tap_width}] [expr {[$box xMax] - $tap_width}]]
+    if {$place eq ""} continue
+    set cost [expr {abs($place - $x) + $row * $row_dbu}]
+    if {$best eq "" || $cost < [lindex $best 2]} { set best [list $place $y $cost] }
+  }
+  if {$best eq ""} { error "wires: no room for [$buffer getName]" }
+  if {abs([lindex $best 0] - $x) > 2 * $dbu} { incr misplaced }
+  take $buffer {*}[lrange $best 0 1]
+}
+puts "wires: [llength $line_buffers] line buffers under their pins, $misplaced over 2 um from theirs"
+
 # LAUNCH BUFFERS
 # Below the band of the launch slice, under the group that the buffer feeds.
 set launch_rows 8
@@ -502,16 +541,17 @@ foreach item $launch_cells {
 }
 
 # LAYERS
-# The nets behind the launch buffers, repeaters and slice line outputs are
-# held to M6 and M7 and kept from repair, which in wires-1 buffered 16,000
-# of them and pulled them back into the spine. Their cells are sized for
-# them and kept as placed.
+# The nets behind the launch buffers, line buffers and repeaters are held to
+# M6 and M7 and kept from repair, which in wires-1 buffered 16,000 of them
+# and pulled them back into the spine. Their cells are sized for them and
+# kept as placed.
 set long_nets $line_nets
 foreach item [concat $bus_repeaters $launch_cells] {
   lappend long_nets [[[lindex $item 0] findITerm Y] getNet]
 }
 set long_nets [lsort -unique $long_nets]
-set kept [concat [lmap item [concat $bus_repeaters $launch_cells $line_repeaters $or_cells] { lindex $item 0 }] $group_cells]
+set kept [concat [lmap item [concat $bus_repeaters $launch_cells $line_repeaters $line_buffers $or_cells] { lindex $item 0 }] \
+  $group_cells]
 
 # The kept cells take LVT, because no repair may size them. With RVT, the
 # links to the far slices missed by up to 54 ps on routed wires, in the
