@@ -247,6 +247,11 @@ proc open_stage {stage {building ""}} {
   # B0 keeps A0's scan netlist, so its repairs may size, buffer and clone
   # but rebuild no logic.
   if {$::rev ne "a0"} { keep_logic }
+
+  # The top's repairs leave out the router's cures of crosstalk among the
+  # slices (tools/README.rst), which no sign-off limit asks for and which
+  # added some 18,000 buffers to the spine on global routes.
+  if {$::level eq "mre_top"} { skip_noise_cures }
 }
 
 # Port buffers are kept from timing repair, which would take them out where
