@@ -133,6 +133,7 @@ set wire_repeater BUFx12f_ASAP7_75t_R
 set launch_buffer BUFx12f_ASAP7_75t_R
 set line_buffer BUFx6f_ASAP7_75t_R
 set bits_per_row 3                    ;# bus bits a channel row, each on M6 at its row's height
+set line_bits_per_row 1               ;# egress lines a channel row
 set select_row_pairs 4                ;# rows of each slice's select band, by pairs
 
 # Channels between neighbouring slices, west to east, the channel inset

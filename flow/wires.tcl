@@ -305,7 +305,12 @@ puts "wires: [llength $or_cells] OR stages, [llength $line_repeaters] line repea
 # channel, where their wires could not leave it on M6 (wires-1). Each bus
 # bit therefore takes a row of its own height in every channel, a few bits a
 # row, and the lines stand above the buses. The wires then run straight on
-# M6 at that height.
+# M6 at that height. Over the slices beside a merge channel a line's row
+# carries two of its nets, the outer slice's span and the inner slice's own
+# line, so the lines take a row each. At three a row they asked for six of a
+# row's four M6 tracks there, and the global route sent the rest through the
+# spine (a line of slice 1 ran 285 um and reached its OR stage at 371 ps in
+# top20-29).
 set channel_cells [dict create]
 foreach item $bus_repeaters {
   lassign $item cell channel bit
@@ -313,7 +318,7 @@ foreach item $bus_repeaters {
 }
 foreach item [concat $line_repeaters $or_cells] {
   lassign $item cell channel line
-  dict lappend channel_cells $channel [list $cell [expr {$bus_rows + $line / $bits_per_row}]]
+  dict lappend channel_cells $channel [list $cell [expr {$bus_rows + $line / $line_bits_per_row}]]
 }
 
 proc row_orient {y} {
