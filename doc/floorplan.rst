@@ -129,11 +129,14 @@ from release 1.1's as follows.
   port's buses start at a launch buffer under the slice nearest its pins
   (slices 2 and 5), locked below that slice's selects, so that its rise to
   M6 is also the slice's way down. Every channel holds one repeater a bit,
-  locked at the bit's own row, three bits a row, and the line outputs meet
-  at one OR4 a bit in channel 1 or 5 under their merge. Rows under the M6
-  straps stay empty, so the buses reach 86 um above the spine and the lines
-  105 um. These cells and the selects are LVT, since no repair sizes them.
-- The nets of the launch buffers, repeaters and line outputs (8,060) are
+  locked at the bit's own row, three bus bits a row, and the line outputs
+  meet at one OR4 a bit in channel 1 or 5 under their merge, one line a
+  row. Each line output drives a BUFx6f under its pin, in the select band's
+  stretch under the line pins, which drives the line up over the slice.
+  Rows under the M6 straps stay empty, so the buses reach 86 um above the
+  spine and the lines 141.5 um. These cells and the selects are LVT, since
+  no repair sizes them.
+- The nets of the launch buffers, line buffers and repeaters (8,060) are
   held to M6 and M7 and kept from the repairs. The spine's own nets stay
   below M7, clear of the edges' M7 tracks. They may use M6 between the
   spine's straps: with M6 closed, as the plan for release 2.0 asks, the

@@ -113,6 +113,17 @@ top20-22 mre_top    2db947e+  routed, trial -119.1   -2.47     +10.2  16       0
 top20-23 mre_top    2db947e+  routed, GDS   -54.4    -0.47     +10.7  1        0     185 rows, 80%        top_2_0_route.rst
 top20-24 mre_top    2db947e+  routed, GDS   -82.2    -0.49     +10.2  0        0     LVT wire cells       top_2_0_route.rst
 top20-25 mre_top    2db947e+  routed, trial -373.3   -26.1     +10.1  13       0     107 rows, 3.80:1     top_2_0_route.rst
+s20-3    mre_slice  b496197   routed, GDS   +9.7     0         +13.2  0        0     A0, main's RTL       top_2_0_route.rst
+top20-26 mre_top    b496197   global route  -47.1    -1.26     +9.8   466      \-    107 rows, M5 straps  top_2_0_route.rst
+dens-1   mre_top    b496197+  global route  -72.9    -1.47     +9.1   1,053    \-    density 0.50         top_2_0_route.rst
+top20-27 mre_top    5868941   global route  -60.5    -0.89     +10.4  0        \-    M3 straps            top_2_0_route.rst
+top20-28 mre_top    ef8dc70   global route  -49.0    -1.04     +6.4   61       \-    line buffers         top_2_0_route.rst
+launch-1 mre_top    ef8dc70+  global route  -291.3   -59.65    +0.6   868      \-    launch slices 3, 4   top_2_0_route.rst
+top20-29 mre_top    a9f73de   routed, GDS   +1.0     0         +10.4  5        0     no crosstalk cures   top_2_0_route.rst
+top20-30 mre_top    8af060c   routed, GDS   +1.5     0         +10.3  3        0     87%, 3.80:1          top_2_0_route.rst
+s20-4    mre_slice  8af060c   routed, GDS   +18.6    0         +12.0  0        0     B0                   top_2_0_route.rst
+top20-31 mre_top    8af060c   global route  -146.2   -10.27    +5.2   10       \-    B0, 3.94:1           top_2_0_route.rst
+top20-32 mre_top    8af060c+  routed, trial -118.6   -4.33     +1.0   10       0     B0, allowance 10     top_2_0_route.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

@@ -219,3 +219,184 @@ What failed or went unchecked
 - The runs used 2db947e's netlist. Main has since changed the slice's
   lookup, the register block and the top's constraints (d611339); the
   flow changes apply to it unchanged but were not rebuilt there.
+
+On main's netlist at 107 rows
+=============================
+
+These runs rebuilt main at b496197, which adds a reservation to the
+slice's lookup and response fields to the register block, at the locked
+outline of 107 rows. The slice came first (``s20-3``: setup +9.7 ps, hold
++13.2 ps, no router violation). Each top run went through the flow's own
+stages with 8 threads, from the stage that changed, and the allowance of 6
+single tracks stayed as it is. The flow of top20-25 left 466 tracks over
+on the new netlist (top20-26), so top20-25's 13 tracks were the tip of a
+wider problem.
+
+Strap columns
+-------------
+
+Every edge over in top20-26 was horizontal and lay in a gcell column of the
+spine's M5 straps or beside one, at all heights of the spine: 112 tracks in
+the column at x = 632.7 um, the rest at 189.8, 200.6, 583.7, 621.9, 627.6
+and 660.1 um. These are the columns where the spine's demand peaks, around
+the egress pins and the mouths of the merge channels 1 and 5. Some 1,330 to
+1,395 nets cross them on M2, M4 and M6, against 800 to 950 in the middle
+of the spine. No one kind of net dominates there. At x = 632 um the largest
+shares were the launch registers of ingress 2 and 3 to their launch buffers
+under slice 5 (about 230 nets), the egress merge to its pins, and the
+ingress units and window copy 1 among themselves.
+
+A column's capacity fell at every strap. Each M5 strap met every rail
+through a via stack, and its M4 pads (104 by 24 nm, off the M4 tracks) took
+42,500 M4 tracks over the die by the router's count, some 40% of M4 in the
+strap columns. We rebuilt the grid on top20-26's placement and routed it
+again, with these results:
+
+======================================================= ===========
+Spine straps (top20-26's placement)                     First route
+======================================================= ===========
+M5, a via stack at every rail (top20-26)                366
+M5, the stacks' M3 and M4 pads on the tracks            30
+M3, 0.09 um, full vias to the M6 straps                 9
+M3, one row of cuts to the M6 straps, on the tracks     0
+M5 with no via to the rails (a bound)                   1
+======================================================= ===========
+
+The top's rails are now fed by M3 straps (flow/grid.tcl). From M3 the rails
+need only V2, and the stack meets M4 where the strap crosses an M6 strap,
+once every 5.4 um of height. With them the first and the flow route left
+nothing over (top20-27). Two other changes were tried and dropped. A
+placement density of 0.50 on top20-26's flow (``dens-1``) spread the
+spine's cells towards its ends but left 925 tracks over, and launching the
+ports over slices 3 and 4 on top20-28's flow (``launch-1``) moved the
+overflow to x = 590 to 610 um and let the repairs run to 868 tracks and
+-291.3 ps.
+
+Crosstalk cures
+---------------
+
+On global routes the router's design repair added 18,325 to 20,787
+buffers, about 1,400 um2 of cells in a spine of 11,200 um2, for nets that
+it judged to need sharper edges among the slices (its lines are in
+tools/logs.rst). No sign-off limit asks for these cures. The top's sessions
+now leave them out (tools/README.rst), and the same repair then adds 73
+buffers. With the line buffers below and the enable freed, the flow route
+of top20-28 had risen to 61 tracks; without the cures top20-29 left 5,
+within the allowance.
+
+Setup repair on functional paths
+--------------------------------
+
+The repairs on global and routed wires now free scan_en, so that they see
+the slew of the enable's tree and the hold of the shift paths, and take the
+enable's paths and those into the scan inputs out of setup, since shift
+times them at 10 ns. The routed repair of top20-25 had worked on the
+enable's paths at the functional period, and that of top20-30 works on the
+functional paths alone (the router's lines are in tools/logs.rst):
+
+======== ========================================= =========================================
+Run      Routed repair, start                      Routed repair, end
+======== ========================================= =========================================
+top20-25 -2,931.0 ps, hold +6.2 ps, 8,947 pins     -2,709.9 ps, hold +10.1 ps, 1,187 pins
+         over their limits                        over their limits
+top20-30 -26.6 ps, hold +5.9 ps, 11 pins           +1.5 ps, hold +10.3 ps, none
+======== ========================================= =========================================
+
+Line slews
+----------
+
+The slice drives each line output through a BUFx3 and 20.2 fF of its own
+wire. Its view gives a transition of 113.8 ps at that load, 322 ps at
+46.1 fF and 707 ps at 92.2 fF, and the lines from the pins to their
+repeaters and OR stages came to 48 to 68 fF. Each line now takes a BUFx6f
+under its pin in the select band's stretch, which drives it up over the
+slice. That cleared every line on global routes (top20-28). After routing
+two lines of slice 1 stayed at 319 and 371 ps (top20-29), each routed 273
+and 285 um through the spine. Over slices 1, 2, 5 and 6 a line's row
+carries both the span from the outer slice and the inner slice's own line,
+so three lines a row asked for six of the row's four M6 tracks. The lines
+now take a row each and reach 141.5 um above the spine.
+
+======== ============================== =============================
+Run      Pins over the limit            Worst
+======== ============================== =============================
+top20-27 1,236, global routes           544 ps, an OR stage input
+top20-28 0, global routes               \-
+top20-29 1, routed                      371 ps, line_rise_1_129
+top20-30 0, routed                      \-
+======== ============================== =============================
+
+Runs
+----
+
+WNS in ps, overflow in tracks, at 107 rows. Run names are those of
+runs/README.rst.
+
+======== ================================ ====== ====== ============= =================== ==========================
+Run      Change                           WNS    WNS    First route   Flow route, WNS,    Routed: WNS, TNS, hold,
+                                          placed tree                 hold                router DRC
+======== ================================ ====== ====== ============= =================== ==========================
+top20-26 b496197 rebuilt                  +13.2  +19.1  366, -108.8   466, -47.1, +9.8    stopped at global route
+dens-1   placement density 0.50           -45.9  -71.0  925, -133.7   1,053, -72.9, +9.1  stopped at global route
+top20-27 M3 straps                        +9.5   +26.2  0, -92.4      0, -60.5, +10.4     not routed
+top20-28 line buffers, enable freed       +1.4   -0.4   20, -93.4     61, -49.0, +6.4     stopped at global route
+launch-1 launch over slices 3 and 4       -13.8  -26.2  85, -68.8     868, -291.3, +0.6   stopped at global route
+top20-29 no crosstalk cures               +13.5  +36.9  8, -109.1     5, -46.9, +5.7      +1.0, 0, +10.4, 0
+top20-30 one line a row                   -22.7  +14.2  4, -118.6     3, -55.4, +8.0      +1.5, 0, +10.3, 0
+top20-31 B0 of top20-30                   -81.9  -129.1 0, -150.5     10, -146.2, +5.2    stopped at global route
+top20-32 top20-31 past the allowance      -81.9  -129.1 0, -150.5     10, -146.2, +5.2    -118.6, -4.33, +1.0, 0 *
+======== ================================ ====== ====== ============= =================== ==========================
+
+A star marks a trial, whose allowance was raised to 10 for the run alone.
+
+top20-30 is the layout of the flow at the locked outline, with its GDS,
+LEF and three timing views (runs/images/top20-30_layout.png): 869.67 x
+228.69 um, 3.80:1, 198,885 um2, 87% utilization, 79,743 cells of
+13,271 um2 besides the slices. Its final reports give setup +1.53 ps at
+SS and hold +10.34 ps at FF (+32.9 ps at SS), with no pin over its limits
+of slew, capacitance or fanout, the scan enable free or held. Its worst
+paths run from window copy 1's limits to the window match of ingress 2
+(+1.5 ps) and from ingress 2's request to the arbiter's ``link_free``
+(+2.1 ps). Every link meets. The router's check and the antenna check
+found nothing.
+
+B0
+--
+
+B0 (top20-31) starts from A0's stitched netlist, and its repairs may not
+rebuild logic. Placed, it missed by 81.9 ps where A0 missed by 22.7, and at
+global route by 146.2 ps (TNS -10.3 ns). Its worst paths are those of
+top20-30, from window copy 1's limits through the window match, 32 gates
+deep, most of them AO and OA gates, which A0's repairs rebuild (829 cones
+at placement and 500 after the tree in top20-30) and B0's may not. Its
+global route left 10 single tracks, all vertical, over the south edge of
+slice 5 at x = 620 to 625 um, among the launch trunks of ports 2 and 3 and
+the bus descents to the slice's second link half. Routed as a trial past
+the allowance (top20-32), it ends at -118.6 ps with hold +0.96 ps, no pin
+over its limits and no router violation. The B0 slice routes (``s20-4``:
++18.6 ps, hold +12.0 ps).
+
+What limits the top
+-------------------
+
+- A0 meets setup by 1.5 ps at SS. The repair stops once it meets, so the
+  window match and the arbiter's ``link_free`` have no margin for the
+  sign-off's own extraction.
+- The tree and global route stages add some 11,700 hold buffers, about
+  6,600 of them on the chains' scan inputs and 3,400 on the ingress units'
+  data inputs. The flow route leaves 3 single tracks of the 6 allowed.
+- B0 misses setup by 118.6 ps on the window match, which its repairs may
+  not rebuild, and its global route leaves 10 single tracks at slice 5's
+  edge. It needs a netlist that already holds the rebuilt cones, or a
+  window match built for the clock in the RTL.
+
+What failed or went unchecked
+-----------------------------
+
+- No sign-off run was made on these layouts. DRC and LVS by the sign-off
+  decks, flat timing and the IR drop are unchecked, the last with the
+  spine's straps now on M3 at 0.09 um, whose resistance a micron is 1.9
+  times that of the M5 straps.
+- B0's equivalence and pin checks were not run, nor the CI flow.
+- Each figure comes from one placement. The flow route of top20-29 and
+  top20-30 left 5 and 3 single tracks, close to the allowance.

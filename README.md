@@ -95,24 +95,28 @@ runs/rework.rst). The testbench passes its twelve runs on it (54.41 GB/s,
 15 cycles), and the Murphi models pass with the new egress (`make model`).
 The new slice routes at release 1.1's outline (`s20-2`: setup +32.7 ps,
 hold +10.9 ps, DRC clean on three draws, utilization 50.20%). The new top
-is placed at the locked outline (869.67 x 228.69 um, 3.80:1) with its long
-wires on M6 and M7 over the slices (runs/wires.rst, runs/top_2_0.rst), and
-placed timing is met within 5%, but its global route still leaves 1,084
-tracks over (`top20-13`), so it is not routed. Every figure in the table
-above is release 1.1's, and the layouts that main builds are not signed
-off; `make top` stops at the top's global route.
+of A0 routes at the locked outline (869.67 x 228.69 um, 3.80:1) with its
+long wires on M6 and M7 over the slices (runs/wires.rst, runs/top_2_0.rst,
+runs/top_2_0_route.rst): setup +1.5 ps at SS, hold +10.3 ps at FF, no pin
+over its limits and no router violation (`top20-30`). B0's top misses
+setup by 146 ps at global route, where its repairs may not rebuild the
+window match, and leaves 10 single tracks (`top20-31`). Every figure in the
+table above is release 1.1's, and the layouts that main builds are not
+signed off.
 
 | Target | Limit | Release 2.0 on main, A0 | Run |
 |---|---|---|---|
 | Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench, sign-off, `bench-tc` (6c98d18) |
 | Latency | at most 16 cycles | 15 | bench, sign-off, `bench-tc` |
-| Slice setup and hold, routed | not negative | +32.7 ps, +10.9 ps | `s20-2` (c980ca0) |
+| Slice setup and hold, routed | not negative | +9.7 ps, +13.2 ps | `s20-3` (b496197) |
 | Slice utilization | 50% | 50.20% on the scan netlist | own check, `s20-2` |
 | Slice DRC | no marker | pass, three draws of 40 of 200 windows | `s20-2` |
 | Top synthesized cells | at most 57,000 | 48,585, 14,891 flops | sign-off size, `synth-3` (6c98d18) |
-| Top outline | at least 3.8:1, at most 199,100 um2 | 3.80:1, 198,885 um2, placed only | `top20-13` |
-| Top placed setup | within 5% of the period | -7.3 ps, -13.0 ps after the tree | `top20-13` |
-| Top global route | no overflow | 1,084 tracks over, pending | `top20-13` |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 3.80:1, 198,885 um2, 87% | `top20-30` |
+| Top placed setup | within 5% of the period | -22.7 ps, +14.2 ps after the tree | `top20-30` |
+| Top global route | no overflow | 3 single tracks, within the allowance of 6 | `top20-30` |
+| Top setup and hold, routed | not negative | +1.5 ps at SS, +10.3 ps at FF | `top20-30` (8af060c) |
+| Top limits and router DRC | no violation | none | `top20-30` |
 
 Release 1.1 is commit b429b80; release 1.0 (commit 34556b1) stays
 buildable from its commit. Release 1.1 changed the top's clock tree and
