@@ -11,7 +11,9 @@ from a reading of the changed plan, rows L2 to L5 from the closure of
 A0's layout, rows B1 and B2 from the first build of B0, rows R16 to R21
 from the reading of the plan to rework the top for release 1.1, rows
 L6 and L7 from that rework, rows R22 to R26 from the reading of the plan
-for release 2.0, and rows W1 to W7 from the release 2.0 rework.
+for release 2.0, rows W1 to W7 from the release 2.0 rework, rows F1 to F4
+from four faults seen at the pins of that rework, and rows R27 to R31 from
+the reading of the plan that mends them.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +522,103 @@ for release 2.0, and rows W1 to W7 from the release 2.0 rework.
        every slice pin against its tracks.
      - top20-16 to top20-25 (runs/top_2_0_route.rst), routed at 185 rows
        and, as a trial, at 107
+   * - F1
+     - Two members that keep sender rules 1 to 4 deadlock: member 0 sends
+       16 lines of one set with 8 outstanding, the first four fill the
+       ways and the rest are retried; member 1 completes the first four;
+       member 0 resends its latest refused lines first and they take the
+       four ways; member 1's next line misses in the full set, and it
+       resends that line before any new one for ever.
+     - high
+     - Sender rule 5: a source keeps at most one open line of a window in
+       each slice and set, open until a send of it comes back absorbed or
+       error or the window is disabled. Each member's absorbed lines of a
+       set are then a prefix of the window's lines there.
+     - bench ``slice`` and ``+test=deadlock`` (two members on two ports
+       each); the same case with ``+sender_rules=4`` deadlocks on the old
+       and the mended RTL; message model: ``messages_rule5``
+       (counterexample of rules 1 to 4), ``messages_open``,
+       ``messages_sets`` and the other runs with rule 5
+   * - F2
+     - A refused line loses the freed output queue line, or the freed way
+       of its set, to another window's stream every time, when its resend
+       period is in phase with the frees: a completion was refused for the
+       whole 23,600 cycles of a stream, and a first contribution for 15 of
+       24 resend periods.
+     - high
+     - One reservation per slice: a line refused for a full set or a full
+       output queue keeps the next way of its set, or the next queue line,
+       that frees. A source that held it while another was refused sits
+       out one turn. It is released when its line is taken, by a sweep of
+       its window and by a core reset.
+     - bench ``slice`` and ``+test=starvation``, every resend period, worst
+       wait 71 cycles; message model: the reservation never blocks a set or
+       the output queue for good (``messages_member``, ``messages_pair``
+       and their two-line runs)
+   * - F3
+     - A sweep held its slice from its start until the swept window's
+       reduced lines had left egress, so with that egress held every port
+       stalled behind the slice (ready low for over 2,000 cycles) and other
+       windows' lines got no status.
+     - high
+     - The slice holds only while it clears, drains, reads and frees, and
+       decides lines again while the sweep waits for egress.
+     - bench ``windows`` and ``+test=sweep``
+   * - F4
+     - An APB read that met the start of a core reset ended OKAY with 0:
+       the register block cleared its response fields on the reset edge
+       while the APB side still saw the old acknowledge through its
+       synchronizer.
+     - high
+     - The response fields carry no reset and hold from the acknowledge
+       until the next request is taken. The crossing reasons and the SDC
+       comment say when each handshake field is loaded and held.
+     - bench ``reset_min`` and ``+test=apb_reset``, a core reset at every
+       0.5 ns of a read of ID, a read of MASK and a write
+   * - R27
+     - With the first form of rule 5 (one resend at a time, earliest first,
+       no new line of the window while one is refused), a member's later
+       lines of one set, sent on another port, are decided before its
+       earlier one and fill the set; the earlier line is refused, and the
+       other member, who may send no new line, never completes them.
+     - high
+     - Rule 5 as in F1: a source never has two lines of one set in flight,
+       so the slice decides each member's lines of a set in order.
+     - bench ``+test=deadlock``, each member on two ports
+   * - R28
+     - With the first form of rule 5 and the slice's one reservation held
+       for another set, lines that a member had in flight when its retry
+       came back take the ways that its refused line needs.
+     - high
+     - Rule 5 as in F1: no later line of the same set can be in flight. An
+       aborted line stays open too (``messages_abort``).
+     - message model: ``messages_race`` and ``messages_abort``
+       (counterexamples), the runs with rule 5 pass
+   * - R29
+     - With the first form of rule 5 the reservation can be held by a later
+       line that its source may not resend before an earlier one, so the
+       kept queue line waits for nobody and the earlier line races the
+       stream again.
+     - high
+     - Rule 5 as in F1: a source may resend any open line at any time.
+     - bench ``+test=starvation``
+   * - R30
+     - A line refused in a window that is then disabled stays refused under
+       the first form of rule 5, so its source never sends a new line of
+       that window after it is enabled again.
+     - medium
+     - A line is no longer open once a send of it comes back error or its
+       window is disabled.
+     - the bench's senders close a line answered error; no run disables a
+       window while one of its lines is refused and then enables it again
+   * - R31
+     - A second window's sweep still waits for the first window's reduced
+       lines to leave a held egress, because a slice ends its sweep only
+       when its output queue holds no line of the window. The second
+       window's stale entries meanwhile fill sets and refuse other windows'
+       lines there.
+     - medium
+     - None yet. Open: the slice would end its sweep at the free step and
+       the top would track each window's lines in the output queues for
+       BUSY.
+     - none

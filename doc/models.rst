@@ -15,12 +15,13 @@ statuses, and its egress path at the level of beats. A decision takes one
 step, so the model checks the protocol and not the timing. It contains:
 
 - two sources, both members of two windows, each source on its own ingress
-  port and link;
+  port and link (some runs add sources of window 1 alone, given below);
 - the credit check at the top (2 credits per source), the window match and the
   abort, which returns error while the broken line still goes to the slice;
-- one slice with one set of one way, two input queues of two lines taken
-  alternately, and the decision table of Interface of mre_top (Decision in the
-  slice);
+- one slice with one set of one way (two sets in the runs named for sets),
+  an input queue of two lines per source taken in turn, and the decision
+  table of Interface of mre_top (Decision in the slice) with the slice's one
+  reservation and its turn rule;
 - the output queue of two lines, reserved at the decision, which is the only
   storage of a reduced line until it is granted;
 - request and grant, in which a completing line raises one request, the merge
@@ -30,12 +31,15 @@ step, so the model checks the protocol and not the timing. It contains:
 - the egress merge as a merge register, a skid of six beats and the egress
   output register, with the rule for the grant given below;
 - statuses absorbed, retry, error and init, returned in any order;
-- the window disable with its drain, the slice sweep and the wait for egress,
-  at any time, with lines of the window in flight;
-- a core reset at any time, which clears the engine and its egress path,
-  disables the windows and sends init to every source, after which the
-  sources start their reduction again;
-- senders that keep rules 1 to 4 of Interface of mre_top (Sender rules), or
+- the window disable with its drain, the slice sweep, which frees the
+  window's entries and releases the reservation if its line is of the
+  window, and the wait for egress, at any time, with lines of the window in
+  flight. The slice takes and decides lines of other windows while the sweep
+  waits for egress;
+- a core reset at any time, which clears the engine, its reservation and its
+  egress path, disables the windows and sends init to every source, after
+  which the sources start their reduction again;
+- senders that keep rules 1 to 5 of Interface of mre_top (Sender rules), or
   break one of them when a constant says so.
 
 The merge grants a line only when the skid has room for its four beats
@@ -49,6 +53,53 @@ be low for any time and rise again at any time. The merge register passes a
 beat on in every cycle whether the skid has room or not, so the model lets
 the slice send only into an empty merge register and checks the room when the
 skid takes the beat.
+
+Rule 5 is kept per source, window and set. A line is open from its first
+send until it comes back absorbed, or until an error drops the lines of its
+window, and a source sends a line for the first time only when it has no open
+line of that window in the line's set. Rule 1 fixes the order of first sends,
+so a source whose next line falls in such a set sends no new line until that
+one is closed, while its resends in other sets go on. A retried line stays
+open and is sent again at any later time. An aborted line is sent again like
+a retried one, so it stays open. A source may wait any number of steps before
+it resends, which covers a member that is slow to come back. The runs named
+for sets have two sets of one way, and line l is in set l mod 2, so with five
+lines set 0 holds L0, L2 and L4 and a source can have one line open in each
+set.
+
+Rule 5 as it was first given is kept for the counterexample runs. With it, a
+source sends no line of a window for the first time while one is refused, and
+resends its refused lines one at a time, the earliest first. Lines that were
+outstanding when the retry came back are still decided, so a source can have
+two open lines in a set.
+
+The slice holds one reservation for both ways and output queue lines. It
+names one line, and so its window, set and tag, and records whether it keeps
+a way or a queue line and which source's line took it. A refused line takes
+it when it is free and the line's source is not excluded. A miss that finds
+no way for it takes it for a way, and while it is held so for a line of the
+same set another line allocates only when two ways are free. With one way
+the set is then kept for the reserved line. A completion that finds no output
+queue line for it takes it for a queue line, and while it is held so another
+completion needs both output queue lines. The reservation is released when a
+contribution to its line is absorbed or completes the line, when the sweep of
+its window runs, and by a core reset.
+
+The turn rule keeps one source from taking the reservation every time. A
+line of another source that is refused for a way or a queue line while the
+reservation is held, and is not the reserved line, marks it as waited for.
+When the reserved line is absorbed or completes, the holder's source is then
+excluded until a line of another source has taken the reservation. The sweep
+of the reserved line's window and a core reset clear the mark and end the
+exclusion.
+
+Some runs add sources that are members of window 1 only, so that window 1
+runs beside window 0 and competes for the slice. In the ``messages_member``
+runs a third source is the one member of window 1, whose lines complete on a
+miss and take output queue lines. In the ``messages_pair`` runs a third and a
+fourth source are the two members of window 1, whose line needs a way of the
+set. Every source has its own input queue in these runs, and the queues are
+taken in turn.
 
 The input queues and their credits are modelled on whole lines. The top sends
 a line only while the slice queue has room, which is the queue credit that the
@@ -75,14 +126,18 @@ that reaches a full skid. The model checks these properties:
 - a swept window holds no entry, and BUSY never falls while a line of the
   window is in the output queue (granted or not), the merge register, the
   skid or the egress register;
+- a swept window, or any window after a core reset, holds no reservation
+  and leaves no source excluded;
 - from every state, a state in which every line has its status can be reached,
   and so can the end of the reduction (Rumur's liveness, which also covers
   deadlock and livelock on retries and a merge that can never grant).
 
-Rule 1 constrains only the first send of each line. A retried line can go
-again at any later time, before or after lines that follow it. We run both
-senders: the free one, and one that sends every retried line again before any
-new line.
+The runs from before rule 5 keep their senders, which keep rules 1 to 4
+only. The free one sends a retried line again at any later time, before or
+after lines that follow it, and the other sends every retried line again
+before any new line. These runs check that the reservation keeps every
+property whatever the order of resends. The runs added with rule 5 have
+senders that keep it.
 
 Because the merge counts every granted beat, the skid's size does not decide
 whether a beat can be lost. ``messages_skid`` passes with a skid of four beats,
@@ -136,33 +191,117 @@ The passing runs, from ``build/model/``:
 ======================== ========================================= =========== ==========
 Run                      Configuration                             States      Time
 ======================== ========================================= =========== ==========
-messages                 2 lines of window 0 and 1 line of window  1,267,148   81 s
+messages                 2 lines of window 0 and 1 line of window  1,631,776   93 s
                          1, one round, abort, disable, core reset,
-                         skid of 6 beats
-messages_resend          as messages, retried lines go first       1,037,347   65 s
-messages_skid            as messages, skid of 4 beats              1,165,284   65 s
-messages_rounds          2 lines, 2 rounds, window 0 only, abort,  2,277,297   121 s
+                         skid of 6 beats, senders of rules 1 to 4
+messages_resend          as messages, retried lines go first       1,339,855   97 s
+messages_skid            as messages, skid of 4 beats              1,529,912   93 s
+messages_rounds          2 lines, 2 rounds, window 0 only, abort,  7,209,097   353 s
+                         egress in halves, senders of rules 1 to 4
+messages_rounds_resend   as messages_rounds, retried lines first   6,958,479   366 s
+messages_rounds_credit   as messages_rounds, one credit            469,104     18 s
+messages_open            as messages, senders of rule 5            182,131     13 s
+messages_rounds_open     as messages_rounds, senders of rule 5     72,726      4 s
+messages_sets            5 lines in 2 sets, window 0 only, rule 5, 2,720,135   163 s
+                         no abort, disable or reset, egress in
+                         halves
+messages_sets_abort      3 lines in 2 sets, window 0 only, rule 5, 283,093     10 s
+                         abort, egress in halves
+messages_sets_disable    3 lines in 2 sets, window 0 only, rule 5, 784,599     34 s
+                         disable, core reset, egress in halves
+messages_member          as messages_open, window 1 has a third    1,356,855   85 s
+                         source alone, egress in halves
+messages_member_lines    as messages_member with 2 lines of window 1,990,969   154 s
+                         1, no abort
+messages_pair            1 line of window 0 and 1 line of window   927,516     51 s
+                         1, which has a third and a fourth source,
+                         abort, disable, core reset, rule 5,
                          egress in halves
-messages_rounds_resend   as messages_rounds, retried lines first   2,205,621   115 s
-messages_rounds_credit   as messages_rounds, one credit            170,796     7 s
+messages_pair_lines      as messages_pair with 2 lines of window   2,719,240   196 s
+                         0, no abort
 pipeline                 4 lines, 2 ways, 1 set                    3,689,537   57 s
 ======================== ========================================= =========== ==========
 
-From a clean ``build/model/`` the target takes about 10 minutes, 8.5 of them
-in the checks and the rest in the C compiler.
+The counterexample runs, each described below:
+
+==================== ============================================== =========== ========
+Run                  Stops on                                       States      Time
+==================== ============================================== =========== ========
+messages_rule2       contributions of two rounds in one line        824         0 s
+messages_rule3       reduction finishes (liveness)                  106         0 s
+messages_outq        rounds of a line leave egress out of order     2,737       0 s
+messages_flight      beat lost in a full skid                       177,537     1 s
+messages_rule5       reduction finishes (liveness)                  764,693     31 s
+messages_race        reduction finishes (liveness)                  1,523,295   96 s
+messages_abort       reduction finishes (liveness)                  9,170       1 s
+pipeline_bubbles     sum reaches the write stage before its line    9,974       0 s
+                     commits
+pipeline_match       sum misses or repeats a contribution           172,584     3 s
+==================== ============================================== =========== ========
+
+A run that stops on an invariant or an assertion stops wherever one of its
+two threads first meets the error, so its count of states changes from run to
+run. A liveness check is made only once every state has been explored.
+
+From a clean ``build/model/`` the target takes about 37 minutes, 35 of them
+in the checks and the rest in the C compiler. With ``make -j4`` it takes
+about 10 minutes on eight threads. The times above are from ``make -j4``
+runs, the two rounds runs from runs of their own.
 
 What the cuts leave out:
 
 - The message model is split in two. With two lines of two rounds, window 1,
-  the disable and the reset together it had 9.9 million states, and its
-  liveness check did not end in 10 minutes. Two rounds with the disable alone
-  took 263 s. So rounds above one are not checked together with the disable,
-  the core reset or a second window.
+  the abort, the disable and the reset together, and the egress in halves,
+  it ran past 5 minutes and had explored more than 21 million states. Two
+  rounds with the disable alone and no abort had 9.1 million states, and its
+  liveness check did not end in 5 minutes. So rounds above one are not
+  checked together with the disable, the core reset or a second window.
 - The rounds runs move a line on the egress path as two halves, with a skid
-  of three halves. With four beats ``messages_rounds`` had 6.0 million
-  states and took 349 s.
+  of three halves. Even so, with the reservation ``messages_rounds`` has 7.2
+  million states and takes 353 s, most of it in the liveness check, and
+  ``messages_rounds_resend`` 366 s, past the five minutes that every other
+  run keeps to. They keep the abort that they checked before the
+  reservation came. Without it both orders of resends reach the same
+  985,463 states in under a minute. With four beats and no abort
+  ``messages_rounds`` had 2.6 million states and took 133 s.
 - The message model has one disable per run, so a second window disabled
   while the first one sweeps is not checked.
+- Every set has one way, so the rule that another line needs two free ways
+  while the reservation keeps a way of the set is checked only in the form it
+  takes with one way, where the set is kept for the reserved line. A
+  reservation held for a line of the other set, which leaves the set's last
+  way to any line, is checked only in the runs named for sets.
+- Only the runs named for sets have two sets, and each one leaves something
+  out. ``messages_sets`` has three lines in set 0 and two in set 1 but no
+  abort, disable or reset. With the abort it ran past 5 minutes (more than 20
+  million states). The other two have three lines, so two in set 0, and
+  either the abort or the disable and the reset. All three together had 6.2
+  million states and took 265 s, close to the limit of 5 minutes.
+- The runs with a third or fourth source move a line on the egress path in
+  halves. ``messages_member`` took 239 s with four beats, and
+  ``messages_pair`` with two lines of window 0 and four beats ran past 5
+  minutes (more than 17 million states). ``messages_member_lines`` with the
+  abort had 10.7 million states and ran past 5 minutes, so the runs with two
+  lines of a window have no abort.
+- The model has no cycles, so a resend in phase with the drain of the output
+  queue or of a set cannot be told from any other order of steps. The model
+  checks that the reservation never blocks a set or the output queue for
+  good, but not how soon a refused line gets its place. A line that is
+  refused while the reservation is held for another line has no place kept
+  for it, only the wait mark, and how long that can last while another
+  window streams is a matter of timing for the testbench. For the same
+  reason no run needs the turn rule. With the exclusion left out, every run
+  that reaches the wait mark passed as well.
+- The wait mark is reached only in the runs with two rounds, in
+  ``messages_sets`` and in the two runs with two lines of a window besides
+  window 0 (``messages_member_lines`` and ``messages_pair_lines``). In the
+  other runs no line of another source can be refused while the reservation
+  is held for a different line. Of these runs, only the last two have the
+  disable and the core reset. A sweep that left the exclusion in place
+  stopped both of them on the check that a swept window holds no
+  reservation, within a hundred thousand states. Without that check both
+  passed, since an exclusion also ends when another source takes the
+  reservation.
 - The pipeline model has one set, so a bypass entry of another set is not
   checked. With five lines it ran past 5 minutes, so it stops at four, which
   is enough for allocate, complete, allocate again and hit on one way.
@@ -173,6 +312,11 @@ What the cuts leave out:
   by cycle 12, that the beats of a line follow each other on consecutive
   cycles, that two granted lines never overlap on the bus, or that six beats
   keep a port busy in every cycle.
+- Leaving the release of the reservation out of the sweep, or out of the
+  core reset, stopped ``messages_open`` within two thousand states on the
+  check that a swept window holds no reservation. Without that check both
+  trials stopped on the liveness check, since the stale reservation keeps the
+  one way from every other line.
 - Leaving the skid out of the BUSY condition went unnoticed in a trial run.
   The egress register loads as soon as it is empty, and rule 3 keeps the
   windows apart on the egress path, so a beat of the window in the skid
@@ -184,14 +328,37 @@ What the cuts leave out:
 Findings
 --------
 
-Three findings change the RTL, and each one has a counterexample run below.
+Each finding below changes the RTL or the specification and has a
+counterexample run, described in the last section.
 
+- Senders that keep rules 1 to 4 can deadlock, as the fault at the pins
+  showed. Three lines of one way are enough (``messages_rule5``): a member
+  resends a later line ahead of an earlier one, the later line takes the
+  freed way, and the other member resends the earlier line for ever.
+- Rule 5 must hold a source to one open line of a window in each set. As
+  first given, it stopped every new line of the window while one was
+  refused and sent the earliest refused line first. Lines that were
+  outstanding when the retry came back were still decided, so a source could
+  have two open lines in a set, and its later line could take the way that
+  the earlier one needed. The reservation covered the first such line, but
+  not a second line refused while it was held for another
+  (``messages_race``), nor an aborted line. With one open line per set every
+  run passes, and it also passes without the reservation (``messages_sets``
+  with it left out, 745,879 states). The reservation and its turn rule are
+  there for the resend in phase with another window's stream, which the
+  model cannot show, and the model checks that the reservation never blocks
+  a set or the output queue for good.
+- An aborted line must stay open until it is absorbed. If its error closes
+  it and the source sends it again later as a new line, the source's next
+  line of the same set can take the way first, and the two members then wait
+  for each other (``messages_abort``). Interface of mre_top (Sender rules)
+  now keeps an aborted line open under rule 5, and the source sends it again
+  like a retried line.
 - The output queue must leave in decision order. With the egress held, both
   rounds of one line can wait in the output queue together, and if the queue
   can send either one first, the line's round 1 leaves before round 0, so the
-  receivers keep the older sum. Interface of mre_top (Egress) says that lines
-  leave in any order. It must add that two reduced lines of one address leave
-  in the order of their rounds.
+  receivers keep the older sum. Interface of mre_top (Egress) now states that
+  two reduced lines of one address leave in the order of their rounds.
 - The slice must never let a sum of an uncommitted line reach S6. Beat 0 is
   in S6 five cycles after its decision, and beat 3 is decided three cycles
   after beat 0 plus every idle cycle inside the line. With two idle cycles
@@ -221,8 +388,13 @@ The model also confirms these points of the architecture plan:
 - The operand mux never needed the adder stages. With one idle cycle inside a
   line, a sum is in S6 or the write buffer when the next line's same beat is in
   S2.
-- With rules 1 to 4 kept, every reduction finishes and no line waits for
-  another, with one way, credits of one or two, and either order of resends.
+- With rule 5 kept and the slice's one reservation with its turn rule,
+  every reduction finishes with three lines in a set of one way and a line
+  open in each of two sets, with two rounds, with an aborted line, and with
+  a second window that competes for the output queue or for the set while a
+  refused member is slow to resend. The sweep and the core reset release the
+  reservation and end an exclusion, and the reservation never blocks the set
+  or the output queue for good.
 
 Rules for the specification
 ---------------------------
@@ -230,10 +402,11 @@ Rules for the specification
 We had to decide these points, where the specification is silent. Each must be
 stated as a rule:
 
-1. Rule 1 fixes the order in which a source first sends the lines. A retried
-   line may be sent again at any later time, before or after lines that come
-   after it.
-2. A source that aborted a line itself sends it again like a retried line.
+1. Rule 1 fixes the order in which a source first sends the lines. A
+   retried line stays open under rule 5 and may be sent again at any later
+   time, before or after lines of other sets.
+2. A source that aborted a line itself sends it again like a retried line,
+   so the line stays open under rule 5.
    Error for a line that was sent whole means that the line is dropped, and
    the source sends no more lines of that window until the software restarts
    the job.
@@ -260,6 +433,11 @@ stated as a rule:
 12. The egress merge grants a line only when its skid has room for the line's
     four beats besides every beat already in the skid or granted and not yet
     in it.
+13. The reservation is released when a contribution to its line is absorbed
+    or completes the line, when the sweep of its window runs in the slice,
+    and by a core reset. The sweep and the reset also clear the wait mark
+    and end an exclusion. The slice decides lines of other windows while a
+    sweep waits for its window's lines to leave the output queue.
 
 Counterexamples as testbench cases
 ----------------------------------
@@ -318,6 +496,51 @@ counts only the skid, error "beat lost in a full skid"):
   beats. When ``egN_ready`` rises, L and then M leave whole, each as beats 0
   to 3 in order.
 
+In the next three cases L0, L1 and L2 share one slice and set, in that
+common order, and L0.0 and L0.1 are rounds 0 and 1 of L0. The model's set has
+one way. At the top level the same cases need four lines to fill the set's
+four ways.
+
+Refused lines resent in any order (``messages_rule5``, senders of rules 1 to 4
+that resend refused lines before any new line but in any order, no
+reservation, liveness "reduction finishes" violated):
+
+- Inputs: A sends L0, L1 and L2, with L1 and L2 outstanding together. L0 is
+  absorbed and fills the set, and L1 and L2 are retried. A resends both. B
+  completes L0, so the way is free, and A's resend of L2 takes it.
+- Observed with rule 5 off: B sends L1, which is retried, and B resends it for
+  ever, since it sends no new line while L1 is refused. L2 waits for B, and L1
+  waits for a free way.
+- Expected with rule 5: A sends L1 only after L0 came back absorbed and L2
+  only after L1, so L2 never takes the way ahead of L1, and both lines leave
+  once.
+
+Two open lines in a set (``messages_race``, two rounds, rule 5 as first given,
+the reservation, liveness "reduction finishes" violated):
+
+- Inputs: B sends L0.0 and L1.0. L0.0 takes the way, and L1.0 is retried and
+  takes the reservation for a way. B sends L0.1 and resends L1.0. A completes
+  L0.0, so the way is free and kept for L1.0. B's L0.1 is retried and neither
+  takes nor marks the reservation, since B holds it, and B's L1.0 then takes
+  the way and releases the reservation. B sends L1.1, which is retried as the
+  next round early, and resends it, both before the retry of L0.1 has reached
+  B. A completes L1.0, and B's resend of L1.1 takes the free way.
+- Observed with rule 5 as first given: A's L0.1 is retried and takes the
+  reservation for a way. A and B resend L0.1 for ever, and L1.1 waits for A.
+- Expected with rule 5: B sends L1.0 only once L0.0 came back absorbed, and
+  L1.1 only once L0.1 did, so both rounds of both lines leave once.
+
+Aborted line closed by its error (``messages_abort``, rule 5 with an aborted
+line closed and sent again later as a new line, liveness "reduction finishes"
+violated):
+
+- Inputs: A sends L0 with a broken beat, so it is aborted. B's L0 takes the
+  way. A sends L1, which misses in the full set, is retried and takes the
+  reservation for a way.
+- Observed with the aborted line closed: L1 is now A's open line in the set,
+  so A may not send L0 again. A and B resend L1 for ever, and L0 waits for A.
+- Expected: A's L0 stays open, so A sends it again before L1. It completes
+  L0, and L1 follows.
 
 Idle cycles inside a line (``pipeline_bubbles``, two idle cycles allowed inside
 a line, error "sum reaches the write stage before its line commits"):

@@ -1,15 +1,18 @@
 -- SIZES
 const
   SOURCES: 2;
+  SETS: 1;                      -- line l is in set l % SETS
   WAYS: 1;
   CREDITS: 2;
   QUEUE: 2;                     -- lines per input queue
   OUTQ: 2;                      -- output queue lines
   BEATS: 4;                     -- beats per line on the egress path
   SKID: 6;                      -- egress skid, beats
-  LINES0: 2;                    -- window 0 lines, all in the one set
+  LINES0: 2;
   ROUNDS0: 1;
   WINDOW1: 1;                   -- window 1 takes part
+  MEMBER1: 0;                   -- first member of window 1
+  MEMBERS1: 2;
   LINES1: 1;
   ROUNDS1: 1;
   ROUNDS: 2;                    -- at least ROUNDS0 and ROUNDS1
@@ -17,12 +20,17 @@ const
   DISABLES: 1;
   RESETS: 1;
 
--- SENDER RULES AND OUTPUT ORDER
+-- SENDER RULES, RESERVATION AND OUTPUT ORDER
   RULE2: 1;                     -- round r+1 only after round r came back absorbed
   RULE3: 1;                     -- windows with shared members one after the other
+  RULE5: 1;                     -- one open line of a window in each set
+  FIRST_RULE5: 0;               -- rule 5 as first given: no new line while one is refused
+  RESEND_ORDER: 1;              -- with the first rule 5, one resend at a time, earliest first
+  ABORT_OPEN: 1;                -- an aborted line stays open, else it is sent again as a new line
+  RESEND_FIRST: 0;              -- without rule 5, a retried line goes again before any new line
+  RESERVATION: 1;
   OUTQ_FIFO: 1;                 -- output queue leaves in decision order
   COUNT_FLIGHT: 1;              -- grant counts the beats not yet in the skid
-  RESEND_FIRST: 0;              -- a retried line goes again before any new line
 
   ITEMS0: LINES0 * ROUNDS0;
   ITEMS: LINES0 * ROUNDS0 + WINDOW1 * LINES1 * ROUNDS1;
@@ -37,6 +45,7 @@ type
   item_t: 0..ITEMS-1;
   position_t: 0..ITEMS-1;
   txid_t: 0..CREDITS-1;
+  set_t: 0..SETS-1;
   way_t: 0..WAYS-1;
   qslot_t: 0..QUEUE-1;
   qcount_t: 0..QUEUE;
@@ -48,7 +57,7 @@ type
   flight_t: 0..OUTQ * BEATS + 1;
   order_t: 0..ITEMS;
 
-  progress_t: enum { TODO, SENT, AGAIN, DONE, DROPPED };
+  progress_t: enum { TODO, SENT, AGAIN, RESENT, ERRED, DONE, DROPPED };
   status_t: enum { NONE, ABSORBED, RETRY, REFUSED };
   control_t: enum { ENABLED, DRAIN, SWEEP, EGRESS, DISABLED };
 
@@ -88,6 +97,16 @@ type
     aborted: boolean;
   end;
 
+  reservation_t: record
+    held: boolean;
+    queue: boolean;             -- keeps an output queue line, else a way
+    line: line_t;
+    window: window_t;           -- of the line, kept with the exclusion
+    source: source_t;           -- holder, and after release the source kept out
+    waiting: boolean;           -- a line of another source was refused meanwhile
+    excluded: boolean;
+  end;
+
 var
 -- SOURCES
   progress: array[source_t] of array[item_t] of progress_t;
@@ -104,11 +123,12 @@ var
 
 -- SLICE
   turn: source_t;
-  way: array[way_t] of entry_t;
+  way: array[set_t] of array[way_t] of entry_t;
   outq_count: ocount_t;
   outq: array[oslot_t] of reduced_t;
   granted: ocount_t;
   sent: beat_t;                 -- beats of the head line sent
+  reservation: reservation_t;
 
 -- EGRESS MERGE
   requests: ocount_t;
@@ -132,7 +152,19 @@ var
   resets_left: 0..RESETS;
   cut: boolean;                 -- a disable since the last reset voided work
 
--- ITEMS
+-- MEMBERS AND ITEMS
+-- Window 0 has sources 0 and 1. Window 1 has MEMBERS1 sources from MEMBER1.
+function member(s: source_t; w: window_t): boolean;
+begin
+  if w = 0 then return s < 2; endif;
+  return WINDOW1 = 1 & s >= MEMBER1 & s < MEMBER1 + MEMBERS1;
+end;
+
+function windows_share(): boolean;
+begin
+  return exists s: source_t do member(s, 0) & member(s, 1) end;
+end;
+
 function item_window(i: item_t): window_t;
 begin
   if i < ITEMS0 then return 0; else return 1; endif;
@@ -156,6 +188,11 @@ end;
 function line_rounds(l: line_t): rounds_t;
 begin
   if l < LINES0 then return ROUNDS0; else return WINDOW1 * ROUNDS1; endif;
+end;
+
+function set_of(l: line_t): set_t;
+begin
+  return l % SETS;
 end;
 
 function item_of(l: line_t; r: round_t): item_t;
@@ -227,17 +264,54 @@ begin
   return !outq_holds(w) & !egress_holds(w);
 end;
 
+-- A line stays refused from its retry until a resend of it is absorbed.
+function refused(s: source_t; w: window_t): boolean;
+begin
+  return exists i: item_t do
+    item_window(i) = w & (progress[s][i] = AGAIN | progress[s][i] = RESENT)
+  end;
+end;
+
+-- A line is open from its first send until it comes back absorbed or the
+-- window's lines are dropped.
+function open_in_set(s: source_t; w: window_t; e: set_t): boolean;
+var p: progress_t;
+begin
+  for i: item_t do
+    p := progress[s][i];
+    if item_window(i) = w & set_of(item_line(i)) = e & (p = SENT | p = AGAIN | p = RESENT) then return true; endif;
+  end;
+  return false;
+end;
+
 function may_send(s: source_t; k: position_t): boolean;
-var i: item_t;
+var i: item_t; w: window_t; p: progress_t;
 begin
   i := program(s, k);
+  w := item_window(i);
 
-  if progress[s][i] = TODO then
+  if progress[s][i] = ERRED then
+    if RULE5 = 1 & open_in_set(s, w, set_of(item_line(i))) then return false; endif;
+  elsif progress[s][i] = TODO then
     for j: position_t do
       if j < k & progress[s][program(s, j)] = TODO then return false; endif;
       if RESEND_FIRST = 1 & progress[s][program(s, j)] = AGAIN then return false; endif;
     end;
-  elsif progress[s][i] != AGAIN then
+    if RULE5 = 1 then
+      if FIRST_RULE5 = 1 then
+        if refused(s, w) then return false; endif;
+      elsif open_in_set(s, w, set_of(item_line(i))) then
+        return false;
+      endif;
+    endif;
+  elsif progress[s][i] = AGAIN then
+    if RULE5 = 1 & FIRST_RULE5 = 1 & RESEND_ORDER = 1 then
+      for j: position_t do
+        p := progress[s][program(s, j)];
+        if item_window(program(s, j)) = w & (p = RESENT | (j < k & p = AGAIN)) then return false; endif;
+      end;
+    endif;
+  else
     return false;
   endif;
 
@@ -245,7 +319,7 @@ begin
     if progress[s][item_of(item_line(i), item_round(i) - 1)] != DONE then return false; endif;
   endif;
 
-  if RULE3 = 1 & item_window(i) = 1 then
+  if RULE3 = 1 & w = 1 & windows_share() then
     if !window_finished(0) then return false; endif;
   endif;
 
@@ -285,43 +359,117 @@ begin
   added[s][i] := true;
 end;
 
-procedure free_entry(h: way_t);
+procedure free_entry(e: set_t; h: way_t);
 begin
-  way[h].valid := false;
-  undefine way[h].line;
-  undefine way[h].bitmap;
-  undefine way[h].round;
+  way[e][h].valid := false;
+  undefine way[e][h].line;
+  undefine way[e][h].bitmap;
+  undefine way[e][h].round;
 end;
 
+-- RESERVATION
+procedure clear_reservation();
+begin
+  reservation.held := false;
+  undefine reservation.queue;
+  undefine reservation.line;
+  undefine reservation.window;
+  undefine reservation.source;
+  reservation.waiting := false;
+  reservation.excluded := false;
+end;
+
+function reserved(l: line_t): boolean;
+begin
+  if !reservation.held then return false; endif;
+  return reservation.line = l;
+end;
+
+function way_kept(l: line_t): boolean;
+begin
+  if !reservation.held | reservation.queue then return false; endif;
+  return reservation.line != l & set_of(reservation.line) = set_of(l);
+end;
+
+function queue_kept(l: line_t): boolean;
+begin
+  if !reservation.held | !reservation.queue then return false; endif;
+  return reservation.line != l;
+end;
+
+-- Refused for a way or an output queue line
+procedure refuse(s: source_t; l: line_t; queue: boolean);
+begin
+  if RESERVATION = 1 then
+    if !reservation.held then
+      if !reservation.excluded | reservation.source != s then
+        reservation.held := true;
+        reservation.queue := queue;
+        reservation.line := l;
+        reservation.window := line_window(l);
+        reservation.source := s;
+        reservation.excluded := false;
+      endif;
+    elsif reservation.line != l & reservation.source != s then
+      reservation.waiting := true;
+    endif;
+  endif;
+end;
+
+-- Released when the reserved line is absorbed or completes. The window stays
+-- with an exclusion, because a sweep of that window ends it.
+procedure settle(l: line_t);
+begin
+  if reserved(l) then
+    reservation.held := false;
+    undefine reservation.queue;
+    undefine reservation.line;
+    reservation.excluded := reservation.waiting;
+    reservation.waiting := false;
+    if !reservation.excluded then
+      undefine reservation.window;
+      undefine reservation.source;
+    endif;
+  endif;
+end;
+
+function reserved_by(w: window_t): boolean;
+begin
+  if !reservation.held & !reservation.excluded then return false; endif;
+  return reservation.window = w;
+end;
+
+-- DECISION
 procedure decide(m: line_message_t);
-var l: line_t; r: round_t; hit: boolean; h: way_t; complete: boolean; free: boolean; f: way_t;
+var l: line_t; e: set_t; r: round_t; hit: boolean; h: way_t; complete: boolean; free: 0..WAYS; f: way_t;
 begin
   l := item_line(m.item);
+  e := set_of(l);
   r := item_round(m.item);
 
   hit := false;
-  free := false;
+  free := 0;
   for k: way_t do
-    if way[k].valid then
-      if way[k].line = l then hit := true; h := k; endif;
-    elsif !free then
-      free := true;
-      f := k;
+    if way[e][k].valid then
+      if way[e][k].line = l then hit := true; h := k; endif;
+    else
+      if free = 0 then f := k; endif;
+      free := free + 1;
     endif;
   end;
 
   complete := true;
   for s: source_t do
-    if s != m.source then
+    if s != m.source & member(s, line_window(l)) then
       if !hit then complete := false;
-      elsif !way[h].bitmap[s] then complete := false;
+      elsif !way[e][h].bitmap[s] then complete := false;
       endif;
     endif;
   end;
 
   if complete then
-    if outq_count < OUTQ then
-      if hit then assert way[h].round = r "contributions of two rounds in one line"; endif;
+    if outq_count = 0 | (outq_count < OUTQ & !queue_kept(l)) then
+      if hit then assert way[e][h].round = r "contributions of two rounds in one line"; endif;
       add(m.source, m.item);
       assert reduced[l] = r "rounds of a line reduced out of order";
       place[l][r] := lines_reduced();
@@ -331,28 +479,36 @@ begin
       outq_count := outq_count + 1;
       assert requests < OUTQ "more requests than output queue lines";
       requests := requests + 1;
-      if hit then free_entry(h); endif;
+      if hit then free_entry(e, h); endif;
+      settle(l);
       give_status(m.source, m.txid, ABSORBED);
     else
+      refuse(m.source, l, true);
       give_status(m.source, m.txid, RETRY);
     endif;
   elsif hit then
-    if way[h].bitmap[m.source] then
+    if way[e][h].bitmap[m.source] then
       give_status(m.source, m.txid, RETRY);
     else
-      assert way[h].round = r "contributions of two rounds in one line";
+      assert way[e][h].round = r "contributions of two rounds in one line";
       add(m.source, m.item);
-      way[h].bitmap[m.source] := true;
+      way[e][h].bitmap[m.source] := true;
+      settle(l);
       give_status(m.source, m.txid, ABSORBED);
     endif;
-  elsif free then
+  -- While the reservation keeps a way of this set for another line, a miss
+  -- needs two free ways, so the next way that frees stays for the reserved
+  -- line.
+  elsif free >= 2 | (free = 1 & !way_kept(l)) then
     add(m.source, m.item);
-    way[f].valid := true;
-    way[f].line := l;
-    for s: source_t do way[f].bitmap[s] := (s = m.source); end;
-    way[f].round := r;
+    way[e][f].valid := true;
+    way[e][f].line := l;
+    for s: source_t do way[e][f].bitmap[s] := (s = m.source); end;
+    way[e][f].round := r;
+    settle(l);
     give_status(m.source, m.txid, ABSORBED);
   else
+    refuse(m.source, l, false);
     give_status(m.source, m.txid, RETRY);
   endif;
 end;
@@ -364,7 +520,9 @@ end;
 
 function entries_of(w: window_t): boolean;
 begin
-  return exists k: way_t do way[k].valid & line_window(way[k].line) = w end;
+  return exists e: set_t do
+    exists k: way_t do way[e][k].valid & line_window(way[e][k].line) = w end
+  end;
 end;
 
 function matched_without_status(w: window_t): boolean;
@@ -383,7 +541,7 @@ end;
 procedure restart_source(s: source_t);
 begin
   for i: item_t do
-    progress[s][i] := TODO;
+    if member(s, item_window(i)) then progress[s][i] := TODO; else progress[s][i] := DONE; endif;
     added[s][i] := false;
   end;
   for t: txid_t do
@@ -400,7 +558,10 @@ begin
     link[s].count := 0;
     undefine link[s].slot;
   end;
-  for k: way_t do free_entry(k); end;
+  clear_reservation();
+  for e: set_t do
+    for k: way_t do free_entry(e, k); end;
+  end;
   outq_count := 0;
   undefine outq;
   granted := 0;
@@ -453,7 +614,7 @@ ruleset s: source_t; k: position_t; broken: boolean do
     transaction[s][t].valid := true;
     transaction[s][t].item := i;
     transaction[s][t].aborted := broken;
-    progress[s][i] := SENT;
+    if FIRST_RULE5 = 1 & progress[s][i] = AGAIN then progress[s][i] := RESENT; else progress[s][i] := SENT; endif;
 
     if control[item_window(i)] != ENABLED then
       give_status(s, t, REFUSED);
@@ -481,17 +642,21 @@ ruleset s: source_t; t: txid_t do
   begin
     assert transaction[s][t].valid "status for a txid that is not outstanding";
     i := transaction[s][t].item;
-    assert progress[s][i] = SENT "status for a line that was not sent";
+    assert progress[s][i] = SENT | progress[s][i] = RESENT "status for a line that was not sent";
 
     if status[s][t] = ABSORBED then
       progress[s][i] := DONE;
     elsif status[s][t] = RETRY then
       progress[s][i] := AGAIN;
-    elsif transaction[s][t].aborted then
+    elsif transaction[s][t].aborted & ABORT_OPEN = 1 then
+      -- The source sends an aborted line again like a retried one, so it
+      -- stays open (refused under the first rule 5).
       progress[s][i] := AGAIN;
+    elsif transaction[s][t].aborted then
+      progress[s][i] := ERRED;
     else
       for j: item_t do
-        if item_window(j) = item_window(i) & (progress[s][j] = TODO | progress[s][j] = AGAIN) then
+        if item_window(j) = item_window(i) & (progress[s][j] = TODO | progress[s][j] = AGAIN | progress[s][j] = ERRED) then
           progress[s][j] := DROPPED;
         endif;
       end;
@@ -518,9 +683,23 @@ ruleset s: source_t do
 end;
 
 -- SLICE TAKES A LINE
+-- The queues are taken in turn, and an empty one is passed over. The slice
+-- also takes lines while a sweep waits for its window's lines to leave the
+-- output queue.
+function next_queue(): source_t;
+var q: source_t;
+begin
+  q := turn;
+  for n: source_t do
+    if link[q].count > 0 then return q; endif;
+    q := (q + 1) % SOURCES;
+  end;
+  return turn;
+end;
+
 ruleset q: source_t do
   rule "decide"
-    ready & !slice_sweeping() & link[q].count > 0 & (q = turn | link[turn].count = 0)
+    ready & link[q].count > 0 & q = next_queue()
   ==>
   var m: line_message_t;
   begin
@@ -530,7 +709,7 @@ ruleset q: source_t do
     end;
     link[q].count := link[q].count - 1;
     undefine link[q].slot[link[q].count];
-    turn := 1 - q;
+    turn := (q + 1) % SOURCES;
 
     if !m.aborted then decide(m); endif;
   end;
@@ -660,10 +839,13 @@ ruleset w: window_t do
   ==>
   begin
     control[w] := SWEEP;
-    for k: way_t do
-      if way[k].valid then
-        if line_window(way[k].line) = w then free_entry(k); endif;
-      endif;
+    if reserved_by(w) then clear_reservation(); endif;
+    for e: set_t do
+      for k: way_t do
+        if way[e][k].valid then
+          if line_window(way[e][k].line) = w then free_entry(e, k); endif;
+        endif;
+      end;
     end;
   end;
 
@@ -726,18 +908,27 @@ begin
 end;
 
 invariant "one entry per line"
-  forall j: way_t do
-    forall k: way_t do
-      j = k | !way[j].valid | !way[k].valid | way[j].line != way[k].line
+  forall e: set_t do
+    forall j: way_t do
+      forall k: way_t do
+        j = k | !way[e][j].valid | !way[e][k].valid | way[e][j].line != way[e][k].line
+      end
     end
   end;
 
 invariant "swept window holds no entry"
   forall w: window_t do control[w] != DISABLED | !entries_of(w) end;
 
+invariant "swept window holds no reservation"
+  forall w: window_t do
+    (control[w] != SWEEP & control[w] != EGRESS & control[w] != DISABLED) | !reserved_by(w)
+  end;
+
 invariant "every contribution reduced once"
   !finished() | cut |
-  ((forall s: source_t do forall i: item_t do progress[s][i] = DONE & added[s][i] end end)
+  ((forall s: source_t do
+      forall i: item_t do !member(s, item_window(i)) | (progress[s][i] = DONE & added[s][i]) end
+    end)
    & (forall l: line_t do reduced[l] = line_rounds(l) & egressed[l] = line_rounds(l) end));
 
 liveness "every line decided"
