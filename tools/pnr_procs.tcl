@@ -10,8 +10,9 @@ proc skip_noise_cures {} {
 }
 
 # REPAIR ON ROUTED WIRES
-proc repair_routed {hold_margin extract_args route_args} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args
+proc repair_routed {hold_margin setup_margin extract_args route_args} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+    -extract_args $extract_args -route_args $route_args
 }
 
 # LAYERS OF CHOSEN NETS
