@@ -15,7 +15,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_timing
 
 if {$level eq "mre_top"} { free_scan_enable }
-repair_routed $hold_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] \
+repair_routed $hold_margin $routed_setup_margin [list -ext_model_file $platform/rcx_patterns.rules -exact] \
   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $signal_top_layer]
 
 # SLICE CLOCK PINS ON EXTRACTED WIRES

@@ -79,6 +79,15 @@ if {$level eq "mre_slice"} {
   set tree_skew 40.0                  ;# ps, inside the nominal budgets with room for routing
 }
 set hold_margin 10.0                  ;# ps, for the fast corner
+# The sign-off's extraction read the top's worst routed path 8.6 ps later
+# than the routed repair's own (setup -7.1 ps against +1.5 ps, window
+# match into the arbiter's link_free), so the top's last repair aims that
+# much above zero and more. The slice met with room and keeps no margin.
+if {$level eq "mre_top"} {
+  set routed_setup_margin 15.0          ;# ps
+} else {
+  set routed_setup_margin 0.0
+}
 # A slice's clock pin is reached through one M5 track at the slice edge,
 # where a net under the tree's wider rule takes three. At the top the rule is
 # therefore kept to the upper half of the tree, off the nets into the slices.
