@@ -124,6 +124,13 @@ top20-30 mre_top    8af060c   routed, GDS   +1.5     0         +10.3  3        0
 s20-4    mre_slice  8af060c   routed, GDS   +18.6    0         +12.0  0        0     B0                   top_2_0_route.rst
 top20-31 mre_top    8af060c   global route  -146.2   -10.27    +5.2   10       \-    B0, 3.94:1           top_2_0_route.rst
 top20-32 mre_top    8af060c+  routed, trial -118.6   -4.33     +1.0   10       0     B0, allowance 10     top_2_0_route.rst
+bench-f  mre_top    81ae554   RTL bench     \-       \-        \-     \-       \-    54.41 GB/s, 15 cyc.  faults.rst
+s22-1    mre_slice  d611339   sign-off      +12.5    0         +11.9  0        0     A0 28 pass           faults.rst
+s22-1    mre_slice  d611339   sign-off      +21.2    0         +12.0  2        0     B0 goals 56.106%     faults.rst
+s22-2    mre_slice  8de75db   sign-off      +12.5    0         +11.9  0        0     A0 28 pass, record   faults.rst
+s22-2    mre_slice  8de75db   sign-off      +17.5    0         +12.5  2        0     B0 SIGNOFF PASS      faults.rst
+top-a0-1 mre_top    154323c   sign-off      -7.1     -0.01     \-     3        \-    stopped, slack fails faults.rst
+top-a0-2 mre_top    258a29a   sign-off      +6.4     0         +6.3   3        \-    IR 1.61%, pending    faults.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

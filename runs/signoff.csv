@@ -3,36 +3,36 @@ mre_slice-a0,bench_ingress_gbps,54.41
 mre_slice-a0,bench_latency_cycles,15
 mre_slice-a0,bench_lockstep_gbps,47.85
 mre_slice-a0,bench_one_per_port_gbps,54.42
-mre_slice-a0,bench_two_member_gbps,54.36
-mre_slice-a0,cell_area_um2,4268.78
+mre_slice-a0,bench_two_member_gbps,54.26
+mre_slice-a0,cell_area_um2,4192.25
 mre_slice-a0,core_area_um2,19064
 mre_slice-a0,die_area_um2,19701.5
 mre_slice-a0,excepted_endpoints,0
 mre_slice-a0,exceptions,4
-mre_slice-a0,hold_slack_ns,0.010851
+mre_slice-a0,hold_slack_ns,0.011906
 mre_slice-a0,period_ns,1.176
-mre_slice-a0,power_mw,37.5289
-mre_slice-a0,setup_slack_ns,0.059935
-mre_slice-a0,synth_cells,19751
-mre_slice-a0,timed_endpoints,26800
-mre_slice-a0,wire_length_um,195638
+mre_slice-a0,power_mw,37.8435
+mre_slice-a0,setup_slack_ns,0.012498
+mre_slice-a0,synth_cells,19576
+mre_slice-a0,timed_endpoints,26986
+mre_slice-a0,wire_length_um,200038
 mre_slice-b0,bench_ingress_gbps,54.41
 mre_slice-b0,bench_latency_cycles,15
 mre_slice-b0,bench_lockstep_gbps,47.85
 mre_slice-b0,bench_one_per_port_gbps,54.42
-mre_slice-b0,bench_two_member_gbps,54.36
-mre_slice-b0,cell_area_um2,4239.66
+mre_slice-b0,bench_two_member_gbps,54.26
+mre_slice-b0,cell_area_um2,4201.94
 mre_slice-b0,core_area_um2,18300.4
 mre_slice-b0,die_area_um2,18921
 mre_slice-b0,excepted_endpoints,0
 mre_slice-b0,exceptions,4
-mre_slice-b0,hold_slack_ns,0.012404
+mre_slice-b0,hold_slack_ns,0.012494
 mre_slice-b0,period_ns,1.176
-mre_slice-b0,power_mw,37.5236
-mre_slice-b0,setup_slack_ns,0.049065
-mre_slice-b0,synth_cells,19750
-mre_slice-b0,timed_endpoints,26800
-mre_slice-b0,wire_length_um,198059
+mre_slice-b0,power_mw,37.5855
+mre_slice-b0,setup_slack_ns,0.017489
+mre_slice-b0,synth_cells,19575
+mre_slice-b0,timed_endpoints,26986
+mre_slice-b0,wire_length_um,204516
 mre_top-a0,bench_ingress_gbps,54.41
 mre_top-a0,bench_latency_cycles,15
 mre_top-a0,bench_lockstep_gbps,47.85
