@@ -8,9 +8,45 @@ eight hardened slices (`mre_slice`, 64 SRAM macros in all) under a top level
 (`mre_top`). Two revisions ship: A0, and B0, the same RTL and netlists in an
 outline 7.83 um (29 rows) shorter at the north edge.
 
-![Routed mre_top of release 1.1, revision A0: eight slices along the north, the spine below](doc/images/mre_top_a0.png)
+![Routed mre_top on main, revision A0, at the locked outline: eight slices along the north, the spine below, the buses and egress lines over the slices](doc/images/mre_top_a0.png)
 
 ## Targets and results
+
+Main holds release 2.0's RTL, which changes both levels so that the top fits
+the locked outline, and the mends of four faults seen at its pins
+(runs/faults.rst). It is not released. Timing is at SS (0.63 V, 100 C) with
+5% OCV and 35 ps of setup uncertainty. Paths through the SRAMs rest on the
+kit's typical-only Liberty with a 10% derate, so those figures, like the SRAM
+power behind the IR drop, are estimates. Run names are those of
+runs/README.rst. Both slices come from commit 8de75db (`s22-2`) and the A0
+top from commit 258a29a (`top-a0-2`); the later commits change records and
+documents only. B0's top does not close, and the project's own checks were
+not run on these layouts.
+
+| Target | Limit | A0 | B0 | Run |
+|---|---|---|---|---|
+| Sustained ingress throughput, absorbed beats over the workload's steady part | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off, `s22-2` |
+| Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off, `s22-2` |
+| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100% | the same | sign-off, `s22-2`, `top-a0-2` |
+| Slice setup and hold, routed | not negative | +12.5 ps, +11.9 ps | +17.5 ps, +12.5 ps | sign-off, `s22-2` |
+| Top setup and hold, routed | not negative | +6.4 ps, +6.3 ps | -118.6 ps routed past the overflow allowance, pending | sign-off `top-a0-2`; `top20-32` |
+| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,576 | 19,575 (A0's netlist) | sign-off size, `s22-2` |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 48,340 | not built | synthesis, sign-off size passes, `top-a0-2` |
+| Slice utilization | 50% A0, about 52% B0 | 50.34% on the scan netlist | 52.42% on the scan netlist | own check, `s22-1` |
+| Channels between slices | at most 12 um | 10.04 um (9.61 um at channels 0 and 6) | the same | `top20-30` |
+| Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals, `s22-2` |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2 | 869.67 x 220.86 um, 3.94:1, not built | sign-off goals, `top-a0-2` |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 1.61%, pending | slice 1.66% | sign-off, `s22-2`, `top-a0-2` |
+| DRC, LVS, routing | no marker | slice pass; top LVS and routing pass, DRC still running when this was written | slice pass | sign-off, `s22-2`, `top-a0-2` |
+| B0 slice against A0 | same netlist and pins | | frozen check passes | sign-off, `s22-2` |
+| Sign-off | SIGNOFF PASS at every level | slice: 28 pass, record renewed (SIGNOFF FAIL on a stale pending row, since removed); top: 25 checks passed, IR failed (pending); DRC, goals, levels and record had not ended when this was written | slice: SIGNOFF PASS; top: not built, pending | `s22-2`, `top-a0-2` |
+
+Not run on main's layouts: flat timing across the levels, the clock tree's
+insertion and skew, the SLVT share, the scan shift simulation, the
+four-state reset check, B0's pin freeze and equivalence at the top, and
+the hand-off views' run of `make signoff`.
+
+### Release 1.1
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of setup
 uncertainty. Paths through the SRAMs rest on the kit's typical-only Liberty
@@ -86,37 +122,37 @@ placement and routing, simulation and equivalence. Build output goes to
 
 ## Status
 
-Release 2.0 is in progress on main and is not released. Its RTL (commits
-ea62cec to 6c98d18) changes both levels so that the top can fit the locked
-outline: egress by request and grant with a skid in each merge, the slices'
-line outputs ORed onto one bus a half, no link registers, and a copy of the
-window table for each pair of ingress ports (doc/plan.rst,
-runs/rework.rst). The testbench passes its twelve runs on it (54.41 GB/s,
-15 cycles), and the Murphi models pass with the new egress (`make model`).
-The new slice routes at release 1.1's outline (`s20-2`: setup +32.7 ps,
-hold +10.9 ps, DRC clean on three draws, utilization 50.20%). The new top
-of A0 routes at the locked outline (869.67 x 228.69 um, 3.80:1) with its
-long wires on M6 and M7 over the slices (runs/wires.rst, runs/top_2_0.rst,
-runs/top_2_0_route.rst): setup +1.5 ps at SS, hold +10.3 ps at FF, no pin
-over its limits and no router violation (`top20-30`). B0's top misses
-setup by 146 ps at global route, where its repairs may not rebuild the
-window match, and leaves 10 single tracks (`top20-31`). Every figure in the
-table above is release 1.1's, and the layouts that main builds are not
-signed off.
+Main is release 2.0 in progress and is not released. Its RTL (ea62cec to
+6c98d18) changes both levels so that the top can fit the locked outline:
+egress by request and grant with a skid in each merge, the slices' line
+outputs ORed onto one bus a half, no link registers, and a copy of the
+window table for each pair of ingress ports (doc/plan.rst, runs/rework.rst).
+Four faults found at its pins are mended (5632e59 to aa924e6,
+runs/faults.rst): sender rule 5 (one open line of a window in each slice and
+set), one reservation a slice for a line refused for a way or an output
+queue line, a sweep that frees its slice before it waits for egress, and
+APB response fields that a core reset keeps. Each fault has a testbench
+case that fails on 2db947e and passes now (fault 1's case fails with the
+senders of rules 1 to 4, `+sender_rules=4`), and the message model checks
+rule 5 and the reservation (doc/models.rst). The top routes at the locked
+outline (runs/top_2_0_route.rst), and the RTL freeze stays lifted for
+release 2.0 (doc/plan.rst).
 
-| Target | Limit | Release 2.0 on main, A0 | Run |
-|---|---|---|---|
-| Sustained ingress throughput | at least 54.0 GB/s | 54.41 GB/s | bench, sign-off, `bench-tc` (6c98d18) |
-| Latency | at most 16 cycles | 15 | bench, sign-off, `bench-tc` |
-| Slice setup and hold, routed | not negative | +9.7 ps, +13.2 ps | `s20-3` (b496197) |
-| Slice utilization | 50% | 50.20% on the scan netlist | own check, `s20-2` |
-| Slice DRC | no marker | pass, three draws of 40 of 200 windows | `s20-2` |
-| Top synthesized cells | at most 57,000 | 48,585, 14,891 flops | sign-off size, `synth-3` (6c98d18) |
-| Top outline | at least 3.8:1, at most 199,100 um2 | 3.80:1, 198,885 um2, 87% | `top20-30` |
-| Top placed setup | within 5% of the period | -22.7 ps, +14.2 ps after the tree | `top20-30` |
-| Top global route | no overflow | 3 single tracks, within the allowance of 6 | `top20-30` |
-| Top setup and hold, routed | not negative | +1.5 ps at SS, +10.3 ps at FF | `top20-30` (8af060c) |
-| Top limits and router DRC | no violation | none | `top20-30` |
+Open (signoff/pending and below):
+
+- B0's top misses setup by 146.2 ps after its global route and by 118.6 ps
+  routed past the overflow allowance (`top20-31`, `top20-32`): B0 starts
+  from A0's stitched netlist, and its repairs may not rebuild the window
+  match's logic as A0's did. `make top REV=b0` stops at the global route
+  (10 single tracks against 6), so B0's top, its hand-off views and its
+  sign-off are not built.
+- The project's own checks were not run on main's layouts (see above).
+- A second window's sweep still waits behind a held egress of the first
+  (doc/design_review.rst, R31).
+- The two-member rate falls below its floor for one seed of 32 outside the
+  run's own (tb/README.rst).
+- Two message model runs take about six minutes, past the five that the
+  others keep to (doc/models.rst).
 
 Release 1.1 is commit b429b80; release 1.0 (commit 34556b1) stays
 buildable from its commit. Release 1.1 changed the top's clock tree and
@@ -137,7 +173,7 @@ gave:
 The slices are signed off. The tops are not: they fail the outline goals
 alone, which are on the pending list.
 
-Closed:
+Closed in release 1.1:
 
 - Specification (doc/plan.rst, doc/interface.rst, doc/slice.rst,
   doc/floorplan.rst, doc/integration.rst), the design review table with the
@@ -171,7 +207,7 @@ Closed:
   `drc-5`), and runs/signoff.csv was renewed from the 1.1 layouts (`rec-1`,
   runs/release.rst).
 
-Open (signoff/pending):
+Open in release 1.1:
 
 - The top's outline: 3.22:1 and 234,811 um2 in A0 (3.32:1, 228,001 um2 in
   B0) against at least 3.8:1 and at most 199,100 um2. Six attempts at the
@@ -182,7 +218,7 @@ Open (signoff/pending):
   the top's 55,000 cells and their short wires fill M2 and M4 in the spine
   (runs/top_outline.rst).
 
-Known weaknesses:
+Known weaknesses of release 1.1:
 
 - B0's flat setup margin is thin: +5.7 ps at SS (+23.5 ps in the sign-off
   run, which times the slices by their views).
