@@ -130,7 +130,7 @@ s22-1    mre_slice  d611339   sign-off      +21.2    0         +12.0  2        0
 s22-2    mre_slice  8de75db   sign-off      +12.5    0         +11.9  0        0     A0 28 pass, record   faults.rst
 s22-2    mre_slice  8de75db   sign-off      +17.5    0         +12.5  2        0     B0 SIGNOFF PASS      faults.rst
 top-a0-1 mre_top    154323c   sign-off      -7.1     -0.01     \-     3        \-    stopped, slack fails faults.rst
-top-a0-2 mre_top    258a29a   sign-off      +6.4     0         +6.3   3        \-    IR 1.61%, pending    faults.rst
+top-a0-2 mre_top    258a29a   sign-off      +6.4     0         +6.3   3        0     27 pass; ir, levels  faults.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

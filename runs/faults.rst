@@ -148,6 +148,13 @@ place:
            fail drop/VDD: 1.6075 % (at most 1), 10.1 mV at bus_repeater_5_369 (651.78, 72.09)
            fail drop/VSS: 1.5844 % (at most 1), 9.98 mV at bus_repeater_5_366 (651.78, 71.82)
 
+The run ended in SIGNOFF FAIL with 27 checks passed (DRC on 401 of 2,001
+windows, LVS, routing, goals at 3.80:1 and 198,880 um2, mutants, coverage
+and the bench among them) and two failed: ir, and levels, because the A0
+slice's own run had judged the GDS that the slice's flow wrote before the
+top's build wrote the same layout again. Its figures are in
+runs/signoff.csv (``--record``).
+
 The drop is worst at the repeaters of channel 5. The top's rails hang from
 0.09 um M3 straps since the spine's overflow was cleared by moving them
 off M5, and the channel rows reach the M6 straps through them alone;

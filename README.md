@@ -35,11 +35,11 @@ not run on these layouts.
 | Slice utilization | 50% A0, about 52% B0 | 50.34% on the scan netlist | 52.42% on the scan netlist | own check, `s22-1` |
 | Channels between slices | at most 12 um | 10.04 um (9.61 um at channels 0 and 6) | the same | `top20-30` |
 | Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals, `s22-2` |
-| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2 | 869.67 x 220.86 um, 3.94:1, not built | sign-off goals, `top-a0-2` |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2, goals pass | 869.67 x 220.86 um, 3.94:1, not built | sign-off goals, `top-a0-2` |
 | Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 1.61%, pending | slice 1.66% | sign-off, `s22-2`, `top-a0-2` |
-| DRC, LVS, routing | no marker | slice pass; top LVS and routing pass, DRC still running when this was written | slice pass | sign-off, `s22-2`, `top-a0-2` |
+| DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass | sign-off, `s22-2`, `top-a0-2` |
 | B0 slice against A0 | same netlist and pins | | frozen check passes | sign-off, `s22-2` |
-| Sign-off | SIGNOFF PASS at every level | slice: 28 pass, record renewed (SIGNOFF FAIL on a stale pending row, since removed); top: 25 checks passed, IR failed (pending); DRC, goals, levels and record had not ended when this was written | slice: SIGNOFF PASS; top: not built, pending | `s22-2`, `top-a0-2` |
+| Sign-off | SIGNOFF PASS at every level | slice: 28 pass, record renewed (SIGNOFF FAIL on a stale pending row, since removed); top: SIGNOFF FAIL, 27 passed; failed: ir (pending) and levels (the slice's run judged an earlier write of its GDS; pending) | slice: SIGNOFF PASS; top: not built, pending | `s22-2`, `top-a0-2` |
 
 Not run on main's layouts: flat timing across the levels, the clock tree's
 insertion and skew, the SLVT share, the scan shift simulation, the
