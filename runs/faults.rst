@@ -149,7 +149,7 @@ place:
            fail drop/VSS: 1.5844 % (at most 1), 9.98 mV at bus_repeater_5_366 (651.78, 71.82)
 
 The run ended in SIGNOFF FAIL with 27 checks passed (DRC on 401 of 2,001
-windows, LVS, routing, goals at 3.80:1 and 198,880 um2, mutants, coverage
+windows, LVS, routing, goals at 3.80:1 and 198,885 um2, mutants, coverage
 and the bench among them) and two failed: ir, and levels, because the A0
 slice's own run had judged the GDS that the slice's flow wrote before the
 top's build wrote the same layout again. Its figures are in
