@@ -165,9 +165,10 @@ keeps either a way of that line's set or an output queue line.
   reservation does not keep a queue line for another line, or when both are
   free.
 - The reservation is released when its line is absorbed or completes. If a
-  line of another source was refused for a way or a queue line meanwhile,
-  the holder's source is then excluded until a line of another source has
-  taken the reservation, so two sources that contend take turns.
+  line of another source, other than the reserved line, was refused for a
+  way or a queue line meanwhile, the holder's source is then excluded until
+  a line of another source has taken the reservation, so two sources that
+  contend take turns.
 - A sweep of the reserved line's window and a core reset release it and
   end any exclusion.
 
@@ -214,12 +215,31 @@ Sender rules
 
 The engine decides every line within a bounded number of cycles and never
 holds a line for another. Without contention a line's status leaves its
-credit port 9 cycles after its beat 3 was taken. It waits longer only behind
-other work: at most 4 cycles for each line that its slice issues before it,
-squashed lines included, one cycle for each status that leaves its credit
-port or its slice's status queue before it, and at most 71 cycles for each
-sweep ahead of it. Progress of a reduction then rests on the senders, which
-must keep these rules:
+credit port 10 cycles after its beat 3 was taken when its beats came on
+consecutive cycles, and at most 12 cycles after it otherwise. Other work
+delays it by at most the sum of the terms below, one for each place where a
+line or its status waits. A line ahead is any other line, aborted lines
+included, that is granted a link into the same slice or issued there between
+this line's beat 0 and its own last issue. A line's idle cycles are those
+with ``valid`` low between its beats, up to its beat 3 or its abort.
+
+- Ingress port: 4 cycles and the idle cycles of each other line of the port
+  whose launch ends after this line's beat 0 and starts before this line's
+  own. If such a line still waited for a link at this line's beat 0, that
+  wait too, bounded by the next two terms counted for that line and its
+  slice.
+- Link grant: 5 cycles and the idle cycles of each line ahead.
+- Slice issue: 4 cycles for each issue of a line ahead (a squashed issue and
+  the line's replay count apart), and 71 cycles for each sweep that holds
+  the slice meanwhile.
+- Status queue and credit port: 2 cycles for each status that leaves any
+  credit port after this line's beat 3 and before its own. A credit port
+  sends errors first, a slice's statuses leave in the order in which they
+  were decided, and a slice issues no line while four of its statuses wait,
+  so a line can wait behind errors on another port.
+
+Progress of a reduction then rests on the senders, which must keep these
+rules:
 
 1. Every member writes a window's lines in one common order, from the same
    first line.
@@ -259,9 +279,10 @@ Registers
 The register block holds eight windows and the counters. It sits in clk_core
 and is reached from the APB slave in clk_apb through a request and acknowledge
 handshake, so every access that reaches it takes wait states: 3 clk_apb
-cycles alone, up to 5 when it follows another access at once, and longer
-only while the init statuses are going out. Addresses are byte offsets;
-accesses are 32 bits wide.
+cycles alone, up to 5 when it follows another access at once, 4 when it
+starts in the first cycle after rst_apb_n rose and 5 when it starts in the
+cycle in which it rose, and longer only while the init statuses are going
+out. Addresses are byte offsets; accesses are 32 bits wide.
 
 =============== ======== ====== ====================================================
 Offset          Name     Access Meaning
