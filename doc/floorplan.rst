@@ -219,7 +219,7 @@ Power grid
 Layer      Slice                                   Top
 ========== ======================================= =========================
 M1, M2     rails on the rows                       rails on the spine's rows
-M3                                                 0.09 um straps, 5.4 um pitch, spine and channels
+M3                                                 0.09 um straps, 5.4 um pitch; in the channels 2.736 um
 M5         0.12 um straps, 5.4 um pitch
 M6         0.288 um straps, 5.4 um pitch, pins     0.288 um straps, 5.4 um pitch, spine and channels
 M7                                                 0.544 um straps, 5.4 um pitch, pins
@@ -234,6 +234,11 @@ M7                                                 0.544 um straps, 5.4 um pitch
   down to the rails crossed M4 at every row and took about a third of M4's
   tracks in each strap column. At 107 rows the spine's global route then
   overflowed in those columns alone.
+- Each channel holds three or four M3 strap pairs, 2.736 um or more apart:
+  the one or two pairs that the 5.4 um pitch puts there, and copies of them
+  with their vias inside the channel alone (flow/grid.tcl). With one pair,
+  the channels' bus repeaters drew 0.22 mA through each single-cut stack to
+  M6 and dropped 1.61% at the foot of channel 5.
 - The top's M6 straps in the channels stand at the heights of the slices'
   M6 pins, whatever the spine's height.
 - The top's M7 straps cross every slice and join its M6 pins. Their V6 cuts

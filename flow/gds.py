@@ -52,7 +52,11 @@ unexpected = [name for name in empty if not name.startswith("fakeram")]
 if unexpected:
     raise SystemExit("gds: no layout for %s" % " ".join(unexpected))
 
+# The GDS carries no dates, so that a layout written again from the same DEF
+# is the same file, and a level's sign-off still names the GDS that the
+# level above reads.
 save = pya.SaveLayoutOptions()
 save.select_all_cells()
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print("gds: wrote %s with top cell %s" % (out, top.name))

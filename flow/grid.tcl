@@ -4,6 +4,102 @@ open_previous 5_grid
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# CHANNEL STRAPS
+# At the top's pitch of 5.4 um one M3 strap pair falls in each 9 um channel,
+# and each of its joins to an M6 strap is one stack of single cuts. The
+# channels' repeaters drew 0.22 mA through each stack and dropped 10.1 mV
+# (1.61%) at the foot of channel 5 (top-a0-2). Copies of the channel's pairs,
+# with their rail vias, stacks and the stacks' fill, are added 2.736 um and
+# 5.472 um to either side, inside the channel alone and clear of every other
+# pair; the step is a multiple of the M3 and M5 track pitches, so the copies
+# meet the tracks as the originals do.
+proc channel_straps {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set m3 [$tech findLayer M3]
+  set step [expr {round(2.736 * $dbu)}]
+  set edge [expr {round(0.3 * $dbu)}]
+  set near [expr {round(1.0 * $dbu)}]
+  set catch [expr {round(0.05 * $dbu)}]
+  set small [expr {round(0.2 * $dbu)}]
+  set added 0
+  foreach box [channel_boxes] {
+    lassign $box left bottom right top
+    # the channel's own straps run its whole height; short pieces that
+    # pdngen adds for cut rails are left alone
+    set straps {}
+    foreach name {VDD VSS} {
+      foreach wire [[$block findNet $name] getSWires] {
+        foreach shape [$wire getWires] {
+          if {[$shape isVia] || [$shape getTechLayer] ne $m3} continue
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          set length [expr {min($top, [$shape yMax]) - max($bottom, [$shape yMin])}]
+          if {$x > $left && $x < $right && $length > ($top - $bottom) / 2} {
+            lappend straps [list $x $name $wire $shape]
+          }
+        }
+      }
+    }
+    # a pair is a VDD strap and the VSS strap beside it
+    set pairs {}
+    foreach item $straps {
+      lassign $item x name
+      if {$name ne "VDD"} continue
+      set partner ""
+      foreach other $straps {
+        if {[lindex $other 1] eq "VSS" && abs([lindex $other 0] - $x) < $near} { set partner $other }
+      }
+      if {$partner ne ""} { lappend pairs [list $item $partner] }
+    }
+    set taken [lmap item $straps { lindex $item 0 }]
+    foreach pair $pairs {
+      foreach k {-1 1 -2 2} {
+        set shift [expr {$k * $step}]
+        set xs [lmap item $pair { expr {[lindex $item 0] + $shift} }]
+        set half [expr {([[lindex $pair 0 3] xMax] - [[lindex $pair 0 3] xMin]) / 2}]
+        if {[tcl::mathfunc::min {*}$xs] - $half < $left + $edge} continue
+        if {[tcl::mathfunc::max {*}$xs] + $half > $right - $edge} continue
+        set clash 0
+        foreach nx $xs {
+          foreach c $taken { if {abs($c - $nx) < $near} { set clash 1 } }
+        }
+        if {$clash} continue
+        lappend taken {*}$xs
+        foreach item $pair { copy_strap $item $shift $bottom $top $catch $small }
+        incr added
+      }
+    }
+  }
+  puts "grid: $added channel strap pairs added"
+}
+
+# Copies one strap, shifted, between bottom and top, with the vias and the
+# small fill shapes that sit on it.
+proc copy_strap {item shift bottom top catch small} {
+  lassign $item x name wire strap
+  set y0 [expr {max($bottom, [$strap yMin])}]
+  set y1 [expr {min($top, [$strap yMax])}]
+  odb::dbSBox_create $wire [$strap getTechLayer] [expr {[$strap xMin] + $shift}] $y0 \
+    [expr {[$strap xMax] + $shift}] $y1 [$strap getWireShapeType]
+  foreach shape [$wire getWires] {
+    if {$shape eq $strap} continue
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] vx vy
+      if {abs($vx - $x) > $catch || $vy < $y0 || $vy > $y1} continue
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getBlockVia] }
+      odb::dbSBox_create $wire $via [expr {$vx + $shift}] $vy [$shape getWireShapeType]
+    } else {
+      set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {abs($cx - $x) > $catch || [$shape xMax] - [$shape xMin] > $small || $cy < $y0 || $cy > $y1} continue
+      odb::dbSBox_create $wire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] [$shape yMin] \
+        [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]
+    }
+  }
+}
+
 # TAPS
 # Rows are cut around the macros with a halo, and pieces too short for a
 # tap are dropped.
@@ -136,6 +232,7 @@ if {$level eq "mre_slice"} {
 pdngen
 if {$level eq "mre_top"} {
   foreach obstruction $held { odb::dbObstruction_destroy $obstruction }
+  channel_straps
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
