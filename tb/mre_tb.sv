@@ -2062,6 +2062,35 @@ module mre_tb;
     window_close(0, freed);
     window_close(1, freed);
     window_close(2, freed);
+
+    // a write reaches its own register alone: every window gets its low words
+    // first and its high words after, in two passes whose values are each
+    // other's complement, and every register is read back after each pass
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] values [8][5];
+      for (int w = 0; w < 8; w++)
+        for (int r = 0; r < 5; r++) begin
+          values[w][r] = 32'h9E37_79B9 * (w * 5 + r + 1);
+          if (pass == 1)
+            values[w][r] = ~values[w][r];
+        end
+      for (int w = 0; w < 8; w++) begin
+        reg_write(reg_addr(w, R_BASE_LO), values[w][R_BASE_LO], 1'b0);
+        reg_write(reg_addr(w, R_SIZE_LO), values[w][R_SIZE_LO], 1'b0);
+        reg_write(reg_addr(w, R_MASK), values[w][R_MASK], 1'b0);
+      end
+      for (int w = 0; w < 8; w++) begin
+        reg_write(reg_addr(w, R_BASE_HI), values[w][R_BASE_HI], 1'b0);
+        reg_write(reg_addr(w, R_SIZE_HI), values[w][R_SIZE_HI], 1'b0);
+      end
+      for (int w = 0; w < 8; w++) begin
+        reg_expect(reg_addr(w, R_BASE_LO), values[w][R_BASE_LO], 32'hFFFF_FFFF);
+        reg_expect(reg_addr(w, R_BASE_HI), values[w][R_BASE_HI], 32'h03FF_FFFF);
+        reg_expect(reg_addr(w, R_SIZE_LO), values[w][R_SIZE_LO], 32'hFFFF_FFFF);
+        reg_expect(reg_addr(w, R_SIZE_HI), values[w][R_SIZE_HI], 32'h3);
+        reg_expect(reg_addr(w, R_MASK), values[w][R_MASK], 32'hFFFF);
+      end
+    end
   endtask
 
   // WINDOW CONTROL
@@ -2466,6 +2495,22 @@ module mre_tb;
     starvation_case(48, 40);
     check_counters();
     deadlock_case(8, 27);
+
+    // the first case again in every slice, so that each slice allocates its
+    // fourth way once; it comes last, so that the cases above keep their
+    // timing
+    window_open(0, base, 34'h10_0000, 16'h0003);
+    for (int slice = 0; slice < 8; slice++) begin
+      model.clear();
+      for (int t = 1; t <= 5; t++)
+        send_modeled(model, 0, 0, 0, base, line_in(base, slice, 7, t), 16'h0003, exact_line(0), 0);
+      for (int t = 1; t <= 5; t++)
+        send_modeled(model, 1, 1, 0, base, line_in(base, slice, 7, t), 16'h0003, exact_line(0), 0);
+      send_modeled(model, 0, 0, 0, base, line_in(base, slice, 7, 5), 16'h0003, exact_line(0), 0);
+    end
+    drain(2000);
+    check_counters();
+    window_close(0, freed);
   endtask
 
   // DEADLOCK IN ONE SET
