@@ -131,6 +131,15 @@ s22-2    mre_slice  8de75db   sign-off      +12.5    0         +11.9  0        0
 s22-2    mre_slice  8de75db   sign-off      +17.5    0         +12.5  2        0     B0 SIGNOFF PASS      faults.rst
 top-a0-1 mre_top    154323c   sign-off      -7.1     -0.01     \-     3        \-    stopped, slack fails faults.rst
 top-a0-2 mre_top    258a29a   sign-off      +6.4     0         +6.3   3        0     27 pass; ir, levels  faults.rst
+strap-1  mre_top    80ac104+  routed, GDS   +15.7    0         +10.2  \-       3,038 channel straps, 1st  top_ir.rst
+ir-1     mre_top    9e94807   sign-off      +10.6    0         +7.6   6        \-    slack only           top_ir.rst
+ir-2     mre_top    9e94807   sign-off      \-       \-        \-     \-       \-    IR 0.81%, 0.85%      top_ir.rst
+gds-1    mre_slice  9e94807   sign-off      +12.5    0         +11.9  0        0     A0 SIGNOFF PASS      top_ir.rst
+gds-1    mre_slice  9e94807   sign-off      +17.5    0         +12.5  2        0     B0 SIGNOFF PASS      top_ir.rst
+own-a0-1 mre_top    9e94807   own checks    +14.5    0         +8.4   \-       \-    clock tree fails     top_ir.rst
+top-a0-3 mre_top    9e94807   sign-off      +10.6    0         +7.6   6        0     SIGNOFF PASS (29)    top_ir.rst
+mut-1    mre_top    9e94807+  mutants       \-       \-        \-     \-       \-    control 18 of 20     top_ir.rst
+mut-2    mre_top    9397856   mutants       \-       \-        \-     \-       \-    control 20 of 20     top_ir.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

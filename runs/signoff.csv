@@ -38,20 +38,20 @@ mre_top-a0,bench_latency_cycles,15
 mre_top-a0,bench_lockstep_gbps,47.85
 mre_top-a0,bench_one_per_port_gbps,54.42
 mre_top-a0,bench_two_member_gbps,54.26
-mre_top-a0,cell_area_um2,13271.9
+mre_top-a0,cell_area_um2,13297.6
 mre_top-a0,core_area_um2,196517
 mre_top-a0,die_area_um2,198885
 mre_top-a0,die_aspect,3.80283
 mre_top-a0,excepted_endpoints,3030
 mre_top-a0,exceptions,14
-mre_top-a0,hold_slack_ns,0.006268
+mre_top-a0,hold_slack_ns,0.007641
 mre_top-a0,max_delays_ns,13.176
 mre_top-a0,period_ns,1.176
-mre_top-a0,power_mw,26.9407
-mre_top-a0,setup_slack_ns,0.006402
+mre_top-a0,power_mw,329.859
+mre_top-a0,setup_slack_ns,0.010558
 mre_top-a0,synth_cells,48332
 mre_top-a0,timed_endpoints,67160
-mre_top-a0,wire_length_um,2.11064e+06
+mre_top-a0,wire_length_um,2.11075e+06
 mre_top-b0,bench_ingress_gbps,54.41
 mre_top-b0,bench_latency_cycles,15
 mre_top-b0,bench_lockstep_gbps,47.85

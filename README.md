@@ -18,33 +18,39 @@ the locked outline, and the mends of four faults seen at its pins
 5% OCV and 35 ps of setup uncertainty. Paths through the SRAMs rest on the
 kit's typical-only Liberty with a 10% derate, so those figures, like the SRAM
 power behind the IR drop, are estimates. Run names are those of
-runs/README.rst. Both slices come from commit 8de75db (`s22-2`) and the A0
-top from commit 258a29a (`top-a0-2`); the later commits change records and
-documents only. B0's top does not close, and the project's own checks were
-not run on these layouts.
+runs/README.rst. Both slices' layouts come from commit 8de75db (`s22-2`);
+commit 9e94807 writes their GDS without dates and builds the A0 top, which
+signs off (`gds-1`, `top-a0-3`, runs/top_ir.rst). The bench of 9397856 adds
+two tests (`mut-2`); the later commits change records and documents only.
+B0's top does not close.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
 | Sustained ingress throughput, absorbed beats over the workload's steady part | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off, `s22-2` |
 | Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off, `s22-2` |
-| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100% | the same | sign-off, `s22-2`, `top-a0-2` |
+| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100%; top 100%, control 100% (20 of 20) | the same | sign-off, `s22-2`; `mut-2` |
 | Slice setup and hold, routed | not negative | +12.5 ps, +11.9 ps | +17.5 ps, +12.5 ps | sign-off, `s22-2` |
-| Top setup and hold, routed | not negative | +6.4 ps, +6.3 ps | -118.6 ps routed past the overflow allowance, pending | sign-off `top-a0-2`; `top20-32` |
+| Top setup and hold, routed | not negative | +10.6 ps, +7.6 ps | -118.6 ps routed past the overflow allowance, pending | sign-off `top-a0-3`; `top20-32` |
+| Flat setup and hold, SS and FF, both modes | not negative | setup +14.5 ps, hold +8.4 ps (FF) | not built | own check, `own-a0-1` |
 | Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,576 | 19,575 (A0's netlist) | sign-off size, `s22-2` |
-| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 48,340 | not built | synthesis, sign-off size passes, `top-a0-2` |
-| Slice utilization | 50% A0, about 52% B0 | 50.34% on the scan netlist | 52.42% on the scan netlist | own check, `s22-1` |
-| Channels between slices | at most 12 um | 10.04 um (9.61 um at channels 0 and 6) | the same | `top20-30` |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 48,332 (48,260 by the size check) | not built | sign-off size, `top-a0-3` |
+| Slice utilization | 50% A0, about 52% B0 | 50.34% on the scan netlist | 52.42% on the scan netlist | own check, `own-a0-1`; `s22-1` |
+| Channels between slices | at most 12 um | 10.04 um (9.61 um at channels 0 and 6) | the same | own check, `own-a0-1` |
 | Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals, `s22-2` |
-| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2, goals pass | 869.67 x 220.86 um, 3.94:1, not built | sign-off goals, `top-a0-2` |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 1.61%, pending | slice 1.66% | sign-off, `s22-2`, `top-a0-2` |
-| DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass | sign-off, `s22-2`, `top-a0-2` |
-| B0 slice against A0 | same netlist and pins | | frozen check passes | sign-off, `s22-2` |
-| Sign-off | SIGNOFF PASS at every level | slice: 28 pass, record renewed (SIGNOFF FAIL on a stale pending row, since removed); top: SIGNOFF FAIL, 27 passed; failed: ir (pending) and levels (the slice's run judged an earlier write of its GDS; pending) | slice: SIGNOFF PASS; top: not built, pending | `s22-2`, `top-a0-2` |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2, goals pass | 869.67 x 220.86 um, 3.94:1, not built | sign-off goals, `top-a0-3` |
+| Block insertion and skew | 595 ps, 100 ps | 635.8 ps, 128.6 ps, not met (slices 321.0 ps and 74.7 ps from their pins) | not built | own check at SS, `own-a0-1` |
+| SLVT share | at most 28% | 0% | not built | own check, `own-a0-1` |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.81% VDD, 0.85% VSS | slice 1.66% | sign-off, `gds-1`, `top-a0-3` |
+| DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass | sign-off, `gds-1`, `top-a0-3` |
+| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | not built | own check, `own-a0-1` |
+| B0 slice against A0 | same netlist and pins | | frozen check passes | sign-off, `gds-1` |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (28); top: SIGNOFF PASS (29) | slice: SIGNOFF PASS (29); top: not built, pending | `gds-1`, `top-a0-3` |
 
-Not run on main's layouts: flat timing across the levels, the clock tree's
-insertion and skew, the SLVT share, the scan shift simulation, the
-four-state reset check, B0's pin freeze and equivalence at the top, and
-the hand-off views' run of `make signoff`.
+The project's own checks ran on A0's layouts (`make own-checks REV=a0`,
+`own-a0-1`): all pass but the clock tree, whose insertion and skew across
+the block miss their limits; release 2.0's tree was not balanced again.
+Not run on main's layouts: B0's pin freeze and equivalence at the top,
+which need B0's top, and the hand-off views' run of `make signoff`.
 
 ### Release 1.1
 
@@ -135,7 +141,9 @@ APB response fields that a core reset keeps. Each fault has a testbench
 case that fails on 2db947e and passes now (fault 1's case fails with the
 senders of rules 1 to 4, `+sender_rules=4`), and the message model checks
 rule 5 and the reservation (doc/models.rst). The top routes at the locked
-outline (runs/top_2_0_route.rst), and the RTL freeze stays lifted for
+outline (runs/top_2_0_route.rst). With an M3 strap pair copied across each
+channel its static drop fell from 1.61% to 0.85%, and A0's top ends in
+SIGNOFF PASS (`top-a0-3`, runs/top_ir.rst). The RTL freeze stays lifted for
 release 2.0 (doc/plan.rst).
 
 Open (signoff/pending and below):
@@ -146,7 +154,12 @@ Open (signoff/pending and below):
   match's logic as A0's did. `make top REV=b0` stops at the global route
   (10 single tracks against 6), so B0's top, its hand-off views and its
   sign-off are not built.
-- The project's own checks were not run on main's layouts (see above).
+- The block's clock insertion (635.8 ps against 595 ps) and skew (128.6 ps
+  against 100 ps) miss the requirements on A0's layouts (`own-a0-1`); the
+  top's tree was not balanced again for release 2.0.
+- Control mutant 91 is caught only through the slice run's watchdog: with
+  it, the run's four-port case livelocks at its present timing. No run
+  bounds a line's wait for its link (tb/README.rst).
 - A second window's sweep still waits behind a held egress of the first
   (doc/design_review.rst, R31).
 - The two-member rate falls below its floor for one seed of 32 outside the
