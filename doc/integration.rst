@@ -9,6 +9,11 @@ what chip integration needs to place, connect, time and test the block, for
 revisions A0 and B0. The interface itself is in doc/interface.rst, the
 sizes and the clock tree in doc/floorplan.rst.
 
+The figures below are release 1.1's (commit b429b80), the last block handed
+off. Main's release 2.0 changes both levels and the outline (869.67 x
+228.69 um in A0); its hand-off views are not gathered yet, and README.md
+gives its figures and what is open.
+
 Hand-off views
 --------------
 
