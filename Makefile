@@ -88,8 +88,11 @@ $$(B_$(1))/$(2).odb: $$(B_$(1))/$(2).stamp
 	$$(call written,$$@ $$(B_$(1))/$(2).def)
 endef
 
-# B0 starts from A0's stitched netlist.
-first_netlist = $(if $(filter a0,$(REV)),$(B_$(1))/synth.v,$(BUILD)/$(1)/a0/stitched.v)
+# B0's slice starts from A0's stitched netlist, B0's top from A0's finished
+# netlist without its layout cells (flow/b0_netlist.tcl).
+b0_start_mre_slice := stitched
+b0_start_mre_top := rebuilt
+first_netlist = $(if $(filter a0,$(REV)),$(B_$(1))/synth.v,$(BUILD)/$(1)/a0/$(b0_start_$(1)).v)
 
 # stage:script:previous
 ifeq ($(REV),a0)
@@ -261,6 +264,19 @@ ci:
 .PHONY: slice top
 slice: slice-handoff doc/images/mre_slice_$(REV).png
 top: top-handoff doc/images/mre_top_$(REV).png
+
+# B0'S TOP NETLIST
+# Written from A0's finished top, for B0's top to start from.
+ifeq ($(REV),a0)
+$(B_mre_top)/rebuilt.stamp: $(B_mre_top)/13_finish.odb FORCE
+	$(call stamp,$@,flow/b0_netlist.tcl flow/settings.tcl tools/pnr_procs.tcl $(SDC_mre_top) $(B_mre_top)/13_finish.def $(BLOCK_VIEWS_mre_top),$(LEFS_mre_top) $(LIBS_mre_top) $(FAST_LIBS_mre_top))
+$(B_mre_top)/rebuilt.v: $(B_mre_top)/rebuilt.stamp
+	$(call timed,$(call pnr,mre_top,flow/b0_netlist.tcl,$(B_mre_top)/b0_netlist.log),$(B_mre_top)/b0_netlist)
+	$(call written,$@ $(B_mre_top)/rebuilt.def)
+.PHONY: top-b0-start
+top-b0-start: $(B_mre_top)/rebuilt.v
+top: top-b0-start
+endif
 
 include scripts/checks.mk
 

@@ -333,31 +333,37 @@ closes on.
 Outline of revision A0
 ----------------------
 
-Measured on the placed A0 databases (stage 9_place of ``becc295``), at the
-planned slice utilization of 50% (50.29% on the scan netlist by the own
-utilization check):
+Release 2.0 builds the top at the locked outline. The slice is unchanged
+from release 1.1, measured on its placed database at the planned
+utilization of 50% (50.34% on the scan netlist by the own utilization
+check, ``own-a0-1``):
 
 =========== =========== =========== ================= ==========================
 Level       Die width   Die height  Die area          Core
 =========== =========== =========== ================= ==========================
 mre_slice   99.684 um   197.640 um  19,701.5 um2      97.524 x 195.480 um
-mre_top     869.670 um  270.000 um  234,810.9 um2     867.510 x 267.840 um
+mre_top     869.670 um  228.690 um  198,884.8 um2     867.510 x 226.530 um
 =========== =========== =========== ================= ==========================
 
-The top's outline is 3.22:1; the requirements ask for about 4:1 and the
-locked limits for at least 3.8:1 and at most 199,100 um2. The reason for
-the departure is in doc/floorplan.rst and the attempts at the limits in
-runs/top_outline.rst. B0 takes 29 rows
-(7.83 um) off the north edge of both: 99.684 x 189.810 um for the slice and
-869.670 x 262.170 um for the top.
+The top is 3.80:1 with a spine of 107 rows (doc/floorplan.rst). Release 1.1
+kept a spine of 260 rows, 869.67 x 270.00 um at 3.22:1, because no shorter
+spine routed then (runs/top_outline.rst). B0 takes 29 rows (7.83 um) off
+the north edge of both: 99.684 x 189.810 um for the slice and
+869.670 x 220.860 um for the top.
 
 Revision B0
 -----------
 
 B0 loses 4% of the slice height (7.8 um, rounded to rows) off the north edge
 of the block and of every slice. The RTL, both scan netlists, the south and
-west block pins and every slice pin stay as A0 has them. B0 starts from A0's
-stitched scan netlists at both levels, skips the flop swap and the stitching,
-and keeps scan reordering off. Because A0 keeps its macros, pins and straps
-inside B0's outline, B0 repeats placement onward in the shorter slice and top.
-Its netlists are proved equal to A0's.
+west block pins and every slice pin stay as A0 has them. B0's slice starts
+from A0's stitched scan netlist, skips the flop swap and the stitching, and
+keeps scan reordering off. B0's top starts from A0's finished top netlist
+with the cells that only the layout needs taken out (fill, taps, clock
+trees, hold, repair and port buffers). It thus holds A0's scan chains and
+the logic cones that A0's repairs rebuilt, and since the spine and the
+channels do not move, each of its cells starts where A0's finished top has
+it. Because A0 keeps its macros, pins and straps inside B0's outline, B0
+repeats placement onward in the shorter slice and the clock tree onward in
+the shorter top, and its repairs size and buffer but rebuild no logic. Its netlists are proved equal
+to A0's.

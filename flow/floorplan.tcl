@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] settings.tcl]
 read_views
 if {$rev eq "a0"} {
   read_verilog $build/synth.v
+} elseif {$level eq "mre_top"} {
+  # B0's top starts from A0's finished netlist without its layout cells
+  # (flow/b0_netlist.tcl), which holds the cones that A0's repairs rebuilt.
+  read_verilog $build/../a0/rebuilt.v
 } else {
   read_verilog $build/../a0/stitched.v
 }
@@ -11,7 +15,7 @@ read_timing
 
 set block [ord::get_db_block]
 
-# A0's stitched netlist still holds its taps, which the grid stage places anew.
+# A0's netlists still hold their taps, which the grid stage places anew.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_master} { odb::dbInst_destroy $inst }
 }

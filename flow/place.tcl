@@ -41,9 +41,13 @@ puts "place: $buffered ports buffered"
 
 # TIMING-DRIVEN PLACEMENT
 # The top's spine is short of horizontal tracks in its middle, so the top
-# spreads its cells where the wires crowd.
-if {$level eq "mre_top"} {
+# spreads its cells where the wires crowd. B0's top keeps A0's finished
+# places (flow/global_place.tcl) and is only legalized around its new
+# buffers.
+if {$level eq "mre_top" && $rev eq "a0"} {
   global_placement -timing_driven -routability_driven -incremental -density $place_density
+} elseif {$level eq "mre_top"} {
+  detailed_placement
 } else {
   global_placement -timing_driven -incremental -density $place_density
 }

@@ -15,8 +15,9 @@ name = "shift"
 sdc = ["constraints/mre_top.sdc"]
 
 # LAYOUT
-# B0 is placed from A0's stitched netlist and never synthesized, so that
-# netlist is the one the final netlist must equal, scan chains included.
+# B0 is placed from A0's finished netlist without its layout cells
+# (flow/b0_netlist.tcl) and never synthesized, so A0's stitched netlist is
+# the one the final netlist must equal.
 [files]
 synth = "$build/mre_top/a0/stitched.v"
 def = "$build/mre_top/$rev/final.def"
@@ -41,7 +42,7 @@ model = ["sim/fakeram_32x46.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
-reason = "the top's scan flops and chains 8 to 11 are already in A0's stitched netlist, which B0 starts from. The RTL ties scan_out[11:8] low"
+reason = "the top's scan flops and chains 8 to 11 are already in A0's stitched netlist, which B0's start netlist holds. The RTL ties scan_out[11:8] low"
 
 # CROSSINGS
 [[crossing]]
@@ -73,9 +74,9 @@ reason = "accesses are 32 bits wide and word aligned, so the interface ignores a
 
 # FROZEN
 [frozen]
-start = "$build/mre_top/a0/8_scan_stitch.def"
+start = "$build/mre_top/a0/rebuilt.def"
 keep = ["ports", "logic", "pins"]
-reason = "B0 keeps A0's scan netlist (no flop swap, stitch or chain reordering) and every south- and west-edge pin at A0's position and layer. Only sizes and buffers may change"
+reason = "B0 keeps A0's finished netlist without its layout cells, so A0's scan chains (no flop swap, stitch or chain reordering) and the cones that A0's repairs rebuilt, and every south- and west-edge pin at A0's position and layer. Only sizes and buffers may change"
 
 # OUTLINE
 # 29 rows come off the north edge, the south edge stays.
@@ -86,5 +87,5 @@ max = 869.67
 
 [[goal]]
 figure = "die_height_um"
-min = 262.17
-max = 262.17
+min = 220.86
+max = 220.86
