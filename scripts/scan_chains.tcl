@@ -44,10 +44,10 @@ proc stops {net inverted depth} {
       lappend found [list flop $inst $inverted]
     } elseif {$master eq "mre_slice" && [string match scan_in* $pin]} {
       lappend found [list slice $inst $pin $inverted]
-    } elseif {[regexp {^(BUF|HB|INV|AND2)} $master -> kind] && [$term isInputSignal]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINVDC|AND2)} $master -> kind] && [$term isInputSignal]} {
       set next [[$inst findITerm Y] getNet]
       if {$next eq "NULL"} continue
-      set flip [expr {$kind eq "INV" ? !$inverted : $inverted}]
+      set flip [expr {$kind in {INV CKINVDC} ? !$inverted : $inverted}]
       lappend found {*}[stops $next $flip [expr {$depth + 1}]]
     }
   }
