@@ -140,6 +140,9 @@ own-a0-1 mre_top    9e94807   own checks    +14.5    0         +8.4   \-       \
 top-a0-3 mre_top    9e94807   sign-off      +10.6    0         +7.6   6        0     SIGNOFF PASS (29)    top_ir.rst
 mut-1    mre_top    9e94807+  mutants       \-       \-        \-     \-       \-    control 18 of 20     top_ir.rst
 mut-2    mre_top    9397856   mutants       \-       \-        \-     \-       \-    control 20 of 20     top_ir.rst
+cts20-1  mre_top    ce2b501   routed, GDS   +14.5    0         +10.3  6        0     skew 128.6 ps        top_clock_2_0.rst
+cts20-2  mre_top    da90a11+  global route  -22.8    -0.16     -4.0   453      \-    slice port buffer    top_clock_2_0.rst
+cts20-3  mre_top    da90a11   global route  -57.7    -0.67     +9.8   4        \-    skew 112.4 at tree   top_clock_2_0.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the
