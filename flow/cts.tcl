@@ -94,25 +94,6 @@ proc flop_clock_pins {} {
   return $pins
 }
 
-# Flops below a tree net, through tree buffers and clock gates. A gate's own
-# clock pin comes 40 to 110 ps before its flops, so it is never counted as one.
-proc branch_flop_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    if {[string match clkbuf* [$inst getName]]} {
-      lappend pins {*}[branch_flop_pins [[$inst findITerm Y] getNet]]
-    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-      set gated [[$inst findITerm GCLK] getNet]
-      if {$gated ne "NULL"} { lappend pins {*}[branch_flop_pins $gated] }
-    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-      lappend pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
-    }
-  }
-  return $pins
-}
-
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + [late_arrival $pin]}] }
@@ -141,6 +122,7 @@ if {[llength $sram_clocks]} {
   set flop_pins [flop_clock_pins]
   set target [mean_arrival $flop_pins]
   puts [format "cts: flops' mean clock arrival %.1f ps over %d pins" $target [llength $flop_pins]]
+  set flop_names [lsort [lmap pin $flop_pins { get_full_name $pin }]]
   set latest [tcl::mathfunc::max {*}[lmap pin $flop_pins { late_arrival $pin }]]
   foreach item $sram_clocks {
     lassign $item term net_name
@@ -163,14 +145,12 @@ if {[llength $sram_clocks]} {
     # or more levels up, within 150 um, are tried beside the nearest leaves.
     # Each buffer loads its net: five on one leaf made that leaf's flops the
     # latest of the slice by 20 ps. A candidate therefore also pays for every
-    # ps by which it makes a flop later than the latest flop was, over the
-    # whole subtree below the net. Counted on the net alone, two SRAM
-    # buffers on a BUFx4 one level up left a 65 ps edge there, and the 40
-    # flops below it came 30 ps after all others (release 2.0 slice).
+    # ps by which it makes a flop on the net later than the latest flop was.
     set candidates [lmap item [concat [lrange [lsort -integer -index 1 $leaves] 0 3] $inner_nets] { lindex $item 0 }]
     set best [keep_cheapest $buffer_input $candidates {
       set cost [expr {abs([late_arrival $sram_pin] - $target)}]
-      foreach pin [branch_flop_pins [$buffer_input getNet]] {
+      foreach pin [get_pins -quiet -of_objects [get_nets [[$buffer_input getNet] getName]] -filter "direction == input"] {
+        if {[lsearch -sorted -exact $flop_names [get_full_name $pin]] < 0} continue
         set cost [expr {$cost + max(0.0, [late_arrival $pin] - $latest)}]
       }
       set cost
@@ -186,10 +166,21 @@ if {[llength $sram_clocks]} {
 # the latest of the other flops and set the slice's skew. A gate whose flops
 # come more than 10 ps after the flops' mean takes its clock from its own net
 # or the net one or two levels up the tree, whichever brings its flops' mean
-# nearest the flops' mean. At the top an early gate moves as well: with the
-# slices' spans of release 2.0, the flops behind some ingress beat gates came
-# 10 to 12 ps before the mean, and early-derated they set the block's skew
-# against the slices' latest registers.
+# nearest the flops' mean.
+proc branch_flop_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend pins {*}[branch_flop_pins [[$inst findITerm Y] getNet]]
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/[[$term getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
 proc parent_net {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { return "" }
@@ -200,13 +191,12 @@ proc parent_net {net} {
 
 estimate_parasitics -placement
 set target [mean_arrival [flop_clock_pins]]
-set early_gate [expr {$level eq "mre_top" ? -10.0 : -inf}]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set pins [branch_flop_pins [[$gate findITerm GCLK] getNet]]
   if {![llength $pins]} continue
   set late [expr {[mean_arrival $pins] - $target}]
-  if {$late <= 10.0 && $late >= $early_gate} continue
+  if {$late <= 10.0} continue
   set clock_term [$gate findITerm CLK]
   set ancestors [list [$clock_term getNet]]
   # The loop must not take the name level, which the slice clock balance
@@ -229,7 +219,7 @@ foreach gate [$block getInsts] {
     if {[lindex $item 0] ni $candidates} { lappend candidates [lindex $item 0] }
   }
   set best [keep_cheapest $clock_term $candidates { expr {abs([mean_arrival $pins] - $target)} }]
-  puts [format "cts: gate %s, %d flops %.1f ps off, takes %s, now %.1f ps off" [$gate getName] [llength $pins] \
+  puts [format "cts: gate %s, %d flops %.1f ps late, takes %s, now %.1f ps off" [$gate getName] [llength $pins] \
     $late [[lindex $best 0] getName] [expr {[mean_arrival $pins] - $target}]]
 }
 
@@ -246,29 +236,6 @@ proc drop_unloaded {net} {
     odb::dbNet_destroy $net
     set net $above
   }
-}
-
-# CLOCK PORT BUFFER
-# The place stage gives the top's clock port a BUFx3 like every other port,
-# and the tree builder then puts its root buffer in front of it, so the port
-# buffer only adds some 25 ps to every sink. It is taken out, and the root
-# buffer is the buffer that the port meets. The slice keeps its own, since
-# its view's clock tree path moves the top's placement.
-foreach buffer [expr {$level eq "mre_top" ? [get_cells -quiet port_buffer*] : {}}] {
-  set inst [$block findInst [get_full_name $buffer]]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set driver [$input getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-  unset_dont_touch $buffer
-  foreach term [$output getITerms] {
-    if {[$term isOutputSignal]} continue
-    $term disconnect
-    $term connect $input
-  }
-  puts "cts: clock port buffer [$inst getName] taken out, [[$driver getInst] getName] drives [$input getName]"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 
 # SLICE CLOCK BALANCE
@@ -429,22 +396,10 @@ if {$level eq "mre_top"} {
         set left [expr {abs($top_target - [mean_arrival $pins])}]
         if {$best eq "" || $left < [lindex $best 1]} { set best [list $cell $left] }
       }
-      # A buffer that overshoots by more than the miss is taken out again.
-      if {[lindex $best 1] >= abs($miss)} {
-        set inst [$block findInst [get_full_name $buffer]]
-        set output [[$inst findITerm Y] getNet]
-        set input [[$inst findITerm A] getNet]
-        set root_input [[$block findInst $root] findITerm A]
-        $root_input disconnect
-        $root_input connect $input
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        estimate_parasitics -placement
-        break
-      }
       replace_cell $buffer [lindex $best 0]
       estimate_parasitics -placement
       lappend chain [get_full_name $buffer]
+      if {[lindex $best 1] >= abs($miss)} break
     }
     if {[llength $chain]} { set_dont_touch [get_cells $chain] }
     puts [format "cts: top subtree %s, %d flops from %.1f to %.1f ps against %.1f ps, %d delay buffers" $root \

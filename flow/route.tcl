@@ -69,13 +69,11 @@ if {$level eq "mre_top"} {
     lappend effects [lmap slice $slices value $base { expr {[slice_latest $slice] - $value} }]
     swap_threshold $name
   }
-  # Two slices below the same trunk buffer (the net two levels above the
-  # pin's own net) share more of their path, and the check gives such a pair
+  # Two slices below the same trunk buffer (the net five levels below the
+  # clock port) share more of their path, and the check gives such a pair
   # the early-late difference at that buffer back, some 5 ps more than
-  # across the two halves. Their spread is let off by that much. The levels
-  # are counted from the pin, since the tree stage takes a buffer out at the
-  # clock port.
-  set slice_branch_level 2
+  # across the two halves. Their spread is let off by that much.
+  set slice_branch_depth 5
   set branches [lmap slice $slices {
     set chain {}
     set net [[[$block findInst $slice] findITerm clk_core] getNet]
@@ -86,7 +84,7 @@ if {$level eq "mre_top"} {
       set input [[$driver getInst] findITerm A]
       set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
-    lindex $chain end-$slice_branch_level
+    lindex $chain $slice_branch_depth
   }]
   set best ""
   set middle [expr {[tcl::mathfunc::max {*}$base] + [tcl::mathfunc::min {*}$base]}]
