@@ -282,7 +282,7 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # Every level of A0 and then of B0 from its sources to GDS with its hand-off
-# views (B0 starts from A0's stitched netlists and pins), then the sign-off
+# views (B0 starts from A0's netlists and pins), then the sign-off
 # runs: both slices side by side, then both tops, whose levels checks read
 # the slices' reports, beside the project's own checks of each revision.
 # SIGNOFF_FLAGS goes to every run: --release for the release, --record to

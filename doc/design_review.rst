@@ -65,9 +65,10 @@ the reading of the plan that mends them.
      - B0 restitches scan in a new placement, so its scan netlists differ
        from A0's.
      - medium
-     - B0 starts from A0's stitched netlists with no swap, stitch or
-       reordering.
-     - B0 flow run and its equivalence run (not yet built)
+     - B0 starts from A0's netlists with no swap, stitch or reordering:
+       the slice from the stitched one, the top from the finished one
+       without its layout cells.
+     - B0's frozen and equivalence checks (``top-b0-1``, ``own-b0-1``)
    * - R6
      - Two completing lines in a row while the egress merge serves other
        slices find a one-line output queue full, and a line is lost.

@@ -101,20 +101,18 @@ Top outline
 ========================================== ===============
 Quantity                                   Value
 ========================================== ===============
-slice row (8 x 99.68 + 7 x 10 um)          867.47 um
+slice row (8 x 99.68 um and 7 channels)    866.92 um
 core width, on the site grid               867.51 um
-spine (260 rows)                           70.20 um
-core height (spine and 732 slice rows)     267.84 um
-die                                        869.67 x 270.00 um
-outline                                    3.22 : 1
-die in B0, 29 rows lower                   869.67 x 262.17 um (3.32 : 1)
+spine (107 rows)                           28.89 um
+core height (spine and 732 slice rows)     226.53 um
+die                                        869.67 x 228.69 um
+outline                                    3.80 : 1, 198,885 um2
+die in B0, 29 rows lower                   869.67 x 220.86 um (3.94 : 1)
 ========================================== ===============
 
-Release 2.0's flow (commit f49615e) builds the top at the locked outline
-instead: a spine of 107 rows (28.89 um), a die of 869.67 x 228.69 um
-(3.80:1, 198,885 um2). It does not route yet (runs/top_2_0.rst), so the
-table above stays the outline of the released top. Its floorplan differs
-from release 1.1's as follows.
+Release 1.1 kept a spine of 260 rows, a die of 869.67 x 270.00 um at
+3.22:1, because no shorter spine routed then. Release 2.0's floorplan
+(commit f49615e onward) differs from it as follows.
 
 - The slices stand on a 0.432 um grid, a multiple of the site width and
   of the M3 and M5 pitches, so that every slice pin lies on the top's

@@ -11,8 +11,8 @@ sizes and the clock tree in doc/floorplan.rst.
 
 The figures below are release 1.1's (commit b429b80), the last block handed
 off. Main's release 2.0 changes both levels and the outline (869.67 x
-228.69 um in A0); its hand-off views are not gathered yet, and README.md
-gives its figures and what is open.
+228.69 um in A0, 869.67 x 220.86 um in B0). ``make handoff`` gathers its
+views in the same way, and README.md gives its figures and what is open.
 
 Hand-off views
 --------------

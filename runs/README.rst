@@ -143,6 +143,14 @@ mut-2    mre_top    9397856   mutants       \-       \-        \-     \-       \
 cts20-1  mre_top    ce2b501   routed, GDS   +14.5    0         +10.3  6        0     skew 128.6 ps        top_clock_2_0.rst
 cts20-2  mre_top    da90a11+  global route  -22.8    -0.16     -4.0   453      \-    slice port buffer    top_clock_2_0.rst
 cts20-3  mre_top    da90a11   global route  -57.7    -0.67     +9.8   4        \-    skew 112.4 at tree   top_clock_2_0.rst
+b0top-1  mre_top    61b9fc8+  global route  -53.2    -1.14     +3.2   27       \-    B0, A0's netlist     top_b0.rst
+b0top-2  mre_top    61b9fc8+  global route  -49.7    -0.19     +9.4   10       \-    and A0's places      top_b0.rst
+b0top-3  mre_top    61b9fc8   routed, GDS   +17.1    0         +10.1  5        0     places legalized     top_b0.rst
+own-b0-1 mre_top    61b9fc8   own checks    +12.4    0         +9.0   \-       \-    chain 8 trace fails  top_b0.rst
+own-b0-2 mre_top    1e7b68e   own checks    +12.4    0         +9.0   \-       \-    clock tree fails     top_b0.rst
+own-a0-2 mre_top    1e7b68e   own checks    +14.5    0         +8.4   \-       \-    clock tree fails     top_b0.rst
+sb0-1    mre_slice  61b9fc8   sign-off      +17.5    0         +12.5  0        0     B0 SIGNOFF PASS (29) top_b0.rst
+top-b0-1 mre_top    61b9fc8   sign-off      +13.8    0         +8.2   5        0     SIGNOFF PASS (30)    top_b0.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

@@ -56,18 +56,18 @@ mre_top-b0,bench_ingress_gbps,54.41
 mre_top-b0,bench_latency_cycles,15
 mre_top-b0,bench_lockstep_gbps,47.85
 mre_top-b0,bench_one_per_port_gbps,54.42
-mre_top-b0,bench_two_member_gbps,54.36
-mre_top-b0,cell_area_um2,13716.2
-mre_top-b0,core_area_um2,59025.4
-mre_top-b0,die_area_um2,228001
-mre_top-b0,die_aspect,3.3172
-mre_top-b0,excepted_endpoints,3022
+mre_top-b0,bench_two_member_gbps,54.26
+mre_top-b0,cell_area_um2,13095.2
+mre_top-b0,core_area_um2,189724
+mre_top-b0,die_area_um2,192075
+mre_top-b0,die_aspect,3.93765
+mre_top-b0,excepted_endpoints,3030
 mre_top-b0,exceptions,14
-mre_top-b0,hold_slack_ns,0.011928
+mre_top-b0,hold_slack_ns,0.008157
 mre_top-b0,max_delays_ns,13.176
 mre_top-b0,period_ns,1.176
-mre_top-b0,power_mw,323.529
-mre_top-b0,setup_slack_ns,0.023488
-mre_top-b0,synth_cells,55206
-mre_top-b0,timed_endpoints,78860
-mre_top-b0,wire_length_um,1.43462e+06
+mre_top-b0,power_mw,327.171
+mre_top-b0,setup_slack_ns,0.013799
+mre_top-b0,synth_cells,56391
+mre_top-b0,timed_endpoints,67160
+mre_top-b0,wire_length_um,2.09611e+06

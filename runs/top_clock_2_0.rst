@@ -46,11 +46,13 @@ such a pair gave 116 ps whatever the top did. The worst pairs of cts20-1:
   116.0 at clkbuf_3_2__f_port_buffer160 (crpr 24.5): late g_ingress[2]...beat_data[74] 635.8 / early u_slice6/...buffer_entry[207] 495.3
   110.5 at clkbuf_2_0_0_port_buffer160 (crpr 19.0): late u_slice2/u_lookup.sw_count[5] 624.0 / early u_slice0/...buffer_entry[207] 494.5
 
-Fix
----
+Trial fix
+---------
 
-All changes are in ``flow/cts.tcl``, with one line of ``flow/route.tcl``
-following them.
+The changes below were made in ``flow/cts.tcl`` (da90a11), with one line of
+``flow/route.tcl`` following them. They were taken back in the next commit
+on main, because the skew still missed and the first detailed route did not
+converge (see below), so both tops stay on the tree stage of ce2b501.
 
 - ``branch_flop_pins`` passes through clock gates to the flops behind them,
   and never counts a gate as a flop. The delay chains, the gated branch

@@ -20,9 +20,11 @@ kit's typical-only Liberty with a 10% derate, so those figures, like the SRAM
 power behind the IR drop, are estimates. Run names are those of
 runs/README.rst. Both slices' layouts come from commit 8de75db (`s22-2`);
 commit 9e94807 writes their GDS without dates and builds the A0 top, which
-signs off (`gds-1`, `top-a0-3`, runs/top_ir.rst). The bench of 9397856 adds
-two tests (`mut-2`); the later commits change records and documents only.
-B0's top does not close.
+signs off (`gds-1`, `top-a0-3`, runs/top_ir.rst). Commit 61b9fc8 starts B0's
+top from A0's finished netlist at A0's places, and B0 signs off at both
+levels (`sb0-1`, `top-b0-1`, runs/top_b0.rst). The bench of 9397856 adds two
+tests (`mut-2`), and B0's runs used it. The later commits change the own
+checks' chain trace, records and documents.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -30,27 +32,27 @@ B0's top does not close.
 | Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off, `s22-2` |
 | Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100%; top 100%, control 100% (20 of 20) | the same | sign-off, `s22-2`; `mut-2` |
 | Slice setup and hold, routed | not negative | +12.5 ps, +11.9 ps | +17.5 ps, +12.5 ps | sign-off, `s22-2` |
-| Top setup and hold, routed | not negative | +10.6 ps, +7.6 ps | -118.6 ps routed past the overflow allowance, pending | sign-off `top-a0-3`; `top20-32` |
-| Flat setup and hold, SS and FF, both modes | not negative | setup +14.5 ps, hold +8.4 ps (FF) | not built | own check, `own-a0-1` |
+| Top setup and hold, routed | not negative | +10.6 ps, +7.6 ps | +13.8 ps, +8.2 ps | sign-off `top-a0-3`, `top-b0-1` |
+| Flat setup and hold, SS and FF, both modes | not negative | setup +14.5 ps, hold +8.4 ps (FF) | setup +12.4 ps, hold +9.0 ps (FF) | own check, `own-a0-2`, `own-b0-2` |
 | Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,576 | 19,575 (A0's netlist) | sign-off size, `s22-2` |
-| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 48,332 (48,260 by the size check) | not built | sign-off size, `top-a0-3` |
-| Slice utilization | 50% A0, about 52% B0 | 50.34% on the scan netlist | 52.42% on the scan netlist | own check, `own-a0-1`; `s22-1` |
-| Channels between slices | at most 12 um | 10.04 um (9.61 um at channels 0 and 6) | the same | own check, `own-a0-1` |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 48,332 (48,260 by the size check) | 48,264 by the size check (A0's netlist) | sign-off size, `top-a0-3`, `top-b0-1` |
+| Slice utilization | 50% A0, about 52% B0 | 50.34% on the scan netlist | 52.42% on the scan netlist | own check, `own-a0-2`, `own-b0-2` |
+| Channels between slices | at most 12 um | 10.04 um (9.61 um at channels 0 and 6) | the same | own check, `own-a0-2`, `own-b0-2` |
 | Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals, `s22-2` |
-| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2, goals pass | 869.67 x 220.86 um, 3.94:1, not built | sign-off goals, `top-a0-3` |
-| Block insertion and skew | 595 ps, 100 ps | 635.8 ps, 128.6 ps, not met (slices 321.0 ps and 74.7 ps from their pins) | not built | own check at SS, `own-a0-1` |
-| SLVT share | at most 28% | 0% | not built | own check, `own-a0-1` |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.81% VDD, 0.85% VSS | slice 1.66% | sign-off, `gds-1`, `top-a0-3` |
-| DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass | sign-off, `gds-1`, `top-a0-3` |
-| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | not built | own check, `own-a0-1` |
-| B0 slice against A0 | same netlist and pins | | frozen check passes | sign-off, `gds-1` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (28); top: SIGNOFF PASS (29) | slice: SIGNOFF PASS (29); top: not built, pending | `gds-1`, `top-a0-3` |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2, goals pass | 869.67 x 220.86 um, 3.94:1, 192,075 um2, goals pass | sign-off goals, `top-a0-3`, `top-b0-1` |
+| Block insertion and skew | 595 ps, 100 ps | 635.8 ps, 128.6 ps, not met (slices 321.0 ps and 74.7 ps from their pins) | 589.5 ps, 111.0 ps, skew not met | own check at SS, `own-a0-2`, `own-b0-2`; pending |
+| SLVT share | at most 28% | 0% | 0% | own check, `own-a0-2`, `own-b0-2` |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.81% VDD, 0.85% VSS | slice 1.66%, top 0.85% VDD, 0.82% VSS | sign-off, `gds-1`, `top-a0-3`, `sb0-1`, `top-b0-1` |
+| DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass; top pass (401 of 2,001 windows) | sign-off, `gds-1`, `top-a0-3`, `sb0-1`, `top-b0-1` |
+| Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check, `own-a0-2`, `own-b0-2` |
+| B0 against A0 | same pins, equivalent netlists | | 604 slice and 1,333 block pins equal; both netlists proved equal; frozen passes at both levels | own checks pin-freeze, equivalence, `own-b0-2`; sign-off frozen, `sb0-1`, `top-b0-1` |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (28); top: SIGNOFF PASS (29) | slice: SIGNOFF PASS (29); top: SIGNOFF PASS (30) | `gds-1`, `top-a0-3`, `sb0-1`, `top-b0-1` |
 
-The project's own checks ran on A0's layouts (`make own-checks REV=a0`,
-`own-a0-1`): all pass but the clock tree, whose insertion and skew across
-the block miss their limits; release 2.0's tree was not balanced again.
-Not run on main's layouts: B0's pin freeze and equivalence at the top,
-which need B0's top, and the hand-off views' run of `make signoff`.
+The project's own checks ran on both revisions' layouts (`make own-checks`,
+`own-a0-2`, `own-b0-2`): all pass but the clock tree, whose skew across the
+block misses its limit in both revisions and whose insertion misses it in
+A0 (runs/top_clock_2_0.rst). `make signoff` was not run end to end on main;
+its parts were run one by one on the same build (runs/top_b0.rst).
 
 ### Release 1.1
 
@@ -100,7 +102,7 @@ and the floorplan check. `make slice top` builds both levels of the
 revision in `REV` (a0 by default, or b0) to GDS with their views, and
 `make handoff` gathers the hand-off views into `build/handoff/REV`
 (doc/integration.rst). `make signoff` builds A0 and then B0 to GDS, each
-with its hand-off views (B0 starts from A0's stitched netlists and pins),
+with its hand-off views (B0 starts from A0's netlists and pins),
 then runs the sign-off command on both slices side by side and on both tops
 beside the project's own checks of each revision (signoff/mre_slice.toml,
 mre_top.toml, mre_slice-b0.toml, mre_top-b0.toml; doc/checks.rst).
@@ -143,20 +145,21 @@ senders of rules 1 to 4, `+sender_rules=4`), and the message model checks
 rule 5 and the reservation (doc/models.rst). The top routes at the locked
 outline (runs/top_2_0_route.rst). With an M3 strap pair copied across each
 channel its static drop fell from 1.61% to 0.85%, and A0's top ends in
-SIGNOFF PASS (`top-a0-3`, runs/top_ir.rst). The RTL freeze stays lifted for
-release 2.0 (doc/plan.rst).
+SIGNOFF PASS (`top-a0-3`, runs/top_ir.rst). B0's top now starts from A0's
+finished netlist without its layout cells, at A0's places, so it keeps the
+logic that A0's repairs rebuilt, and both B0 levels end in SIGNOFF PASS
+(`sb0-1`, `top-b0-1`, runs/top_b0.rst). Every level of both revisions is
+routed to GDS with its hand-off views (`make handoff`). The RTL freeze stays
+lifted for release 2.0 (doc/plan.rst).
 
 Open (signoff/pending and below):
 
-- B0's top misses setup by 146.2 ps after its global route and by 118.6 ps
-  routed past the overflow allowance (`top20-31`, `top20-32`): B0 starts
-  from A0's stitched netlist, and its repairs may not rebuild the window
-  match's logic as A0's did. `make top REV=b0` stops at the global route
-  (10 single tracks against 6), so B0's top, its hand-off views and its
-  sign-off are not built.
-- The block's clock insertion (635.8 ps against 595 ps) and skew (128.6 ps
-  against 100 ps) miss the requirements on A0's layouts (`own-a0-1`); the
-  top's tree was not balanced again for release 2.0.
+- The block's clock skew misses its limit of 100 ps in both revisions
+  (128.6 ps in A0, 111.0 ps in B0), and A0's insertion misses 595 ps
+  (635.8 ps). The top's delay chains count clock gates as flops, and the
+  slice's SRAM clock balance makes 40 flops of every slice late. A trial
+  tree that mends both left the skew at 112.4 ps and was taken back
+  (runs/top_clock_2_0.rst).
 - Control mutant 91 is caught only through the slice run's watchdog: with
   it, the run's four-port case livelocks at its present timing. No run
   bounds a line's wait for its link (tb/README.rst).
