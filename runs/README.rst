@@ -151,6 +151,8 @@ own-b0-2 mre_top    1e7b68e   own checks    +12.4    0         +9.0   \-       \
 own-a0-2 mre_top    1e7b68e   own checks    +14.5    0         +8.4   \-       \-    clock tree fails     top_b0.rst
 sb0-1    mre_slice  61b9fc8   sign-off      +17.5    0         +12.5  0        0     B0 SIGNOFF PASS (29) top_b0.rst
 top-b0-1 mre_top    61b9fc8   sign-off      +13.8    0         +8.2   5        0     SIGNOFF PASS (30)    top_b0.rst
+sa0-1    mre_slice  15803ff   sign-off      +12.5    0         +11.9  0        0     A0 SIGNOFF PASS (28) top_b0.rst
+top-a0-4 mre_top    15803ff   sign-off      +10.6    0         +7.6   6        0     SIGNOFF PASS (29)    top_b0.rst
 ======== ========== ========= ============= ======== ========= ====== ======== ===== ==================== =========================
 
 Placement figures before ``place-3`` came from working copies close to the

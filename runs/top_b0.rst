@@ -118,6 +118,23 @@ passing. The frozen check found no change of ports, logic or pins against
 the equivalence check proved the final netlist equal to A0's stitched one.
 runs/signoff.csv holds the figures.
 
+A0 on the same tree (``sa0-1``, ``top-a0-4``)
+----------------------------------------------
+
+Both A0 levels were judged again on 15803ff, whose A0 layouts are those of
+9e94807 and whose bench is that of 9397856, with ``--record``. The slice
+ended in SIGNOFF PASS with 28 checks and the top in SIGNOFF PASS with 29,
+both with the figures of ``gds-1`` and ``top-a0-3`` (runs/signoff.csv did
+not change). The top's mutation check caught 30 of 30 mutants and 20 of 20
+control mutants, and its coverage was 100% of lines and branches:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+           note: control: set aside by rule, without proof, and redrawn: 98. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS mre_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 What failed or went unchecked
 -----------------------------
 

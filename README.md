@@ -23,14 +23,15 @@ commit 9e94807 writes their GDS without dates and builds the A0 top, which
 signs off (`gds-1`, `top-a0-3`, runs/top_ir.rst). Commit 61b9fc8 starts B0's
 top from A0's finished netlist at A0's places, and B0 signs off at both
 levels (`sb0-1`, `top-b0-1`, runs/top_b0.rst). The bench of 9397856 adds two
-tests (`mut-2`), and B0's runs used it. The later commits change the own
-checks' chain trace, records and documents.
+tests (`mut-2`). The later commits change the own checks' chain trace,
+records and documents, and both A0 levels signed off again on 15803ff with
+the same figures (`sa0-1`, `top-a0-4`).
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
 | Sustained ingress throughput, absorbed beats over the workload's steady part | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off, `s22-2` |
 | Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off, `s22-2` |
-| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100%; top 100%, control 100% (20 of 20) | the same | sign-off, `s22-2`; `mut-2` |
+| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100%; top 100%, control 100% (20 of 20) | the same | sign-off, `s22-2`; `mut-2`, `top-a0-4`, `top-b0-1` |
 | Slice setup and hold, routed | not negative | +12.5 ps, +11.9 ps | +17.5 ps, +12.5 ps | sign-off, `s22-2` |
 | Top setup and hold, routed | not negative | +10.6 ps, +7.6 ps | +13.8 ps, +8.2 ps | sign-off `top-a0-3`, `top-b0-1` |
 | Flat setup and hold, SS and FF, both modes | not negative | setup +14.5 ps, hold +8.4 ps (FF) | setup +12.4 ps, hold +9.0 ps (FF) | own check, `own-a0-2`, `own-b0-2` |
@@ -46,7 +47,7 @@ checks' chain trace, records and documents.
 | DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass; top pass (401 of 2,001 windows) | sign-off, `gds-1`, `top-a0-3`, `sb0-1`, `top-b0-1` |
 | Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check, `own-a0-2`, `own-b0-2` |
 | B0 against A0 | same pins, equivalent netlists | | 604 slice and 1,333 block pins equal; both netlists proved equal; frozen passes at both levels | own checks pin-freeze, equivalence, `own-b0-2`; sign-off frozen, `sb0-1`, `top-b0-1` |
-| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (28); top: SIGNOFF PASS (29) | slice: SIGNOFF PASS (29); top: SIGNOFF PASS (30) | `gds-1`, `top-a0-3`, `sb0-1`, `top-b0-1` |
+| Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (28); top: SIGNOFF PASS (29) | slice: SIGNOFF PASS (29); top: SIGNOFF PASS (30) | `sa0-1`, `top-a0-4`, `sb0-1`, `top-b0-1` |
 
 The project's own checks ran on both revisions' layouts (`make own-checks`,
 `own-a0-2`, `own-b0-2`): all pass but the clock tree, whose skew across the
