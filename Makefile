@@ -52,7 +52,7 @@ BLOCK_VIEWS_mre_top = $(SLICE_VIEWS)/mre_slice_SS.lib $(SLICE_VIEWS)/mre_slice_F
 flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_BUILD=$(B_$(1)) FLOW_PLATFORM=$(PLATFORM_DIR) \
   FLOW_SDC=$(SDC_$(1)) FLOW_THREADS=$(THREADS) FLOW_LEFS="$(LEFS_$(1))" FLOW_LIBS="$(or $(2),$(LIBS_$(1)))" \
   FLOW_FAST_LIBS="$(if $(2),,$(FAST_LIBS_$(1)))" \
-  FLOW_DONT_USE="$(DONT_USE)"
+  FLOW_DONT_USE="$(DONT_USE)" FLOW_NETLIST=$(call first_netlist,$(1))
 
 # STAMPS
 # A stage reruns when the hash of its inputs changes, not their dates.

@@ -76,10 +76,6 @@ foreach name $left {
 if {[llength $left]} {
   error "b0_netlist: [llength $left] layout cells left, such as [lrange $left 0 4]"
 }
-foreach inst [$block getInsts] {
-  if {[wire_cell [$inst getName]]} { $inst setDoNotTouch 0 }
-}
-
 puts [format "b0_netlist: %d cells before, %d fill and taps removed, %d wire cells kept, %d cells written" \
   $before $physical $kept [count_cells]]
 write_verilog $build/rebuilt.v

@@ -1,15 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_views
-if {$rev eq "a0"} {
-  read_verilog $build/synth.v
-} elseif {$level eq "mre_top"} {
-  # B0's top starts from A0's finished netlist without its layout cells
-  # (flow/b0_netlist.tcl), which holds the cones that A0's repairs rebuilt.
-  read_verilog $build/../a0/rebuilt.v
-} else {
-  read_verilog $build/../a0/stitched.v
-}
+# B0's slice starts from A0's stitched netlist, B0's top from A0's finished
+# one without its layout cells (flow/b0_netlist.tcl).
+read_verilog $::env(FLOW_NETLIST)
 link_design $level
 read_timing
 

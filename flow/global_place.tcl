@@ -38,7 +38,7 @@ proc copy_places {def} {
 }
 
 if {$rev eq "b0" && $level eq "mre_top"} {
-  copy_places $build/../a0/rebuilt.def
+  copy_places [file rootname $::env(FLOW_NETLIST)].def
 } else {
   # FIRST PLACEMENT
   # Wire length only; it gives the scan stitch its locations. B0's slice
