@@ -65,8 +65,10 @@ A0        top-a0-3's layout, for reference    +19.1  +14.3  -42.7, -0.88 ns,   +
                                                             6
 ========= =================================== ====== ====== ================== ====================
 
-Own checks on B0's layouts (``own-b0-1``)
------------------------------------------
+Own checks on both revisions (``own-b0-1``, ``own-b0-2``, ``own-a0-2``)
+-----------------------------------------------------------------------
+
+B0's lines, from ``own-b0-2`` on 1e7b68e:
 
 .. code-block:: text
 
@@ -86,13 +88,25 @@ sized an inverter on it to CKINVDCx16, which the chain trace did not follow
 (1e7b68e). With the trace mended, every chain shifts.
 
 B0's block insertion (589.5 ps) meets its limit, and its skew misses it as
-A0's does, on the same tree stage (runs/top_clock_2_0.rst).
+A0's does, on the same tree stage (runs/top_clock_2_0.rst). ``own-a0-2``
+ran A0's own checks on the same tree with the figures of ``own-a0-1``: all
+pass but the clock tree (insertion 635.8 ps, skew 128.6 ps).
 
 B0's sign-off (``sb0-1``, ``top-b0-1``)
 ---------------------------------------
 
 The B0 slice's whole run on 61b9fc8 (``--record``) gave the figures of
-``s22-2`` again and ended in SIGNOFF PASS with 29 checks. The B0 top's
+``s22-2`` again:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS mre_slice-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its drop is 1.66% on VDD and 1.50% on VSS, and setup and hold are +17.5 ps
+and +12.5 ps.
+ The B0 top's
 whole run (``--record``, with that slice report in
 build/signoff/mre_slice-b0 and the pending row for its slack taken off)
 ended in SIGNOFF PASS:
@@ -134,6 +148,7 @@ control mutants, and its coverage was 100% of lines and branches:
            note: control: set aside by rule, without proof, and redrawn: 98. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
    PASS  ir           2 of 2 items passed
    SIGNOFF PASS mre_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mre_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 What failed or went unchecked
 -----------------------------

@@ -29,22 +29,22 @@ the same figures (`sa0-1`, `top-a0-4`).
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sustained ingress throughput, absorbed beats over the workload's steady part | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off, `s22-2` |
-| Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off, `s22-2` |
-| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100%; top 100%, control 100% (20 of 20) | the same | sign-off, `s22-2`; `mut-2`, `top-a0-4`, `top-b0-1` |
-| Slice setup and hold, routed | not negative | +12.5 ps, +11.9 ps | +17.5 ps, +12.5 ps | sign-off, `s22-2` |
-| Top setup and hold, routed | not negative | +10.6 ps, +7.6 ps | +13.8 ps, +8.2 ps | sign-off `top-a0-3`, `top-b0-1` |
+| Sustained ingress throughput, absorbed beats over the workload's steady part | at least 54.0 GB/s | 54.41 GB/s | 54.41 GB/s | bench `+test=workload`, sign-off, `sa0-1`, `sb0-1` |
+| Latency, last contribution to first egress beat | at most 16 cycles | 15 | 15 | bench `+test=latency`, sign-off, `sa0-1`, `sb0-1` |
+| Testbench, coverage, mutants | every run; 90% lines and branches; mutation bars | 12 of 12; slice mutants 90%, control 100%; top 100%, control 100% (20 of 20) | the same | sign-off, `sa0-1`, `sb0-1`, `top-a0-4`, `top-b0-1` |
+| Slice setup and hold, routed | not negative | +12.5 ps, +11.9 ps | +17.5 ps, +12.5 ps | sign-off, `sa0-1`, `sb0-1` |
+| Top setup and hold, routed | not negative | +10.6 ps, +7.6 ps | +13.8 ps, +8.2 ps | sign-off `top-a0-4`, `top-b0-1` |
 | Flat setup and hold, SS and FF, both modes | not negative | setup +14.5 ps, hold +8.4 ps (FF) | setup +12.4 ps, hold +9.0 ps (FF) | own check, `own-a0-2`, `own-b0-2` |
-| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,576 | 19,575 (A0's netlist) | sign-off size, `s22-2` |
-| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 48,332 (48,260 by the size check) | 48,264 by the size check (A0's netlist) | sign-off size, `top-a0-3`, `top-b0-1` |
+| Slice synthesized cells | at most 81,000 (1.5 x 54,000) | 19,576 | 19,575 (A0's netlist) | sign-off size, `sa0-1`, `sb0-1` |
+| Top synthesized cells | at most 57,000 (1.5 x 38,000) | 48,332 (48,260 by the size check) | 48,264 by the size check (A0's netlist) | sign-off size, `top-a0-4`, `top-b0-1` |
 | Slice utilization | 50% A0, about 52% B0 | 50.34% on the scan netlist | 52.42% on the scan netlist | own check, `own-a0-2`, `own-b0-2` |
 | Channels between slices | at most 12 um | 10.04 um (9.61 um at channels 0 and 6) | the same | own check, `own-a0-2`, `own-b0-2` |
-| Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals, `s22-2` |
-| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2, goals pass | 869.67 x 220.86 um, 3.94:1, 192,075 um2, goals pass | sign-off goals, `top-a0-3`, `top-b0-1` |
+| Slice outline | at most 19,800 um2 | 99.684 x 197.640 um, 19,701.5 um2 | 99.684 x 189.810 um, 18,921.0 um2 | sign-off goals, `sa0-1`, `sb0-1` |
+| Top outline | at least 3.8:1, at most 199,100 um2 | 869.67 x 228.69 um, 3.80:1, 198,885 um2, goals pass | 869.67 x 220.86 um, 3.94:1, 192,075 um2, goals pass | sign-off goals, `top-a0-4`, `top-b0-1` |
 | Block insertion and skew | 595 ps, 100 ps | 635.8 ps, 128.6 ps, not met (slices 321.0 ps and 74.7 ps from their pins) | 589.5 ps, 111.0 ps, skew not met | own check at SS, `own-a0-2`, `own-b0-2`; pending |
 | SLVT share | at most 28% | 0% | 0% | own check, `own-a0-2`, `own-b0-2` |
-| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.81% VDD, 0.85% VSS | slice 1.66%, top 0.85% VDD, 0.82% VSS | sign-off, `gds-1`, `top-a0-3`, `sb0-1`, `top-b0-1` |
-| DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass; top pass (401 of 2,001 windows) | sign-off, `gds-1`, `top-a0-3`, `sb0-1`, `top-b0-1` |
+| Static IR drop | 2.0% slice, 1.0% top (of 3% a rail) | slice 1.66%, top 0.81% VDD, 0.85% VSS | slice 1.66%, top 0.85% VDD, 0.82% VSS | sign-off, `sa0-1`, `top-a0-4`, `sb0-1`, `top-b0-1` |
+| DRC, LVS, routing | no marker | slice pass; top pass (401 of 2,001 windows) | slice pass; top pass (401 of 2,001 windows) | sign-off, `sa0-1`, `top-a0-4`, `sb0-1`, `top-b0-1` |
 | Scan shift through every chain | every chain | 12 chains at the top, 8 in the slice | the same, on B0's netlists | own check, `own-a0-2`, `own-b0-2` |
 | B0 against A0 | same pins, equivalent netlists | | 604 slice and 1,333 block pins equal; both netlists proved equal; frozen passes at both levels | own checks pin-freeze, equivalence, `own-b0-2`; sign-off frozen, `sb0-1`, `top-b0-1` |
 | Sign-off | SIGNOFF PASS at every level | slice: SIGNOFF PASS (28); top: SIGNOFF PASS (29) | slice: SIGNOFF PASS (29); top: SIGNOFF PASS (30) | `sa0-1`, `top-a0-4`, `sb0-1`, `top-b0-1` |
