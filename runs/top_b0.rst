@@ -105,9 +105,7 @@ The B0 slice's whole run on 61b9fc8 (``--record``) gave the figures of
    SIGNOFF PASS mre_slice-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Its drop is 1.66% on VDD and 1.50% on VSS, and setup and hold are +17.5 ps
-and +12.5 ps.
- The B0 top's
-whole run (``--record``, with that slice report in
+and +12.5 ps. The B0 top's whole run (``--record``, with that slice report in
 build/signoff/mre_slice-b0 and the pending row for its slack taken off)
 ended in SIGNOFF PASS:
 
